@@ -85,7 +85,9 @@ FINAL_CMD = $(TIMING_ENV) LOAD_DB=$(BUILD)/route/$(TOP).odb STAGE_DIR=$(BUILD)/f
 FINAL_INPUTS = $(BUILD)/route/$(TOP).odb $(MODE_SDCS) $(FLOW_SCRIPTS) flow/final.tcl flow/report.tcl flow/clock_report.tcl
 STREAM_CMD = $(KLAYOUT) -zz -r flow/stream_gds.py -rd layout_def=$(BUILD)/final/$(TOP).def \
   -rd output=$(BUILD)/final/$(TOP).gds -rd platform=$(PLATFORM_DIR) -rd macros="$(MACROS)"
-final: route
+# The ECO's layout takes its routed database from the ECO script in place of the route stage
+FINAL_PREREQ ?= route
+final: $(FINAL_PREREQ)
 	$(call stage,final,$(FINAL_INPUTS),$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def,$(FINAL_CMD))
 	$(call stage,stream,$(BUILD)/final/$(TOP).def flow/stream_gds.py,$(BUILD)/final/$(TOP).gds,$(STREAM_CMD))
 
@@ -229,6 +231,47 @@ include scripts/checks.mk
 
 # Reports, Liberty read-back and manifest of the hand-off folder
 include scripts/handoff.mk
+
+# ECO of release 1.0
+# The patches in eco/ change a copy of the RTL and testbench. The ECO script changes the routed database of release
+# 1.0 in build/rre, and the ECO's layout and views are built from it in build/rre_eco by the stages of the release.
+RELEASE_BUILD := build/$(TOP)
+ECO_BUILD ?= build/$(TOP)_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_JSON := $(ECO_BUILD)/design.json
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) FINAL_PREREQ=eco-route
+
+.PHONY: eco eco-src eco-bench eco-synth eco-route eco-own-checks
+
+# Copy the RTL and testbench and apply the patches in order of their names
+eco-src:
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb models design.json $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-src: applying $$patch"; \
+	  patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_JSON)
+
+eco-bench: eco-src
+	$(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_JSON) BENCH_BUILD=$(ECO_BUILD)/tb
+
+eco-synth: eco-src
+	$(ECO_MAKE) synth
+
+# Change the routed database of release 1.0 into the ECO's routed database
+ECO_CMD = $(TIMING_ENV) LOAD_DB=$(RELEASE_BUILD)/final/$(TOP).odb STAGE_DIR=$(BUILD)/route $(PNR_RUN) flow/eco.tcl
+ECO_INPUTS = $(RELEASE_BUILD)/final/$(TOP).odb $(MODE_SDCS) $(FLOW_SCRIPTS) flow/eco.tcl flow/report.tcl
+eco-route:
+	$(call stage,route,$(ECO_INPUTS),$(BUILD)/route/$(TOP).odb,$(ECO_CMD))
+
+# Release 1.0's layout, then the ECO's layout and views
+eco: final eco-synth
+	$(ECO_MAKE) views
+
+eco-own-checks:
+	$(ECO_MAKE) own-checks
 
 # Whole sign-off of the layout in BUILD, then the own checks; both always run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
