@@ -217,6 +217,8 @@ SIGNOFF_EARLY_GROUPS := lock,design,bench,mutants,coverage
 
 ci:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_EARLY_GROUPS) -j $(THREADS) --out $(BUILD)/signoff_ci
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(THREADS) --out $(ECO_BUILD)/signoff_ci
 	$(MAKE) flow-ci check-floorplan-selftest
 
 # Layout picture of the latest layout for the README, about 800 pixels tall in 32 colours
@@ -273,11 +275,16 @@ eco: final eco-synth
 eco-own-checks:
 	$(ECO_MAKE) own-checks
 
-# Whole sign-off of the layout in BUILD, then the own checks; both always run
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+# Whole sign-off of release 1.0's layout in BUILD and of the ECO's layout, each followed by the own checks; all
+# always run
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; ECO_SIGNOFF_FLAGS are the ECO's
 SIGNOFF_FLAGS ?=
-signoff: final views
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+signoff: final views eco
 	@status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -D build=$(ECO_BUILD) -D release=$(BUILD) -j $(THREADS) $(ECO_SIGNOFF_FLAGS) \
+	  || status=1; \
+	$(ECO_MAKE) own-checks || status=1; \
 	exit $$status

@@ -344,7 +344,11 @@ dfi_rst_n resets the dfi_clk domain: both subchannels' pipelines, windows' index
 
 Each reset is released through a synchronizer of two flip-flops on its own clock. hresetn resets the hclk domain: the registers go to their reset values and the status copies clear. The dfi_clk domain keeps the configuration it has, so traffic continues. The fatal state lives in the dfi_clk domain, so err_irq rises again as soon as it has been synchronized. A transfer that was under way when either reset arrived is not loaded in part, because the dfi_clk side loads the held data only on a complete handshake.
 
-While dfi_rst_n is asserted, and until its release has reached the hclk domain, an AHB access to a dfi_clk status register (0x100 to 0x2FC) ends with an ERROR response. Accesses to the hclk registers are served normally. After its release, the dfi_clk side waits 16 cycles before it takes the first status copy, until an acknowledge of a transfer that the reset cut short can no longer arrive. The status registers read as cleared until that copy is loaded.
+The dfi_clk domain is in reset whenever its synchronized reset is low at a rising edge of dfi_clk. The synchronizer is set asynchronously, so dfi_rst_n low across a rising edge of dfi_clk always resets the domain, and the synchronized reset then stays low until the second rising edge of dfi_clk after dfi_rst_n rises (edge D2). A glitch shorter than that, between two edges, may leave the domain running or reset it. If it resets it, it counts as a reset in every respect below.
+
+The hclk side sees every reset of the dfi_clk domain, however short it is and whatever the ratio of the two clocks. The synchronized dfi_clk reset sets a reset synchronizer on hclk asynchronously, and only two rising edges of hclk after the synchronized reset has risen release it. Its output passes one more two-flip-flop synchronizer before the register block uses it. From at most three hclk edges after the synchronized reset falls until hclk edge 4 after D2, the register block treats the dfi_clk domain as in reset. STATUS bit 1 reads 1, an AHB access to a dfi_clk status register (0x100 to 0x2FC) ends with an ERROR response, and the status copies are cleared. An access whose address phase is on hclk edge 5 after D2 or later is served, or on edge 6 when the first hclk edge after D2 falls within the synchronizer's setup time. Accesses to the hclk registers are served normally throughout.
+
+The status copies then read as cleared until the first copy taken after the reset arrives. The dfi_clk side takes it no earlier than 16 cycles after D2, and the hclk side acknowledges no status transfer while it treats the domain as in reset, so a word taken before the reset is never loaded. Release 1.0 brought the synchronized reset into hclk through the two-flip-flop synchronizer alone. A reset that stayed low for less than an hclk cycle could then pass unseen, and a status word from before it could be served.
 
 While hresetn is asserted, hreadyout is high and the AHB port takes no transfer. A master may start a transfer on the first rising edge of hclk after hresetn rises, when the register block is still held by its synchronizer. A transfer whose address phase is on edge 1, 2, 3 or 4 after the release waits with hreadyout low until the register block is out of reset and its synchronized view of the dfi_clk domain is current. It is then served as any other, so its data phase ends on edge 6 with OKAY, or on edge 7 after the two-cycle ERROR response. A read returns the register's value at that point (a status word still shows the cleared copy), and a write takes effect. A transfer on edge 5 or later has no wait state.
 
@@ -519,6 +523,8 @@ Where requests meet
      - Legal. Both are applied to the live table and both checkpoint writes are kept.
    * - AHB access to a status register while dfi_rst_n is asserted
      - ERROR response.
+   * - dfi_rst_n pulse of one dfi_clk cycle, at any ratio of hclk to dfi_clk
+     - Resets the dfi_clk domain. Status accesses end with an ERROR response until hclk edge 4 after D2, and the copies read as cleared until the first copy after the reset (section Resets).
    * - AHB transfer on edge 1 to 4 after hresetn rises
      - Waits with hreadyout low, then served. The data phase ends on edge 6 (edge 7 for an ERROR response).
    * - AHB transfer while hresetn is asserted
