@@ -244,7 +244,7 @@ ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_JSON := $(ECO_BUILD)/design.json
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) FINAL_PREREQ=eco-route
 
-.PHONY: eco eco-src eco-bench eco-synth eco-route eco-own-checks
+.PHONY: eco eco-src eco-bench eco-synth eco-route eco-own-checks eco-handoff
 
 # Copy the RTL and testbench and apply the patches in order of their names
 eco-src:
@@ -274,6 +274,10 @@ eco: final eco-synth
 
 eco-own-checks:
 	$(ECO_MAKE) own-checks
+
+# Hand-off folder of the ECO's layout, build/rre_eco/handoff
+eco-handoff: eco
+	$(ECO_MAKE) handoff
 
 # Whole sign-off of release 1.0's layout in BUILD and of the ECO's layout, each followed by the own checks; all
 # always run

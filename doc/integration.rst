@@ -158,9 +158,9 @@ The scheduler port accepts its first row in the first cycle in which sch_x_ready
 
 The AHB-Lite port has wait states only in the first cycles after hresetn. Your master must drive IDLE while hresetn is asserted, because a transfer presented then is dropped. It may start a transfer on the first rising edge of hclk after the release. A transfer whose address phase falls on edge 1, 2, 3 or 4 after the release waits with hreadyout low and ends on edge 6 with OKAY, or on edge 7 with an ERROR response. From edge 5 on there are no wait states. The block tells a transfer on edge 1 from one during reset only by its synchronizer, so hresetn must rise at least the synchronizer's recovery time before edge 1, as it does when it is released just after a rising edge of hclk. Otherwise a transfer on edge 1 can be dropped (*Interface*, Resets).
 
-While dfi_rst_n is asserted, and until its release has reached the hclk domain, an access to a dfi_clk status register (0x100 to 0x2FC) ends with an ERROR response, and the configuration registers answer normally. The status registers then read as cleared until the first status copy is loaded, which the dfi_clk side takes 16 dfi_clk cycles after the release. From then on a status word is at most 24 hclk plus 24 dfi_clk cycles old at any ratio of the two clocks, which also holds when dfi_clk runs slower than hclk for a slower speed grade (*Interface*, Registers).
+The hclk side sees every reset of the dfi_clk domain, however short and at any ratio of the two clocks, because the synchronized dfi_clk reset sets an hclk reset synchronizer asynchronously (release 1.1). A dfi_rst_n held low across one rising edge of dfi_clk is enough to reset the domain, and no least width applies. From a few hclk edges after the reset until hclk edge 4 after the second rising dfi_clk edge that follows the release (edge D2), STATUS bit 1 reads 1 and an access to a dfi_clk status register (0x100 to 0x2FC) ends with an ERROR response, while the configuration registers answer normally. From hclk edge 5 after D2 a status access is served, and the status registers read as cleared until the first status copy is loaded, which the dfi_clk side takes 16 dfi_clk cycles after D2 at the earliest. Poll STATUS bit 1 before you read status words after a reset. From then on a status word is at most 24 hclk plus 24 dfi_clk cycles old at any ratio of the two clocks, which also holds when dfi_clk runs slower than hclk for a slower speed grade (*Interface*, Registers).
 
-Hold dfi_rst_n asserted for at least 6 dfi_clk cycles, the shortest pulse that the testbench applies. A pulse whose synchronized reset stays low for less than an hclk cycle can pass unseen by the hclk side, which then neither refuses status accesses nor clears the copies, so a status word from before the reset can be served.
+Release 1.0 brought the dfi_clk reset into hclk through a two-flip-flop synchronizer alone. There, a pulse whose synchronized reset stayed low for less than an hclk cycle could pass unseen, and a status word from before the reset could be served. If you integrate release 1.0, hold dfi_rst_n low for longer than one hclk cycle plus two dfi_clk cycles.
 
 To change the configuration later, write the registers and then 1 to CTRL.APPLY. An APPLY written while a transfer is under way (STATUS bit 0) is ignored, so write it again once that bit has fallen.
 
@@ -379,7 +379,6 @@ These remain open after the closing run r19.
 - Every figure through the SRAM macros rests on their typical-only Liberty.
 - No layer above the block is free for chip routing.
 - Dynamic drop has not been analysed.
-- The least width of dfi_rst_n in section Resets and bring-up comes from the testbench, because the specification gives none.
 - A release of hresetn inside the synchronizer's recovery time before edge 1, where a transfer on that edge can be dropped, has not been simulated.
 - The status copies and the reset synchronizers were simulated with dfi_clk periods of 1.176, 2.0 and 2.6 ns only, against hclk at 2.5 ns.
 - The testbench checks tXS after a self-refresh exit, but not the DRAM timing after a power-down exit.

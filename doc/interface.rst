@@ -344,11 +344,13 @@ dfi_rst_n resets the dfi_clk domain: both subchannels' pipelines, windows' index
 
 Each reset is released through a synchronizer of two flip-flops on its own clock. hresetn resets the hclk domain: the registers go to their reset values and the status copies clear. The dfi_clk domain keeps the configuration it has, so traffic continues. The fatal state lives in the dfi_clk domain, so err_irq rises again as soon as it has been synchronized. A transfer that was under way when either reset arrived is not loaded in part, because the dfi_clk side loads the held data only on a complete handshake.
 
-The dfi_clk domain is in reset whenever its synchronized reset is low at a rising edge of dfi_clk. The synchronizer is set asynchronously, so dfi_rst_n low across a rising edge of dfi_clk always resets the domain, and the synchronized reset then stays low until the second rising edge of dfi_clk after dfi_rst_n rises (edge D2). A glitch shorter than that, between two edges, may leave the domain running or reset it. If it resets it, it counts as a reset in every respect below.
+The dfi_clk domain is in reset whenever its synchronized reset is low at a rising edge of dfi_clk. The synchronizer is set asynchronously, so dfi_rst_n held low across a rising edge of dfi_clk always resets the whole domain. The synchronized reset then rises after the second rising edge of dfi_clk after dfi_rst_n rises, or after the third when dfi_rst_n rises within the synchronizer's recovery time before an edge. That last edge is called D2 below. A pulse that does not span a rising edge of dfi_clk is a glitch. It may leave the domain running, reset it as a whole, or, when it ends just before an edge, reset some of its registers and not others, so the system must follow a glitch with a full reset.
 
-The hclk side sees every reset of the dfi_clk domain, however short it is and whatever the ratio of the two clocks. The synchronized dfi_clk reset sets a reset synchronizer on hclk asynchronously, and only two rising edges of hclk after the synchronized reset has risen release it. Its output passes one more two-flip-flop synchronizer before the register block uses it. From at most three hclk edges after the synchronized reset falls until hclk edge 4 after D2, the register block treats the dfi_clk domain as in reset. STATUS bit 1 reads 1, an AHB access to a dfi_clk status register (0x100 to 0x2FC) ends with an ERROR response, and the status copies are cleared. An access whose address phase is on hclk edge 5 after D2 or later is served, or on edge 6 when the first hclk edge after D2 falls within the synchronizer's setup time. Accesses to the hclk registers are served normally throughout.
+The hclk side sees every reset of the dfi_clk domain, however short it is and whatever the ratio of the two clocks. The synchronized dfi_clk reset sets a reset synchronizer on hclk asynchronously, and only two rising edges of hclk after the synchronized reset has risen release it. Its output passes one more two-flip-flop synchronizer before the register block uses it. From hclk edge 3 after the synchronized reset falls (edge 4 when edge 1 falls within the synchronizer's setup time) until hclk edge 4 after D2 (edge 5 in the same case at D2), the register block treats the dfi_clk domain as in reset. In that window STATUS bit 1 reads 1, an AHB access to a dfi_clk status register (0x100 to 0x2FC) ends with an ERROR response, and the status copies are cleared. Accesses to the hclk registers are served normally throughout. A status access in the first hclk cycles after dfi_rst_n falls, before the window, is still served from a copy taken before the reset.
 
-The status copies then read as cleared until the first copy taken after the reset arrives. The dfi_clk side takes it no earlier than 16 cycles after D2, and the hclk side acknowledges no status transfer while it treats the domain as in reset, so a word taken before the reset is never loaded. Release 1.0 brought the synchronized reset into hclk through the two-flip-flop synchronizer alone. A reset that stayed low for less than an hclk cycle could then pass unseen, and a status word from before it could be served.
+The status copies read as cleared from the end of the window until the first copy taken after the reset arrives. The dfi_clk side takes it no earlier than 16 cycles after D2. The hclk side acknowledges no status transfer within the window, so once the window has begun, no word taken before the reset is loaded or served.
+
+A status transfer that hresetn holds up carries a current word all the same, because the dfi_clk side takes the status again in every cycle until the hclk side acknowledges its request.
 
 While hresetn is asserted, hreadyout is high and the AHB port takes no transfer. A master may start a transfer on the first rising edge of hclk after hresetn rises, when the register block is still held by its synchronizer. A transfer whose address phase is on edge 1, 2, 3 or 4 after the release waits with hreadyout low until the register block is out of reset and its synchronized view of the dfi_clk domain is current. It is then served as any other, so its data phase ends on edge 6 with OKAY, or on edge 7 after the two-cycle ERROR response. A read returns the register's value at that point (a status word still shows the cleared copy), and a write takes effect. A transfer on edge 5 or later has no wait state.
 
@@ -357,7 +359,7 @@ The block tells a transfer on edge 1 or 2 from one during hresetn only by the ed
 Registers
 ---------
 
-The AHB-Lite slave has zero wait states, apart from transfers in the first cycles after hresetn (section Resets), takes only 32-bit accesses at word addresses, and answers any other size with an ERROR response. An ERROR response is two cycles: hreadyout low with hresp high, then hreadyout high with hresp high. Reads of unused addresses return 0 and writes to them are ignored. Configuration registers are copied to the dfi_clk domain only by a transfer. Status registers are copies of dfi_clk state, refreshed continuously by handshake, and are at most 24 hclk plus 24 dfi_clk cycles old. While the dfi_clk domain is in reset the copies are cleared, so no count from before that reset is served afterwards.
+The AHB-Lite slave has zero wait states, apart from transfers in the first cycles after hresetn (section Resets), takes only 32-bit accesses at word addresses, and answers any other size with an ERROR response. An ERROR response is two cycles: hreadyout low with hresp high, then hreadyout high with hresp high. Reads of unused addresses return 0 and writes to them are ignored. Configuration registers are copied to the dfi_clk domain only by a transfer. Status registers are copies of dfi_clk state, refreshed continuously by handshake, and are at most 24 hclk plus 24 dfi_clk cycles old. While the register block treats the dfi_clk domain as in reset the copies are cleared, so no count from before that reset is served afterwards (section Resets).
 
 The bound holds at every ratio of the two clocks, because each step of the handshake takes a number of cycles of its own clock. A copy is loaded at most 4 dfi_clk and 6 hclk cycles after it is taken, and the next copy is taken at most 4 dfi_clk cycles after that load. A word read just before the following load is therefore at most 12 dfi_clk plus 12 hclk cycles old, or 15 plus 16 when each of the seven synchronizer passes takes its extra cycle. The rest of the bound is margin.
 
@@ -522,9 +524,9 @@ Where requests meet
    * - Two activates in one cycle (one per rank)
      - Legal. Both are applied to the live table and both checkpoint writes are kept.
    * - AHB access to a status register while dfi_rst_n is asserted
-     - ERROR response.
+     - ERROR response from hclk edge 3 (or 4) after the synchronized reset falls until hclk edge 4 (or 5) after D2. An access on an earlier edge is served from the copy taken before the reset (section Resets).
    * - dfi_rst_n pulse of one dfi_clk cycle, at any ratio of hclk to dfi_clk
-     - Resets the dfi_clk domain. Status accesses end with an ERROR response until hclk edge 4 after D2, and the copies read as cleared until the first copy after the reset (section Resets).
+     - Resets the dfi_clk domain. Status accesses end with an ERROR response in the same window, and the copies read as cleared until the first copy after the reset (section Resets).
    * - AHB transfer on edge 1 to 4 after hresetn rises
      - Waits with hreadyout low, then served. The data phase ends on edge 6 (edge 7 for an ERROR response).
    * - AHB transfer while hresetn is asserted

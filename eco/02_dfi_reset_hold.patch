@@ -46,7 +46,21 @@
  
      input  wire         clk,
      input  wire         rst_n,
-@@ -249,7 +250,7 @@
+@@ -202,8 +203,12 @@
+         end
+     end
+ 
++    // Take the status again in every cycle until the request is acknowledged,
++    // so that a request that waits out hresetn still carries a current word.
++    wire status_refresh = !status_state[1] && !status_ack_seen;
++
+     always @(posedge clk) begin
+-        if (status_take)
++        if (status_refresh)
+             status_held <= status;
+     end
+ 
+@@ -249,7 +254,7 @@
      rre_sync u_running_sync (
          .clk   (hclk),
          .rst_n (hrst_n),

@@ -21,12 +21,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_dfi_reset_hclk.*"]
 reason = "the new synchronizer's two flops are the clock tree's only new sinks"
 
-# Goals of the ECO, from its plan: five cells (two flops, an inverter, an AND-OR and a tie cell) in the place of
-# fillers, no cell moved or resized, and the nets that gain or lose a pin routed again (the dfi_clk reset leaf, the
-# hclk leaf, the test_mode net, two gate inputs and the four nets of the new cells), with a margin for hold buffers
+# Goals of the ECO, from its plan: eight cells in the place of fillers (the synchronizer's two flops, inverter, AND-OR
+# and tie cell, an inverter where the running synchronizers take the reset inverted, and a tie cell at each status
+# sender's take gate), with a margin for hold buffers; no cell moved, removed or resized; and the nets that gain or
+# lose a pin routed again (the dfi_clk reset, the hclk leaf, the test_mode net, two reset inputs, two take inputs and
+# the eight new nets), with a margin
 [[goal]]
 figure = "cells_added"
-max = 8
+max = 10
 
 [[goal]]
 figure = "cells_moved"
@@ -42,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 18
 
 [[mode]]
 name = "func"
