@@ -244,7 +244,7 @@ ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_JSON := $(ECO_BUILD)/design.json
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) FINAL_PREREQ=eco-route
 
-.PHONY: eco eco-src eco-bench eco-synth eco-route eco-own-checks eco-handoff
+.PHONY: eco eco-src eco-bench eco-synth eco-route eco-own-checks eco-handoff eco-bench-selftest
 
 # Copy the RTL and testbench and apply the patches in order of their names
 eco-src:
@@ -274,6 +274,20 @@ eco: final eco-synth
 
 eco-own-checks:
 	$(ECO_MAKE) own-checks
+
+# The bench patch alone on release 1.0's RTL must fail with the lines of tests/cases/eco_release_1_0.expect
+ECO_BEFORE := $(ECO_BUILD)_before
+eco-bench-selftest:
+	@$(MAKE) --no-print-directory eco-src ECO_PATCHES=$(firstword $(ECO_PATCHES)) ECO_BUILD=$(ECO_BEFORE)
+	@echo "eco-bench-selftest: running the bench of $(firstword $(ECO_PATCHES)) on release 1.0's RTL"
+	@if $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_BEFORE)/design.json BENCH_BUILD=$(ECO_BEFORE)/tb \
+	    > $(ECO_BEFORE)/bench.log 2>&1; then \
+	  echo "eco-bench-selftest: the bench passed release 1.0"; exit 1; \
+	fi
+	@while read -r expected; do \
+	  grep -h -m 1 -E -- "$$expected" $(ECO_BEFORE)/tb/*.log || { echo "eco-bench-selftest: no line $$expected"; exit 1; }; \
+	done < tests/cases/eco_release_1_0.expect
+	@echo "eco-bench-selftest: the bench failed on release 1.0's RTL, as it must"
 
 # Hand-off folder of the ECO's layout, build/rre_eco/handoff
 eco-handoff: eco

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, and a review of the changed plan added cases 24 onward. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
+The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +177,48 @@ The plan was reviewed before any design work by reading concrete cases through i
      - serious
      - The plan now gives 52% as the utilization at RTL freeze, which fixed the outline, and the utilization after the change (60.2% at floorplan, 65.7% after routing), with a ceiling of 62% at floorplan. The floorplan check holds the core to the frozen outline and the utilization to that ceiling.
      - The floorplan check in CI, and its failing case with shortened rows. Run r16.
+   * - 34
+     - A dfi_rst_n pulse of one dfi_clk cycle that falls just after a rising edge of hclk keeps the synchronized reset low for 2.38 ns with no hclk edge in it, so the two-flip-flop synchronizer on hclk misses it. The hclk side then neither refuses status accesses nor clears the copies, and serves ALERTS_A from before the reset. With hclk 8 times slower than dfi_clk, four of five such pulses were missed.
+     - serious
+     - Release 1.1: the synchronized dfi_clk reset sets a reset synchronizer on hclk (u_dfi_reset_hclk) asynchronously, which only two hclk edges after the reset release, ahead of the existing synchronizer. The specification gives the window of refused accesses at any ratio.
+     - Bench runs resets,short_reset at dfi_clk 1.176, 2.0 and 2.6 ns with hclk 2.5 ns and at hclk 9.408 ns, which fail on release 1.0's RTL (run r21).
+   * - 35
+     - dfi_rst_n falls 0.3 ns before hclk edge 424 and stays low. Status accesses with address phases on edges 424 and 425 end with OKAY and return a word taken before the reset, while the table said ERROR for any access while dfi_rst_n is asserted, and the Registers section said that the copies are cleared while the domain is in reset.
+     - minor
+     - The specification gives the window from hclk edge 3 after the synchronized reset falls, says that an access before it is served from the old copy, and ties the cleared copies to the window. Refusing earlier would put the asynchronous reset into the path of hresp.
+     - Bench run resets (status accesses on each edge after the fall, served on edges 1 and 2 and refused from edge 3).
+   * - 36
+     - dfi_reset_held_n falls 50 ps before hclk edge 1 and the first synchronizer flop resolves to 1 there, so the register block sees the reset from edge 4, one edge later than the text said.
+     - minor
+     - The window starts on edge 3, or on edge 4 when edge 1 falls within the synchronizer's setup time, as its end does at D2.
+     - Specification text only. The zero-delay bench always shows edge 3.
+   * - 37
+     - During hresetn the dfi_clk side waits in REQUEST with a word taken before or during it. After hresetn, hclk acknowledges and loads that word, so the first copy read after a hresetn of 2.5 us is 2,516 ns old against a bound of 88 ns. Release 1.0 has the same fault.
+     - serious
+     - The dfi_clk side takes the status word in every cycle of IDLE and REQUEST until it sees the acknowledge, so a request that waits out hresetn carries a current word. The ECO ties the input from status_state[0] of each take gate.
+     - Bench run resets (the first status word after a long hresetn in mid-traffic, and after a hresetn that outlasts a dfi_rst_n, within the age bound).
+   * - 38
+     - The table row for a one-cycle pulse gave ERROR until hclk edge 4 after D2, without the edge-5 case that section Resets allows when edge 1 falls within the setup time.
+     - minor
+     - The row refers to the window of section Resets with both cases.
+     - Specification text only.
+   * - 39
+     - D2 was the second rising edge of dfi_clk after dfi_rst_n rises. When dfi_rst_n rises within the recovery time of the first synchronizer flop, the synchronized reset rises after the third.
+     - minor
+     - D2 is the edge after which the synchronized reset is high, the second or, in that case, the third.
+     - Specification text only. The bench releases dfi_rst_n away from the recovery time.
+   * - 40
+     - A glitch that sets the second synchronizer flop but not the first and ends 30 ps before a dfi_clk edge lowers the synchronized reset only up to that edge, within the setup time of the registers, so some registers reset and others do not.
+     - minor
+     - The specification calls a pulse that does not span a rising edge of dfi_clk a glitch, says that it may reset part of the domain, and requires a full reset after it.
+     - Specification text only. Zero-delay models cannot show a setup miss.
+   * - 41
+     - Two sentences of the Resets section described release 1.0's fault, which cannot be verified against the block.
+     - minor
+     - They moved to the README and the integration notes.
+     - Specification text only.
+   * - 42
+     - A STATUS read with its address phase on hclk edge 4 after D2 reads bit 1 as 0, while a status-register access on the same edge ends with ERROR, because the data phase ends one edge later.
+     - minor
+     - The specification counts ERROR by address phase and STATUS bit 1 by data phase.
+     - Bench run resets,short_reset (STATUS bit 1 read in the data phases ending on each edge of the window).

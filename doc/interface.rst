@@ -346,7 +346,7 @@ Each reset is released through a synchronizer of two flip-flops on its own clock
 
 The dfi_clk domain is in reset whenever its synchronized reset is low at a rising edge of dfi_clk. The synchronizer is set asynchronously, so dfi_rst_n held low across a rising edge of dfi_clk always resets the whole domain. The synchronized reset then rises after the second rising edge of dfi_clk after dfi_rst_n rises, or after the third when dfi_rst_n rises within the synchronizer's recovery time before an edge. That last edge is called D2 below. A pulse that does not span a rising edge of dfi_clk is a glitch. It may leave the domain running, reset it as a whole, or, when it ends just before an edge, reset some of its registers and not others, so the system must follow a glitch with a full reset.
 
-The hclk side sees every reset of the dfi_clk domain, however short it is and whatever the ratio of the two clocks. The synchronized dfi_clk reset sets a reset synchronizer on hclk asynchronously, and only two rising edges of hclk after the synchronized reset has risen release it. Its output passes one more two-flip-flop synchronizer before the register block uses it. From hclk edge 3 after the synchronized reset falls (edge 4 when edge 1 falls within the synchronizer's setup time) until hclk edge 4 after D2 (edge 5 in the same case at D2), the register block treats the dfi_clk domain as in reset. In that window STATUS bit 1 reads 1, an AHB access to a dfi_clk status register (0x100 to 0x2FC) ends with an ERROR response, and the status copies are cleared. Accesses to the hclk registers are served normally throughout. A status access in the first hclk cycles after dfi_rst_n falls, before the window, is still served from a copy taken before the reset.
+The hclk side sees every reset of the dfi_clk domain, however short it is and whatever the ratio of the two clocks. The synchronized dfi_clk reset sets a reset synchronizer on hclk asynchronously, and only two rising edges of hclk after the synchronized reset has risen release it. Its output passes one more two-flip-flop synchronizer before the register block uses it. From hclk edge 3 after the synchronized reset falls (edge 4 when edge 1 falls within the synchronizer's setup time) until hclk edge 4 after D2 (edge 5 in the same case at D2), the register block treats the dfi_clk domain as in reset. An AHB access to a dfi_clk status register (0x100 to 0x2FC) whose address phase is on an edge of that window ends with an ERROR response, STATUS bit 1 reads 1 in a data phase that ends on an edge of the window, and the status copies are cleared. Accesses to the hclk registers are served normally throughout. A status access in the first hclk cycles after dfi_rst_n falls, before the window, is still served from a copy taken before the reset.
 
 The status copies read as cleared from the end of the window until the first copy taken after the reset arrives. The dfi_clk side takes it no earlier than 16 cycles after D2. The hclk side acknowledges no status transfer within the window, so once the window has begun, no word taken before the reset is loaded or served.
 
