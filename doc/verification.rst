@@ -382,7 +382,7 @@ Two cases cannot arise here in the form the models gave them. The specification 
 Mutants
 -------
 
-The mutant check of the sign-off command (``signoff run signoff/rre.toml --only mutants -j 8``) draws 30 mutants over all modules and 20 more in control logic, and catches a mutant when some run fails or hangs. At commit 3481e09 it caught 30 of 30 and 18 of 20, and with commit 68d65fb 30 of 30 and 19 of 20. The read reaches and the write tracker brought new mutants into the draw, and at commit 3e775b3 it caught 28 of 30 and 19 of 20, with mutants 6 and 18 surviving besides 95. With the bench of commit d125be9 it caught 30 of 30 and 19 of 20, with 95 the only survivor. The AND-OR test clock mux of commit 3c5f9a9 then brought mutant 13 into the draw over all modules, and that bench let it survive. With the bench of commit d480dc3 the check catches 30 of 30 and 19 of 20 again, and 95 is the only survivor.
+The mutant check of the sign-off command (``signoff run signoff/rre.toml --only mutants -j 8``) draws 30 mutants over all modules and 20 more in control logic, and catches a mutant when some run fails or hangs. At commit 3481e09 it caught 30 of 30 and 18 of 20, and with commit 68d65fb 30 of 30 and 19 of 20. The read reaches and the write tracker brought new mutants into the draw, and at commit 3e775b3 it caught 28 of 30 and 19 of 20, with mutants 6 and 18 surviving besides 95. With the bench of commit d125be9 it caught 30 of 30 and 19 of 20, with 95 the only survivor. The AND-OR test clock mux of commit 3c5f9a9 then brought mutant 13 into the draw over all modules, and that bench let it survive. With the bench of commit d480dc3 the check catches 30 of 30 and 19 of 20 again, and 95 is the only survivor. On the patched copy of release 1.1 (``signoff run signoff/rre_eco.toml --only mutants``) the draw changes with the RTL, and the check caught 30 of 30 and 19 of 20. Its only survivor, numbered 96 there, is the same change in ``rre_recovery.v`` as mutant 95, and the argument below holds for it unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -461,8 +461,8 @@ Limitations
 -----------
 
 - The bench releases hresetn in the middle of an hclk cycle. A release inside the synchronizer's recovery window before edge 1, where the specification lets a transfer on edge 1 be dropped, is not simulated.
-- A dfi_rst_n pulse so short that the synchronized reset stays low for less than an hclk cycle can pass unseen by the hclk side, which then neither refuses status accesses nor clears the copies, so a copy from before that reset can be served. The specification gives no least width for dfi_rst_n, and the bench keeps it asserted for at least 6 dfi_clk cycles.
-- The bench runs dfi_clk at 1.176, 2.0 and 2.6 ns. A sweep of the drain run from 1.0 to 4.0 ns passed when the status check was fixed, but it is not part of the bench.
+- Release 1.0's bench keeps dfi_rst_n asserted for at least 6 dfi_clk cycles. Release 1.1's bench adds pulses of one dfi_clk cycle, which release 1.0 can miss (section Release 1.1). A glitch that does not span a rising edge of dfi_clk is not simulated, because zero-delay models cannot show the setup miss that makes it reset part of the domain.
+- Release 1.0's bench runs dfi_clk at 1.176, 2.0 and 2.6 ns with hclk at 2.5 ns, and release 1.1's bench adds hclk at 9.408 ns. A sweep of the drain run from 1.0 to 4.0 ns passed when the status check was fixed, but it is not part of the bench.
 - Patterns A, B and D start a read 6 slots after a write, closer than the 8 slots that the specification takes from DDR5 timing. The engine relies on that spacing only to keep a write out of the row of a later read of its address, which no traffic does, because every such pair is rows apart.
 - The DRAM model times only tXS after a self-refresh exit, taking tRFC1 as the programmed TRFC, and not the exit from power-down. After a dropped self-refresh entry it leaves that rank unchecked until dfi_rst_n, because the specification expects the DRAM to be initialized again.
 - The reach edges at an alert in cycles R to R+2 depend on D, which the drain sets, so the retry run does not place reads exactly in rows D - PAR_LAT_MAX and D - PAR_LAT_MAX - 1 or a write at the start of the write reach. The model checks the reach of every reissue in flight there.
