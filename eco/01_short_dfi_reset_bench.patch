@@ -115,18 +115,21 @@
      snap_t snap;
      int from;
      int low;
-@@ -2049,8 +2070,8 @@
+@@ -2049,10 +2070,9 @@
      bit hit [8];
      string name;
      from = at - status_window();
 -    if (from < 0)
 -      from = 0;
+-    name = $sformatf("%s_%s", word == 0 ? "STATUS" : word == 1 ? "ALERTS" : word == 2 ? "RETRIES" : "LAST_ALERT",
+-                     sub == 0 ? "A" : "B");
 +    if (from < since)
 +      from = since;
-     name = $sformatf("%s_%s", word == 0 ? "STATUS" : word == 1 ? "ALERTS" : word == 2 ? "RETRIES" : "LAST_ALERT",
-                      sub == 0 ? "A" : "B");
++    name = status_name(sub, word);
      foreach (hit[i])
-@@ -4210,14 +4231,20 @@
+       hit[i] = 0;
+     low = 1 << 30;
+@@ -4210,14 +4230,20 @@
      forever begin
        @(posedge dfi_clk);
        now = $realtime;
@@ -150,7 +153,7 @@
      repeat (edge_no - 1) @(posedge hclk);
      bus_transfer(0, 12'h100, 32'h0);
      #0.1;
-@@ -4243,7 +4270,7 @@
+@@ -4243,7 +4269,7 @@
      #(0.1 + 0.37 * phase);
      dfi_rst_n = 1'b1;
      released = $realtime;
@@ -159,7 +162,15 @@
      cleared = 0;
      fresh = 0;
      for (int i = 0; i < 40 && !fresh; i++) begin
-@@ -4473,11 +4500,11 @@
+@@ -4280,6 +4306,7 @@
+     logic [34:0] h_held;
+     int moved;
+     int tries;
++    int long_cycles;
+ 
+     $display("CASE resets: non-default latencies");
+     reg_write(12'h010, 32'd44);
+@@ -4473,15 +4500,27 @@
      // Transfers from the first edge after hresetn wait for the register block and are served
      $display("CASE resets: first transfer after hresetn and after dfi_rst_n, to the edge");
      first_access_checks();
@@ -173,7 +184,23 @@
          fail($sformatf("status read on hclk edge %0d after the dfi_rst_n release %s", edge_no,
                         refused ? "refused" : "served"));
      end
-@@ -4590,6 +4617,284 @@
+ 
++    $display("CASE resets: status reads on every hclk edge from the dfi_rst_n fall, at four phases");
++    long_cycles = int'($ceil(8.0 * hclk_ns / period_ns));
++    for (int k = 0; k < 4; k++) begin
++      window_round(2 * k, hclk_ns * (k + 0.5) / 4.0, 1);
++      window_round(2 * k + 1, hclk_ns * (k + 0.5) / 4.0, long_cycles);
++    end
++
++    $display("CASE resets: first status words after a long hresetn in mid-traffic");
++    long_hreset_round(0);
++    $display("CASE resets: first status words after a long hresetn that outlasts a dfi_rst_n");
++    long_hreset_round(1);
++
+     $display("CASE resets: status copies cleared until the first copy after dfi_rst_n");
+     for (int phase = 0; phase < 4; phase++)
+       cleared_copy_reads(phase);
+@@ -4590,6 +4629,587 @@
      case_end(1, 1);
    endtask
  
@@ -200,6 +227,33 @@
 +      if (phase > short_phases[i] - 0.005 && phase < short_phases[i] + 0.005)
 +        return 1;
 +    return 0;
++  endfunction
++
++  // Pick the dfi_clk edge after start that a reset low across cycles edges
++  // falls SHORT_LEAD before, nearest target ns after a rising hclk edge and
++  // no sooner than lead hclk periods. The fall and D2 stay clear of hclk
++  // edges, and with fresh also of the phases used before.
++  function automatic int pulse_edge(realtime start, real target, int cycles, int lead, bit fresh);
++    realtime fall;
++    realtime d2;
++    real error;
++    real best_error;
++    int best;
++    best = -1;
++    best_error = hclk_ns;
++    for (int n = int'($ceil(lead * hclk_ns / period_ns)) + 2; n < 400; n++) begin
++      fall = start + n * period_ns - SHORT_LEAD;
++      d2 = start + (n + cycles + 1) * period_ns;
++      error = hclk_phase(fall) - target;
++      if (error < 0.0)
++        error = -error;
++      if (hclk_distance(fall) >= EDGE_MARGIN && hclk_distance(d2) >= EDGE_MARGIN &&
++          !(fresh && phase_used(hclk_phase(fall))) && error < best_error - 0.002) begin
++        best = n;
++        best_error = error;
++      end
++    end
++    return best;
 +  endfunction
 +
 +  // Present a read on the bus, with its address phase on the next rising edge
@@ -234,8 +288,6 @@
 +    int sub;
 +    int tries;
 +    int best;
-+    real best_error;
-+    real error;
 +    realtime start;
 +    realtime fall;
 +    realtime d2;
@@ -281,20 +333,7 @@
 +    // Find the dfi_clk edge whose pulse falls nearest the target phase
 +    @(posedge dfi_clk);
 +    start = $realtime;
-+    best = -1;
-+    best_error = hclk_ns;
-+    for (int n = int'($ceil(3.0 * hclk_ns / period_ns)) + 2; n < 400; n++) begin
-+      fall = start + n * period_ns - SHORT_LEAD;
-+      d2 = start + (n + 2) * period_ns;
-+      error = hclk_phase(fall) - target;
-+      if (error < 0.0)
-+        error = -error;
-+      if (hclk_distance(fall) >= EDGE_MARGIN && hclk_distance(d2) >= EDGE_MARGIN && !phase_used(hclk_phase(fall))
-+          && error < best_error - 0.002) begin
-+        best = n;
-+        best_error = error;
-+      end
-+    end
++    best = pulse_edge(start, target, 1, 3, 1);
 +    if (best < 0) begin
 +      fail($sformatf("round %0d: no dfi_clk edge clear of the hclk edges for the pulse", round));
 +      return;
@@ -405,6 +444,9 @@
 +    else if (open_fall > 0)
 +      fail($sformatf("round %0d: STATUS bit 1 read 0 in the data phase ending on hclk edge %0d after the fall %s",
 +                     round, open_fall, $sformatf("(edge %0d after D2)", open_d2)));
++    if (seen && first_set < 3)
++      fail($sformatf("round %0d: STATUS bit 1 read 1 in the data phase ending on hclk edge %0d after the fall, %s",
++                     round, first_set, "before the reset can have reached the register block"));
 +    if (!fell)
 +      fail($sformatf("round %0d: the configured bits of STATUS never fell after the pulse", round));
 +
@@ -455,10 +497,298 @@
 +    check_status(1, 0);
 +  endtask
 +
++  // Status reads around a dfi_rst_n fall
++  real window_low = 0.0;
++
++  // Name a status word
++  // Keep the names as strings, because one of the simulators pads a choice
++  // between literals to the longest of them.
++  function automatic string status_name(int sub, int word);
++    string names [4] = '{"STATUS", "ALERTS", "RETRIES", "LAST_ALERT"};
++    string subchannels [2] = '{"A", "B"};
++    return {names[word], "_", subchannels[sub]};
++  endfunction
++
++  // Pulse dfi_rst_n in mid-traffic, low across cycles rising dfi_clk edges
++  // and falling about target ns after a rising hclk edge, and read the status
++  // words on every hclk edge that can take a transfer, from three edges before
++  // the fall to edge 6 after D2. A read with its address phase from hclk edge
++  // 3 after the fall up to edge 4 after D2 must end with an ERROR response,
++  // and every other one is served.
++  task automatic window_round(int round, real target, int cycles);
++    realtime start;
++    realtime fall;
++    realtime d2;
++    realtime edge_time;
++    int n;
++    int after_fall;
++    int after_d2;
++    int reads;
++    int sub;
++    int word;
++    int last_served;
++    int first_refused;
++    int last_refused;
++    int first_served;
++    bit presented;
++    bit refused;
++    bit expect_refused;
++    int read_sub [$];
++    int read_word [$];
++    int read_at [$];
++    int read_since [$];
++    logic [31:0] read_value [$];
++
++    // Find the dfi_clk edge whose pulse falls nearest the target phase, in mid-traffic
++    traffic(0, GEN_A, 2000, 0, 0);
++    traffic(1, GEN_A, 2000, 0, 0);
++    wait_cycles(100);
++    @(posedge dfi_clk);
++    start = $realtime;
++    n = pulse_edge(start, target, cycles, 5, 0);
++    if (n < 0) begin
++      fail($sformatf("round %0d: no dfi_clk edge clear of the hclk edges for the reset", round));
++      return;
++    end
++    fall = start + n * period_ns - SHORT_LEAD;
++    d2 = start + (n + cycles + 1) * period_ns;
++    $display("INFO round %0d: dfi_rst_n low across %0d dfi_clk edges, falling %.3f ns after an hclk edge, %s", round,
++             cycles, hclk_phase(fall), $sformatf("D2 %.3f ns after one", hclk_phase(d2)));
++
++    // Start the reset and read from three hclk edges before it
++    #(fall - 4.0 * hclk_ns - $realtime);
++    if (!agent_busy(0) || !agent_busy(1))
++      fail($sformatf("round %0d: traffic ended before the reset", round));
++    pulse_at = fall;
++    window_low = cycles * period_ns;
++    fork
++      begin
++        #(pulse_at - $realtime);
++        dfi_rst_n = 1'b0;
++        pulse_cycle = dcyc + 1;
++        #(window_low);
++        dfi_rst_n = 1'b1;
++      end
++    join_none
++    after_fall = 0;
++    after_d2 = 0;
++    reads = 0;
++    sub = 0;
++    word = 0;
++    last_served = 0;
++    first_refused = 0;
++    last_refused = 0;
++    first_served = 0;
++    presented = 0;
++    refused = 0;
++    do begin
++      @(posedge hclk);
++      edge_time = $realtime;
++      if (edge_time > fall)
++        after_fall++;
++      if (edge_time > d2)
++        after_d2++;
++      #(hclk_ns * 0.3);
++
++      // Take the response to the read whose address phase was on this edge
++      if (presented) begin
++        expect_refused = after_fall >= 3 && after_d2 <= 4;
++        if (hreadyout === 1'b1 && hresp === 1'b0) begin
++          refused = 0;
++          read_sub.push_back(sub);
++          read_word.push_back(word);
++          read_value.push_back(hrdata);
++          read_at.push_back(dcyc);
++          read_since.push_back(after_fall >= 3 ? pulse_cycle : 0);
++          if (first_refused == 0)
++            last_served = after_fall;
++          else if (first_served == 0)
++            first_served = after_d2;
++        end else begin
++          if (hreadyout !== 1'b0 || hresp !== 1'b1)
++            fail($sformatf("round %0d: response hreadyout %b hresp %b to a status read", round, hreadyout, hresp));
++          refused = 1;
++          if (first_refused == 0)
++            first_refused = after_fall;
++          last_refused = after_d2;
++        end
++        if (refused && !expect_refused)
++          fail($sformatf("round %0d: %s read with its address phase on hclk edge %0d after the dfi_rst_n fall %s",
++                         round, status_name(sub, word), after_fall,
++                         $sformatf("(edge %0d after D2) got an ERROR response", after_d2)));
++        else if (!refused && expect_refused)
++          fail($sformatf("round %0d: %s read with its address phase on hclk edge %0d after the dfi_rst_n fall %s",
++                         round, status_name(sub, word), after_fall,
++                         $sformatf("(edge %0d after D2) was served", after_d2)));
++      end
++
++      // Present the next read, unless the first cycle of an ERROR response holds the bus
++      if ((presented && refused) || after_d2 >= 6) begin
++        ahb_drive_idle();
++        presented = 0;
++      end else begin
++        sub = reads % 2;
++        word = reads / 2 % 4;
++        bus_read(12'(sub == 0 ? 12'h100 : 12'h200) + 12'(4 * word));
++        reads++;
++        presented = 1;
++      end
++    end while (presented || after_d2 < 6);
++    repeat (2) @(posedge hclk);
++    $display("INFO round %0d: status reads served up to hclk edge %0d after the fall, refused from edge %0d %s",
++             round, last_served, first_refused, $sformatf("after the fall to edge %0d after D2", last_refused));
++    $display("INFO round %0d: status reads served again from hclk edge %0d after D2, %0d served reads in all", round,
++             first_served, read_value.size());
++
++    // Check the age of every word served, and that none after the window comes from before the reset
++    repeat (3) @(posedge dfi_clk);
++    foreach (read_value[i])
++      check_fresh(read_sub[i], read_word[i], read_value[i], read_at[i], read_since[i]);
++
++    // Check that the configuration transfer follows and traffic restarts
++    reload("after the timed dfi_rst_n");
++    traffic(0, GEN_A, 30, 1, 0);
++    traffic(1, GEN_A, 30, 1, 0);
++    case_end(0, 1);
++    case_end(1, 1);
++  endtask
++
++  // Hold hresetn for 3000 dfi_clk cycles in mid-traffic, with a parity alert
++  // on each subchannel every 600 cycles of it, or with a dfi_rst_n inside it.
++  // Then read the status words on every hclk edge from edge 5 after the
++  // release, and check each word that is not the cleared copy against the age
++  // bound until both subchannels have given one.
++  task automatic long_hreset_round(bit dfi_inside);
++    int recoveries [2];
++    int counted [2];
++    int first_edge [2];
++    int stale;
++    int edge_count;
++    int reads;
++    int words;
++    int sub;
++    int word;
++    bit presented;
++    int read_sub [$];
++    int read_word [$];
++    int read_at [$];
++    int read_edge [$];
++    logic [31:0] read_value [$];
++
++    // Count a parity alert on each subchannel before hresetn
++    for (int s = 0; s < 2; s++) begin
++      recoveries[s] = model[s].st_recoveries;
++      s_plan(s, 20, INJ_PAR, ON_ACT, 4, 30);
++      traffic(s, GEN_A, 1800, 1, 0);
++    end
++    wait_resume(0, recoveries[0], "alert before hresetn");
++    wait_resume(1, recoveries[1], "alert before hresetn");
++    @(posedge hclk);
++    #0.6;
++    hresetn = 1'b0;
++    for (int s = 0; s < 2; s++)
++      counted[s] = model[s].st_parity_hi;
++    $display("INFO cycle %0d: hresetn asserted in mid-traffic with %0d and %0d parity alerts counted", dcyc,
++             counted[0], counted[1]);
++
++    // Hold hresetn with an alert on each subchannel every 600 cycles, or a dfi_rst_n after the first 600
++    for (int step = 0; step < 5; step++) begin
++      if (dfi_inside && step == 1) begin
++        dfi_reset(20);
++        $display("INFO cycle %0d: dfi_rst_n released inside hresetn", dcyc);
++      end else if (!dfi_inside) begin
++        for (int s = 0; s < 2; s++)
++          if (agent[s].gen_left > 20)
++            s_plan(s, agent[s].gen_k + 4, INJ_PAR, ON_ACT, 4, 30);
++      end
++      wait_cycles(600);
++    end
++    if (!dfi_inside && (!agent_busy(0) || !agent_busy(1)))
++      fail("traffic ended during hresetn");
++    @(posedge hclk);
++    #0.5;
++    hresetn = 1'b1;
++    shadow_reset();
++    if (dfi_inside) begin
++      $display("INFO cycle %0d: hresetn released", dcyc);
++    end else begin
++      $display("INFO cycle %0d: hresetn released with %0d and %0d parity alerts counted", dcyc,
++               model[0].st_parity_hi, model[1].st_parity_hi);
++      if (model[0].st_parity_hi == counted[0] || model[1].st_parity_hi == counted[1])
++        fail("no parity alert counted during hresetn, so a status word from before it would pass as current");
++    end
++
++    // Read back to back from edge 5 after the release, the first edge without a wait state
++    words = dfi_inside ? 4 : 2;
++    first_edge = '{0, 0};
++    reads = 0;
++    edge_count = 4;
++    repeat (4) @(posedge hclk);
++    presented = 0;
++    forever begin
++      #(hclk_ns * 0.3);
++      if (presented) begin
++        if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
++          fail($sformatf("%s read on hclk edge %0d after hresetn: hreadyout %b hresp %b", status_name(sub, word),
++                         edge_count, hreadyout, hresp));
++          break;
++        end
++        if (hrdata !== 32'h0) begin
++          read_sub.push_back(sub);
++          read_word.push_back(word);
++          read_value.push_back(hrdata);
++          read_at.push_back(dcyc);
++          read_edge.push_back(edge_count);
++          if (first_edge[sub] == 0)
++            first_edge[sub] = edge_count;
++        end
++      end
++      if ((first_edge[0] > 0 && first_edge[1] > 0 && reads >= 16) || edge_count >= 400)
++        break;
++      sub = reads % 2;
++      word = (dfi_inside ? 0 : 1) + reads / 2 % words;
++      bus_read(12'(sub == 0 ? 12'h100 : 12'h200) + 12'(4 * word));
++      reads++;
++      presented = 1;
++      @(posedge hclk);
++      edge_count++;
++    end
++    ahb_drive_idle();
++    repeat (2) @(posedge hclk);
++    for (int s = 0; s < 2; s++)
++      if (first_edge[s] == 0)
++        fail($sformatf("no status word of subchannel %s other than the cleared copy in %0d hclk cycles after hresetn",
++                       s == 0 ? "A" : "B", edge_count));
++
++    // Check the words against the model's history
++    repeat (3) @(posedge dfi_clk);
++    stale = errors;
++    foreach (read_value[i]) begin
++      if (read_edge[i] == first_edge[read_sub[i]])
++        $display("INFO first status word after hresetn that is not the cleared copy: %s %h on hclk edge %0d",
++                 status_name(read_sub[i], read_word[i]), read_value[i], read_edge[i]);
++      check_fresh(read_sub[i], read_word[i], read_value[i], read_at[i]);
++    end
++    if (errors > stale)
++      fail($sformatf("%0d of %0d status words read after hresetn are older than the age bound", errors - stale,
++                     read_value.size()));
++
++    // Check that traffic goes on, after the configuration transfer if dfi_rst_n came inside hresetn
++    if (dfi_inside) begin
++      reload("after hresetn that outlasted dfi_rst_n");
++      traffic(0, GEN_A, 30, 1, 0);
++      traffic(1, GEN_A, 30, 1, 0);
++    end
++    case_end(0, 1);
++    case_end(1, 1);
++    check_status(0, 0);
++    check_status(1, 0);
++  endtask
++
    // Bank roles of a table round
    localparam int R_KEEP         = 0;
    localparam int R_KEEP_RW      = 1;
-@@ -5096,9 +5401,40 @@
+@@ -5096,9 +5716,40 @@
      case_end(1, 1);
    endtask
  
@@ -500,7 +830,7 @@
      shadow_reset();
      repeat (20) @(posedge hclk);
      hresetn <= 1'b1;
-@@ -5106,20 +5442,27 @@
+@@ -5106,20 +5757,27 @@
      dfi_rst_n = 1'b1;
      wait_ready("start");
      $display("INFO cycle %0d: both subchannels ready, run %s", dcyc, test_name);
