@@ -183,6 +183,7 @@ define bench_bad_input
 	@python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
 	  d["files"] = ["$(BENCH_SELFTEST)/$(1)/$(notdir $(2))" if f == "$(2)" else f for f in d["files"]]; \
 	  d["bench"]["plusargs"] = ["$(3)"]; json.dump(d, open("$(BENCH_SELFTEST)/$(1)/design.json", "w"), indent=2)'
+	@rm -rf $(BENCH_SELFTEST)/$(1)/tb
 	@echo "$(1): running $(3) on the bad input, logs in $(BENCH_SELFTEST)/$(1)"
 	@if $(MAKE) --no-print-directory bench BENCH_JSON=$(BENCH_SELFTEST)/$(1)/design.json \
 	    BENCH_BUILD=$(BENCH_SELFTEST)/$(1)/tb > $(BENCH_SELFTEST)/$(1)/bench.log 2>&1; then \
@@ -219,6 +220,7 @@ ci:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_EARLY_GROUPS) -j $(THREADS) --out $(BUILD)/signoff_ci
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(THREADS) --out $(ECO_BUILD)/signoff_ci
+	$(MAKE) --no-print-directory eco-bench-selftest
 	$(MAKE) flow-ci check-floorplan-selftest
 
 # Layout picture of the latest layout for the README, about 800 pixels tall in 32 colours
@@ -244,7 +246,7 @@ ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
 ECO_JSON := $(ECO_BUILD)/design.json
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) FINAL_PREREQ=eco-route
 
-.PHONY: eco eco-src eco-bench eco-synth eco-route eco-own-checks eco-handoff eco-bench-selftest
+.PHONY: eco eco-src eco-bench eco-synth eco-route eco-own-checks eco-handoff eco-bench-selftest eco-bad-inputs
 
 # Copy the RTL and testbench and apply the patches in order of their names
 eco-src:
@@ -288,6 +290,15 @@ eco-bench-selftest:
 	  grep -h -m 1 -E -- "$$expected" $(ECO_BEFORE)/tb/*.log || { echo "eco-bench-selftest: no line $$expected"; exit 1; }; \
 	done < tests/cases/eco_release_1_0.expect
 	@echo "eco-bench-selftest: the bench failed on release 1.0's RTL, as it must"
+	@$(MAKE) --no-print-directory eco-src
+	@$(MAKE) --no-print-directory eco-bad-inputs DESIGN_JSON=$(ECO_JSON)
+
+# Bad inputs of the patched copy: each sed script breaks rre_cdc.v of the copy
+comma := ,
+eco-bad-inputs:
+	$(call bench_bad_input,eco_status_take_stale,$(ECO_SRC)/rtl/rre_cdc.v,+test=resets)
+	$(call bench_bad_input,eco_window_start_late,$(ECO_SRC)/rtl/rre_cdc.v,+test=resets)
+	$(call bench_bad_input,eco_window_start_early,$(ECO_SRC)/rtl/rre_cdc.v,+test=resets$(comma)short_reset)
 
 # Hand-off folder of the ECO's layout, build/rre_eco/handoff
 eco-handoff: eco

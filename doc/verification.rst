@@ -53,6 +53,15 @@ Slower DDR5 speed grades run dfi_clk slower against the same 400 MHz hclk, so th
    * - ``+trace_from=C +trace_to=C``
      - Print the pins of both subchannels in these cycles.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the testbench by the patch ``eco/01_short_dfi_reset_bench.patch``, which ``make eco-src`` applies to a copy of ``tb/`` and ``design.json`` before the RTL patch, and ``make eco-bench`` runs the patched bench on the patched RTL. The patch adds the plusarg ``+hclk_ns=T`` (hclk period, default 2.5), which the hclk clock, the output samples, the age bound of the status words and the earliest first copy follow. ``+test=`` takes a comma-separated list of runs, and the bench resets both domains between them, because the sign-off command takes at most 12 entries. The entries are those of release 1.0, with latencies and registers sharing one, and with the new run short_reset added to the two resets entries and to the drain entry. A third resets entry runs hclk at 9.408 ns, eight times slower than dfi_clk.
+
+The run short_reset pulses dfi_rst_n low across exactly one rising edge of dfi_clk in mid-traffic on both subchannels, at several phases of hclk against dfi_clk. It reads a status word of each subchannel with its address phase on hclk edge 5 after D2, the first edge on which the specification serves it, and requires the cleared copy or a copy taken after the pulse, never the word from before it, which is non-zero by then. It requires that STATUS bit 1 read 1 in the window, that the configured bits fall and the automatic configuration follow, and that traffic restarts. The resets run now expects a status access to end with ERROR from hclk edge 3 after the fall of dfi_rst_n up to edge 4 after D2 and to be served from edge 5, at four phases, with dfi_rst_n held across one dfi_clk edge and across about eight hclk periods. It also holds hresetn for 3,000 dfi_clk cycles in mid-traffic, once with a parity alert every 600 cycles and once with a dfi_rst_n inside it, and requires the first status words read afterwards to lie within the age bound. The check that three cycles pass from an accepted row to the pins now also needs dfi_rst_n high on the three edges before it.
+
+``make eco-bench-selftest`` runs the bench patch on release 1.0's RTL, which must fail with the lines of ``tests/cases/eco_release_1_0.expect`` (run r21), and runs the patched bench on three bad inputs of the patched ``rre_cdc.v``: the status word taken only when a request starts, as in release 1.0 (``eco_status_take_stale``), one more flop after the running synchronizer (``eco_window_start_late``), and the held reset taken around that synchronizer (``eco_window_start_early``).
+
 Bad inputs
 ----------
 
