@@ -261,5 +261,32 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 0
      - 10,690
+   * - :doc:`r21_short_reset_bench_on_release_1_0`
+     - 2def22a+
+     - bench only, fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`r22_first_eco`
+     - 0a1debb
+     - ECO, sign-off groups, fails
+     - +107.9
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 10,691
+   * - :doc:`r23_eco_after_review`
+     - dfcf6da
+     - ECO, sign-off
+     - +107.9
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 10,691
 
 The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept.
