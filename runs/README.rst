@@ -262,7 +262,7 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 10,690
    * - :doc:`r21_short_reset_bench_on_release_1_0`
-     - 2def22a+
+     - d87c246
      - bench only, fails
      - 
      - 
