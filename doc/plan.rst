@@ -227,7 +227,7 @@ dfi_clk and hclk are asynchronous. Each domain's root passes an ``rre_clock_mux`
 
 The dfi_clk tree must reach every register and macro clock pin within 350 ps of insertion delay and 80 ps of skew. The farthest sink lies about 210 um from the root at the middle of the west edge. The macros' clock pins are left off the tree while it is built and joined to the register tree afterwards. Registers on port paths stay within 30 ps of the mean arrival at SS and FF, so no useful skew is spent there.
 
-dfi_rst_n and hresetn are asserted asynchronously and released through ``rre_reset_sync``, whose flip-flops (DFFASRHQNx1) are the only ones with an asynchronous reset and the only ones outside the scan chains. In test mode they are bypassed from the reset ports. Every other flip-flop has a synchronous reset or none.
+dfi_rst_n and hresetn are asserted asynchronously and released through ``rre_reset_sync``, whose flip-flops (DFFASRHQNx1) are the only ones with an asynchronous reset and the only ones outside the scan chains. In test mode they are bypassed from the reset ports. Every other flip-flop has a synchronous reset or none. In release 1.1 a third ``rre_reset_sync`` on hclk (u_dfi_reset_hclk) is set asynchronously by the synchronized dfi_clk reset and released by hclk. Its output passes the existing two-flip-flop synchronizer into the register block, so that every reset of the dfi_clk domain reaches the register block at any ratio of the clocks. Its set path from u_dfi_reset_sync is a crossing, bounded like the others at 1,176 ps.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
