@@ -3,7 +3,7 @@ Integration
 
 ``rre`` is one flat hard block in the ASAP7 kit that sits between the memory scheduler and the DFI port of one DDR5 PHY with two 40-bit subchannels. The chip places twelve copies, each beside its PHY, with the DFI pins on the block's west edge facing the PHY and the scheduler pins on its east edge facing the scheduler. Its behaviour at the pins and in the registers is given in the specification *Interface*, and its structure, clocks and budgets in the *Implementation plan*.
 
-The figures of the layout on this page come from the closing run r19 of release 1.0 and are collected in the table of section Figures. A figure from another run or from the testbench is marked with its source. Release 1.1 is release 1.0 with an ECO of eight cells in the place of fillers (*README*, and run r23). Its layout keeps every pin, the outline and every placed cell of release 1.0, and its sign-off figures agree with those of r19 to within 0.2 ps of slack and 0.1 ps of clock insertion. Its hand-off folder is built with ``make eco-handoff`` in ``build/rre_eco/handoff``, with the same files as release 1.0's.
+The figures of the layout on this page come from the closing run r19 of release 1.0 and are collected in the table of section Figures. A figure from another run or from the testbench is marked with its source. Release 1.1 is release 1.0 with an ECO of eight cells in the place of fillers (the README and run r23). Its layout keeps every pin, the outline and every placed cell of release 1.0, and its sign-off figures agree with those of r19 to within 0.2 ps of slack and 0.1 ps of clock insertion. Its hand-off folder is built with ``make eco-handoff`` in ``build/rre_eco/handoff``, with the same files as release 1.0's.
 
 Hand-off folder
 ---------------

@@ -288,5 +288,14 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 0
      - 10,691
+   * - :doc:`r24_release_1_1`
+     - b513d9f
+     - sign-off of both layouts, release
+     - +107.9
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 10,691
 
 The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept.

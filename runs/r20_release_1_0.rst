@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran in a fresh clone of commit c2abd1a, tagged v1.0, followed by
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` ran in a fresh clone of commit c2abd1a (release 1.0, named by its commit, since a clone carries no tags), followed by
 ``make handoff RUN=r20``. The commit holds the design of :doc:`r19_closing_signoff`, the figures that run recorded,
 the shift constraints that skip their exception around a timing model, the guarded shift models, and the bench case
 that kills mutant 13. The layout came out identical to that of r19, DEF for DEF. The run took 26 minutes and ended::

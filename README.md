@@ -4,11 +4,11 @@
 
 ![Layout of rre](doc/images/layout.png)
 
-The picture shows the routed block of release 1.1 (run @RUN@) (die 125.6 x 198.2 um) with its macros outlined, the placed cells in grey and the clock wires in colour, without signal and supply wires. Subchannel A takes the north half and B the south, each with its six 128x64 window macros in two columns facing the DFI pins on the west edge, and its 64x28 checkpoint in the east centre. The dfi_clk mux sits at the middle of the west edge and the hclk mux at the north edge.
+The picture shows the routed block of release 1.1 (run r24) (die 125.6 x 198.2 um) with its macros outlined, the placed cells in grey and the clock wires in colour, without signal and supply wires. Subchannel A takes the north half and B the south, each with its six 128x64 window macros in two columns facing the DFI pins on the west edge, and its 64x28 checkpoint in the east centre. The dfi_clk mux sits at the middle of the west edge and the hclk mux at the north edge.
 
 ## Status
 
-Release 1.1 is the block's current layout. It is release 1.0 changed by an ECO on release 1.0's routed database, so that the register block sees every reset of the dfi_clk domain. Release 1.0 (commit c2abd1a) stays buildable from the same checkout, because the ECO leaves its RTL, testbench and scripts as they are. Release 1.1 is signed off at commit @RELEASE@: the release run @RUN@ (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, records in `runs/`) ended SIGNOFF PASS for both sign-off configurations, release 1.0's `rre` and the ECO's `rre_eco`, and the project's seven own checks passed on both layouts. Every figure below comes from that run unless its row names another.
+Release 1.1 is the block's current layout. It is release 1.0 changed by an ECO on release 1.0's routed database, so that the register block sees every reset of the dfi_clk domain. Release 1.0 (commit c2abd1a) stays buildable from the same checkout, because the ECO leaves its RTL, testbench and scripts as they are. Release 1.1 is signed off at commit b513d9f: the release run r24 (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, records in `runs/`) ended SIGNOFF PASS for both sign-off configurations, release 1.0's `rre` and the ECO's `rre_eco`, and the project's seven own checks passed on both layouts. Every figure below comes from that run unless its row names another.
 
 ### What changed in release 1.1, and why
 
@@ -22,21 +22,21 @@ The change is two patches in `eco/` (the bench first, then the RTL), which `make
 
 | Target | Specification | Measured, release 1.1 | Run, commit |
 |---|---|---|---|
-| Throughput | 4 slots and 320 + 320 bits per subchannel every cycle | 100% (bench figure throughput_pct) | @RUN@, @RELEASE@ |
-| Setup, func and shift, SS and FF with 5% OCV | no negative slack | func +107.9 ps at SS, +255.4 ps at FF; shift +6.36 ns at SS | @RUN@, @RELEASE@ |
-| Hold, func and shift, SS and FF | no negative slack | worst +12.3 ps (FF, both modes) | @RUN@, @RELEASE@ |
-| Hold at TT | no negative slack | +19.8 ps func, +22.8 ps shift (own check) | @RUN@, @RELEASE@ |
-| Hold buffers and delay cells | at most 10% of standard-cell area | 4.05% (own check) | @RUN@, @RELEASE@ |
-| dfi_clk insertion delay | at most 350 ps | 295.4 ps at SS, 186.0 ps at FF (own check) | @RUN@, @RELEASE@ |
-| dfi_clk skew | at most 80 ps | 37.8 ps at SS, 29.2 ps at FF (own check) | @RUN@, @RELEASE@ |
-| Port registers against the mean clock arrival | within 30 ps | 15.5 ps at SS, 12.7 ps at FF (own check) | @RUN@, @RELEASE@ |
-| SLVT cells | at most 25% of cells | 0% (own check) | @RUN@, @RELEASE@ |
-| Static IR drop | 2% per rail | VDD 1.02% | @RUN@, @RELEASE@ |
-| Die area (die_area_um2) | at most 24,900 um2 | 24,892 um2 (125.604 x 198.180 um), unchanged by the ECO | @RUN@, @RELEASE@ |
-| Utilization | 52% at RTL freeze, which fixed the outline | 52.2% at freeze (r09); 60.2% at floorplan (r16) and 65.2% after routing | @RUN@, @RELEASE@ |
-| Placed cells | about 50,000 | 67,632 with SB_DEPTH 48 | @RUN@, @RELEASE@ |
-| Mutants, coverage | 26 of 30, 14 of 20; 90% of lines and branches | 30 of 30, 19 of 20; 99.8% and 99.1% | @RUN@, @RELEASE@ |
-| ECO goals | cells added at most 10; moved, removed and resized 0; nets rerouted at most 18 | 8; 0, 0, 0; 16 | @RUN@, @RELEASE@ |
+| Throughput | 4 slots and 320 + 320 bits per subchannel every cycle | 100% (bench figure throughput_pct) | r24, b513d9f |
+| Setup, func and shift, SS and FF with 5% OCV | no negative slack | func +107.9 ps at SS, +255.4 ps at FF; shift +6.36 ns at SS | r24, b513d9f |
+| Hold, func and shift, SS and FF | no negative slack | worst +12.3 ps (FF, both modes) | r24, b513d9f |
+| Hold at TT | no negative slack | +19.8 ps func, +22.8 ps shift (own check) | r24, b513d9f |
+| Hold buffers and delay cells | at most 10% of standard-cell area | 4.05% (own check) | r24, b513d9f |
+| dfi_clk insertion delay | at most 350 ps | 295.4 ps at SS, 186.0 ps at FF (own check) | r24, b513d9f |
+| dfi_clk skew | at most 80 ps | 37.8 ps at SS, 29.2 ps at FF (own check) | r24, b513d9f |
+| Port registers against the mean clock arrival | within 30 ps | 15.5 ps at SS, 12.7 ps at FF (own check) | r24, b513d9f |
+| SLVT cells | at most 25% of cells | 0% (own check) | r24, b513d9f |
+| Static IR drop | 2% per rail | VDD 1.02%, VSS 0.96% | r24, b513d9f |
+| Die area (die_area_um2) | at most 24,900 um2 | 24,892 um2 (125.604 x 198.180 um), unchanged by the ECO | r24, b513d9f |
+| Utilization | 52% at RTL freeze, which fixed the outline | 52.2% at freeze (r09); 60.2% at floorplan (r16) and 65.2% after routing | r24, b513d9f |
+| Placed cells | about 50,000 | 67,632 with SB_DEPTH 48 | r24, b513d9f |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% of lines and branches | 30 of 30, 19 of 20; 99.8% and 99.1% | r24, b513d9f |
+| ECO goals | cells added at most 10; moved, removed and resized 0; nets rerouted at most 18 | 8; 0, 0, 0; 16 | r24, b513d9f |
 
 Closed: the specification and review table (design review cases 1 to 42), the protocol models, the reference model and the self-checking bench with the patch of release 1.1, synthesis with scan, the floorplan, clock trees, routing, the power grid, the GDS, the ECO, the hand-off folders of both releases with their timing models and their read-back, and every check of the sign-off command and the own checks of hold share, SLVT share, clock tree, TT hold, scan shift, reset and the scan flops' function on both layouts. `signoff/pending` is empty.
 
@@ -46,13 +46,13 @@ Open: the write-after-read distance of PAR_LAT_MAX + 3 rows stays a rule for the
 
 A fresh clone has no tags, so each release is named by its commit.
 
-Release 1.1 is commit @RELEASE@. To rebuild it, its sign-off and its hand-off folder:
+Release 1.1 is commit b513d9f. To rebuild it, its sign-off and its hand-off folder:
 
-    git checkout @RELEASE@
+    git checkout b513d9f
     make signoff SIGNOFF_FLAGS=--release THREADS=8
-    make eco-handoff RUN=@RUN@ THREADS=8
+    make eco-handoff RUN=r24 THREADS=8
 
-`make signoff` builds release 1.0's layout in `build/rre`, then the ECO's layout in `build/rre_eco`, and signs off both. `build/rre_eco/handoff/` then holds release 1.1's GDS, LEF, netlist, a SPEF of each corner, the SDC of each mode, a timing model of each mode at SS, TT and FF, the hold-cell and TT hold reports, the clock tree, pin and scan chain reports, the read-back of the timing models against the flat layout and a manifest of every file with its commit and run. The [integration notes](doc/integration.rst) tell you how to use them, and runs/@RUNFILE@ lists the manifest.
+`make signoff` builds release 1.0's layout in `build/rre`, then the ECO's layout in `build/rre_eco`, and signs off both. `build/rre_eco/handoff/` then holds release 1.1's GDS, LEF, netlist, a SPEF of each corner, the SDC of each mode, a timing model of each mode at SS, TT and FF, the hold-cell and TT hold reports, the clock tree, pin and scan chain reports, the read-back of the timing models against the flat layout and a manifest of every file with its commit and run. The [integration notes](doc/integration.rst) tell you how to use them, and runs/r24_release_1_1.rst lists the manifest.
 
 Release 1.0 is commit c2abd1a, signed off by run r20 (`SIGNOFF PASS rre: 29 passed`). To rebuild it and its hand-off folder, `build/rre/handoff/`:
 
