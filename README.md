@@ -68,7 +68,7 @@ The test command, which CI runs on every landing, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks on release 1.0, applies the ECO's patches to a copy and runs the lock, design and bench checks of the ECO's configuration on it, then synthesis, the floorplan and placement with their checks, the equivalence of the placed netlist with the RTL, the sign-off command's early checks on the placed design, and the floorplan check with its failing case. Other targets: `make bench` and `make bench-verilator` run the testbench in the four-state and two-state simulators, `make bench-selftest` runs it on the bad inputs in `tests/cases`, which it must fail, `make model` runs the protocol models (not in CI, about 5 minutes and 12 GB), `make final views` builds the layout to GDS and the hand-off views, `make own-checks` runs the own checks, `make report-paths` lists the worst setup and hold path of each class of paths in both modes, `make picture` draws the layout above, and `make signoff` does all of that and runs the whole sign-off of both releases (about 75 minutes on 8 cores). For the ECO: `make eco-bench` runs the patched bench, `make eco-bench-selftest` runs the bench patch on release 1.0's RTL, which it must fail, `make eco` builds the ECO's layout and views, `make eco-own-checks` runs the own checks on it, and `make eco-handoff RUN=NAME` builds its hand-off folder. `make handoff RUN=NAME` adds the hand-off reports, the read-back of the timing models and the manifest to the folder of the views, `build/rre/handoff`.
+It runs the sign-off command's lock, design, bench, mutant and coverage checks on release 1.0, applies the ECO's patches to a copy and runs the lock, design and bench checks of the ECO's configuration on it, runs the ECO's bench on release 1.0's RTL and on three bad inputs of the patched RTL, all of which it must fail, then synthesis, the floorplan and placement with their checks, the equivalence of the placed netlist with the RTL, the sign-off command's early checks on the placed design, and the floorplan check with its failing case. Other targets: `make bench` and `make bench-verilator` run the testbench in the four-state and two-state simulators, `make bench-selftest` runs it on the bad inputs in `tests/cases`, which it must fail, `make model` runs the protocol models (not in CI, about 5 minutes and 12 GB), `make final views` builds the layout to GDS and the hand-off views, `make own-checks` runs the own checks, `make report-paths` lists the worst setup and hold path of each class of paths in both modes, `make picture` draws the layout above, and `make signoff` does all of that and runs the whole sign-off of both releases (51 minutes on 8 cores in run r24). For the ECO: `make eco-bench` runs the patched bench, `make eco-bench-selftest` runs the bench patch on release 1.0's RTL and on the bad inputs, which it must fail, `make eco` builds the ECO's layout and views, `make eco-own-checks` runs the own checks on it, and `make eco-handoff RUN=NAME` builds its hand-off folder. `make handoff RUN=NAME` adds the hand-off reports, the read-back of the timing models and the manifest to the folder of the views, `build/rre/handoff`.
 
 The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures, Verilator, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Build products go to `build/`.
 
