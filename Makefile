@@ -195,6 +195,26 @@ define bench_bad_input
 	@echo "$(1): the bench failed on the bad input, as it must"
 endef
 
+# $(1) case, whose patch tests/cases/$(1).patch changes the RTL, $(2) plusargs of the run
+define bench_bad_patch
+	@rm -rf $(BENCH_SELFTEST)/$(1) && mkdir -p $(BENCH_SELFTEST)/$(1)
+	cp -r rtl $(BENCH_SELFTEST)/$(1)/
+	patch -s -d $(BENCH_SELFTEST)/$(1) -p1 --no-backup-if-mismatch < tests/cases/$(1).patch
+	@python3 -c 'import json, os; d = json.load(open("$(DESIGN_JSON)")); \
+	  d["files"] = [os.path.join("$(BENCH_SELFTEST)/$(1)", f) if f.startswith("rtl/") else f for f in d["files"]]; \
+	  d["bench"]["plusargs"] = ["$(2)"]; json.dump(d, open("$(BENCH_SELFTEST)/$(1)/design.json", "w"), indent=2)'
+	@echo "$(1): running $(2) on the patched RTL, logs in $(BENCH_SELFTEST)/$(1)"
+	@if $(MAKE) --no-print-directory bench BENCH_JSON=$(BENCH_SELFTEST)/$(1)/design.json \
+	    BENCH_BUILD=$(BENCH_SELFTEST)/$(1)/tb > $(BENCH_SELFTEST)/$(1)/bench.log 2>&1; then \
+	  echo "$(1): the bench passed a bad input"; exit 1; \
+	fi
+	@while read -r expected; do \
+	  grep -h -m 1 -E -- "$$expected" $(BENCH_SELFTEST)/$(1)/tb/*.log || { echo "$(1): no line $$expected"; exit 1; }; \
+	done < tests/cases/$(1).expect
+	@echo "$(1): the bench failed on the bad input, as it must"
+endef
+
+comma := ,
 .PHONY: bench-selftest
 bench-selftest:
 	$(call bench_bad_input,first_access_ignored,rtl/rre_csr.v,+test=resets)
@@ -212,15 +232,16 @@ bench-selftest:
 	$(call bench_bad_input,bench_discard_all,rtl/rre_scoreboard.v,+test=crc)
 	$(call bench_bad_input,bench_tracker_only,rtl/rre_scoreboard.v,+test=limits)
 	$(call bench_bad_input,bench_mux_mode_stuck,rtl/rre_clock_mux.v,+test=resets)
+	$(call bench_bad_input,eco_status_take_stale,rtl/rre_cdc.v,+test=resets)
+	$(call bench_bad_input,eco_window_start_late,rtl/rre_cdc.v,+test=resets)
+	$(call bench_bad_input,eco_window_start_early,rtl/rre_cdc.v,+test=resets$(comma)short_reset)
+	$(call bench_bad_patch,eco_release_1_0,+test=resets$(comma)short_reset)
 
 # Checks of every landing: lock, design, bench, mutants and coverage, then the flow through placement
 SIGNOFF_EARLY_GROUPS := lock,design,bench,mutants,coverage
 
 ci:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_EARLY_GROUPS) -j $(THREADS) --out $(BUILD)/signoff_ci
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j $(THREADS) --out $(ECO_BUILD)/signoff_ci
-	$(MAKE) --no-print-directory eco-bench-selftest
 	$(MAKE) flow-ci check-floorplan-selftest
 
 # Layout picture of the latest layout for the README, about 800 pixels tall in 32 colours
@@ -236,84 +257,11 @@ include scripts/checks.mk
 # Reports, Liberty read-back and manifest of the hand-off folder
 include scripts/handoff.mk
 
-# ECO of release 1.0
-# The patches in eco/ change a copy of the RTL and testbench. The ECO script changes the routed database of release
-# 1.0 in build/rre, and the ECO's layout and views are built from it in build/rre_eco by the stages of the release.
-RELEASE_BUILD := build/$(TOP)
-ECO_BUILD ?= build/$(TOP)_eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_JSON := $(ECO_BUILD)/design.json
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) FINAL_PREREQ=eco-route
-
-.PHONY: eco eco-src eco-bench eco-synth eco-route eco-own-checks eco-handoff eco-bench-selftest eco-bad-inputs
-
-# Copy the RTL and testbench and apply the patches in order of their names
-eco-src:
-	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	@cp -r rtl tb models design.json $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco-src: applying $$patch"; \
-	  patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_JSON)
-
-eco-bench: eco-src
-	$(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_JSON) BENCH_BUILD=$(ECO_BUILD)/tb
-
-eco-synth: eco-src
-	$(ECO_MAKE) synth
-
-# Change the routed database of release 1.0 into the ECO's routed database
-ECO_CMD = $(TIMING_ENV) LOAD_DB=$(RELEASE_BUILD)/final/$(TOP).odb STAGE_DIR=$(BUILD)/route $(PNR_RUN) flow/eco.tcl
-ECO_INPUTS = $(RELEASE_BUILD)/final/$(TOP).odb $(MODE_SDCS) $(FLOW_SCRIPTS) flow/eco.tcl flow/report.tcl
-eco-route:
-	$(call stage,route,$(ECO_INPUTS),$(BUILD)/route/$(TOP).odb,$(ECO_CMD))
-
-# Release 1.0's layout, then the ECO's layout and views
-eco: final eco-synth
-	$(ECO_MAKE) views
-
-eco-own-checks:
-	$(ECO_MAKE) own-checks
-
-# The bench patch alone on release 1.0's RTL must fail with the lines of tests/cases/eco_release_1_0.expect
-ECO_BEFORE := $(ECO_BUILD)_before
-eco-bench-selftest:
-	@$(MAKE) --no-print-directory eco-src ECO_PATCHES=$(firstword $(ECO_PATCHES)) ECO_BUILD=$(ECO_BEFORE)
-	@echo "eco-bench-selftest: running the bench of $(firstword $(ECO_PATCHES)) on release 1.0's RTL"
-	@if $(MAKE) --no-print-directory bench BENCH_JSON=$(ECO_BEFORE)/design.json BENCH_BUILD=$(ECO_BEFORE)/tb \
-	    > $(ECO_BEFORE)/bench.log 2>&1; then \
-	  echo "eco-bench-selftest: the bench passed release 1.0"; exit 1; \
-	fi
-	@while read -r expected; do \
-	  grep -h -m 1 -E -- "$$expected" $(ECO_BEFORE)/tb/*.log || { echo "eco-bench-selftest: no line $$expected"; exit 1; }; \
-	done < tests/cases/eco_release_1_0.expect
-	@echo "eco-bench-selftest: the bench failed on release 1.0's RTL, as it must"
-	@$(MAKE) --no-print-directory eco-src
-	@$(MAKE) --no-print-directory eco-bad-inputs DESIGN_JSON=$(ECO_JSON)
-
-# Bad inputs of the patched copy: each sed script breaks rre_cdc.v of the copy
-comma := ,
-eco-bad-inputs:
-	$(call bench_bad_input,eco_status_take_stale,$(ECO_SRC)/rtl/rre_cdc.v,+test=resets)
-	$(call bench_bad_input,eco_window_start_late,$(ECO_SRC)/rtl/rre_cdc.v,+test=resets)
-	$(call bench_bad_input,eco_window_start_early,$(ECO_SRC)/rtl/rre_cdc.v,+test=resets$(comma)short_reset)
-
-# Hand-off folder of the ECO's layout, build/rre_eco/handoff
-eco-handoff: eco
-	$(ECO_MAKE) handoff
-
-# Whole sign-off of release 1.0's layout in BUILD and of the ECO's layout, each followed by the own checks; all
-# always run
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv; ECO_SIGNOFF_FLAGS are the ECO's
+# Whole sign-off of the layout, followed by the own checks; all always run
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-signoff: final views eco
+signoff: final views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -D build=$(ECO_BUILD) -D release=$(BUILD) -j $(THREADS) $(ECO_SIGNOFF_FLAGS) \
-	  || status=1; \
-	$(ECO_MAKE) own-checks || status=1; \
 	exit $$status

@@ -64,17 +64,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers",
+      "+test=latencies,registers",
       "+test=parity",
       "+test=crc",
       "+test=retry",
       "+test=straddle",
       "+test=limits",
-      "+test=resets",
-      "+test=resets +period_ns=2.6",
+      "+test=resets,short_reset",
+      "+test=resets,short_reset +period_ns=2.6",
+      "+test=resets,short_reset +hclk_ns=9.408",
       "+test=tables",
-      "+test=latencies",
-      "+test=drain +period_ns=2.0"
+      "+test=drain,short_reset +period_ns=2.0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -111,6 +111,19 @@ module rre (
         .rst_out_n (hrst_sync_n)
     );
 
+    // Hold each dfi_clk reset for hclk
+    // The synchronized dfi_clk reset sets this synchronizer asynchronously, so
+    // that hclk sees a reset of the dfi_clk domain however short it is and
+    // whatever the ratio of the clocks.
+    wire dfi_reset_held_n;
+
+    rre_reset_sync u_dfi_reset_hclk (
+        .clk       (hclk_root),
+        .rst_in_n  (dfi_rst_sync_n),
+        .test_mode (test_mode),
+        .rst_out_n (dfi_reset_held_n)
+    );
+
     // Declare the transfer nets
     wire [116:0] cfg_hold;
     wire         xfer_start;
@@ -213,6 +226,7 @@ module rre (
         .fatal_sync        (fatal_sync_a),
         .configured_sync   (configured_sync_a),
         .dfi_running       (dfi_running_a),
+        .dfi_reset_held_n  (dfi_reset_held_n),
         .clk               (dfi_root),
         .rst_n             (dfi_rst_sync_n),
         .cfg_valid         (cfg_valid_a),
@@ -247,6 +261,7 @@ module rre (
         .fatal_sync        (fatal_sync_b),
         .configured_sync   (configured_sync_b),
         .dfi_running       (dfi_running_b),
+        .dfi_reset_held_n  (dfi_reset_held_n),
         .clk               (dfi_root),
         .rst_n             (dfi_rst_sync_n),
         .cfg_valid         (cfg_valid_b),

@@ -11,6 +11,7 @@ module rre_cdc (
     output wire         fatal_sync,
     output wire         configured_sync,
     output wire         dfi_running,
+    input  wire         dfi_reset_held_n,
 
     input  wire         clk,
     input  wire         rst_n,
@@ -202,8 +203,12 @@ module rre_cdc (
         end
     end
 
+    // Take the status again in every cycle until the request is acknowledged,
+    // so that a request that waits out hresetn still carries a current word.
+    wire status_refresh = !status_state[1] && !status_ack_seen;
+
     always @(posedge clk) begin
-        if (status_take)
+        if (status_refresh)
             status_held <= status;
     end
 
@@ -249,7 +254,7 @@ module rre_cdc (
     rre_sync u_running_sync (
         .clk   (hclk),
         .rst_n (hrst_n),
-        .d     (rst_n),
+        .d     (dfi_reset_held_n),
         .q     (dfi_running)
     );
 

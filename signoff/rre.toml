@@ -65,11 +65,13 @@ to = ["u_hreset_sync.u_first", "u_hreset_sync.u_second"]
 modes = ["func"]
 reason = "hclk reset, asserted asynchronously and released through the reset synchronizer"
 
+# The synchronized dfi_clk reset also sets an hclk reset synchronizer asynchronously, so that hclk sees every reset
+# of the dfi_clk domain.
 [[crossing]]
 scheme = "reset"
 from = ["u_dfi_reset_sync.u_second"]
 modes = ["func"]
-reason = "the synchronized dfi_clk reset, brought into hclk through a synchronizer so that the register block knows the dfi_clk domain is in reset"
+reason = "the synchronized dfi_clk reset, asserted asynchronously into the hclk reset synchronizer u_dfi_reset_hclk, whose output reaches the register block through one more synchronizer"
 
 # Inputs that a simple AHB-Lite slave with 15-bit fields does not use
 [[allow]]

@@ -1,5 +1,5 @@
 # Pass the running level through one more flop, so that the register block treats the dfi_clk domain as in reset one hclk edge late
-# file build/rre_eco/src/rtl/rre_cdc.v
+# file rtl/rre_cdc.v
 # run resets
 s/^    output wire         dfi_running,/    output reg          dfi_running,/
 s/^        \.q     (dfi_running)/        .q     (dfi_running_early)/
