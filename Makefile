@@ -10,7 +10,11 @@ MACROS := fakeram7_128x64 fakeram7_64x28
 SDC := constraints/$(TOP)_$(MODE).sdc
 MODES := func shift
 MODE_SDCS := $(foreach mode,$(MODES),constraints/$(TOP)_$(mode).sdc)
+GRADE_FILE := constraints/rre_grades.tcl
 DESIGN_JSON ?= design.json
+# Speed grade whose constraints the flow closes: DDR5-8000, whose budgets are the stricter ones
+# (constraints/rre_grades.tcl)
+RRE_GRADE ?= 8000
 
 include tools/tools.mk
 
@@ -28,7 +32,8 @@ SS_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl
-FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) MACROS="$(MACROS)" SDC_FILE=$(SDC)
+FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) MACROS="$(MACROS)" SDC_FILE=$(SDC) \
+  RRE_GRADE=$(RRE_GRADE)
 # Stages from the clock tree on time every mode at the slow and fast corners
 TIMING_ENV := $(FLOW_ENV) CORNERS="SS FF" MODES="$(MODES)" SDC_FILES="$(MODE_SDCS)"
 
@@ -57,32 +62,50 @@ design-files:
 	@for file in $(RTL_FILES); do test -f $$file || { echo "missing RTL file $$file"; exit 1; }; done
 
 SYNTH_CMD = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) MACROS="$(MACROS)" SDC_FILE=$(SDC) \
+  RRE_GRADE=$(RRE_GRADE) \
   RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" SYNTH_DIR=$(BUILD)/synth $(SYNTH_RUN)
 synth: design-files
-	$(call stage,synth,$(RTL_FILES) $(SDC) $(SYNTH_FILES) $(DESIGN_JSON),$(BUILD)/synth/$(TOP).v,$(SYNTH_CMD))
+	$(call stage,synth,$(RTL_FILES) $(SDC) $(GRADE_FILE) $(SYNTH_FILES) $(DESIGN_JSON),$(BUILD)/synth/$(TOP).v,$(SYNTH_CMD))
+
+# Release 1.0's footprint
+# The floorplan of release 1.0, built from its commit, holds the outline and the pins that later layouts keep. Its DEF
+# starts the sign-off's frozen check, and its pins give the pin table of the floorplan (make pin-table).
+FOOTPRINT_COMMIT := c2abd1a
+FOOTPRINT_SRC := $(BUILD)/footprint/src
+FOOTPRINT_CMD = rm -rf $(FOOTPRINT_SRC) && mkdir -p $(FOOTPRINT_SRC) && \
+  git archive $(FOOTPRINT_COMMIT) | tar -x -C $(FOOTPRINT_SRC) && \
+  env -u MAKEFLAGS -u MAKELEVEL $(MAKE) -C $(FOOTPRINT_SRC) floorplan THREADS=$(THREADS) && \
+  cp $(FOOTPRINT_SRC)/build/rre/floorplan/rre.def $(BUILD)/footprint/rre.def
+.PHONY: footprint pin-table
+footprint:
+	$(call stage,footprint,/dev/null,$(BUILD)/footprint/rre.def,$(FOOTPRINT_CMD))
+
+pin-table: footprint
+	python3 scripts/pin_table.py $(BUILD)/footprint/rre.def flow/rre_pins.tsv \
+	  --source "the floorplan of release 1.0, commit $(FOOTPRINT_COMMIT) (make pin-table)"
 
 FLOORPLAN_CMD = $(FLOW_ENV) NETLIST=$(BUILD)/synth/$(TOP).v STAGE_DIR=$(BUILD)/floorplan $(PNR_RUN) flow/floorplan.tcl
-FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(SDC) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl
+FLOORPLAN_INPUTS = $(BUILD)/synth/$(TOP).v $(SDC) $(GRADE_FILE) $(FLOW_SCRIPTS) flow/floorplan.tcl flow/pdn.tcl flow/rre_pins.tsv
 floorplan: synth
 	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(BUILD)/floorplan/$(TOP).odb,$(FLOORPLAN_CMD))
 
 PLACE_CMD = $(FLOW_ENV) LOAD_DB=$(BUILD)/floorplan/$(TOP).odb STAGE_DIR=$(BUILD)/place $(PNR_RUN) flow/place.tcl
-PLACE_INPUTS = $(BUILD)/floorplan/$(TOP).odb $(SDC) $(FLOW_SCRIPTS) flow/place.tcl flow/report.tcl
+PLACE_INPUTS = $(BUILD)/floorplan/$(TOP).odb $(SDC) $(GRADE_FILE) $(FLOW_SCRIPTS) flow/place.tcl flow/report.tcl
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(BUILD)/place/$(TOP).odb,$(PLACE_CMD))
 
 CTS_CMD = $(TIMING_ENV) LOAD_DB=$(BUILD)/place/$(TOP).odb STAGE_DIR=$(BUILD)/cts $(PNR_RUN) flow/cts.tcl
-CTS_INPUTS = $(BUILD)/place/$(TOP).odb $(MODE_SDCS) $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl flow/clock_report.tcl
+CTS_INPUTS = $(BUILD)/place/$(TOP).odb $(MODE_SDCS) $(GRADE_FILE) $(FLOW_SCRIPTS) flow/cts.tcl flow/report.tcl flow/clock_report.tcl
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(BUILD)/cts/$(TOP).odb,$(CTS_CMD))
 
 ROUTE_CMD = $(TIMING_ENV) LOAD_DB=$(BUILD)/cts/$(TOP).odb STAGE_DIR=$(BUILD)/route $(PNR_RUN) flow/route.tcl
-ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb $(MODE_SDCS) $(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl
+ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb $(MODE_SDCS) $(GRADE_FILE) $(FLOW_SCRIPTS) flow/route.tcl flow/report.tcl
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(BUILD)/route/$(TOP).odb,$(ROUTE_CMD))
 
 FINAL_CMD = $(TIMING_ENV) LOAD_DB=$(BUILD)/route/$(TOP).odb STAGE_DIR=$(BUILD)/final $(PNR_RUN) flow/final.tcl
-FINAL_INPUTS = $(BUILD)/route/$(TOP).odb $(MODE_SDCS) $(FLOW_SCRIPTS) flow/final.tcl flow/report.tcl flow/clock_report.tcl
+FINAL_INPUTS = $(BUILD)/route/$(TOP).odb $(MODE_SDCS) $(GRADE_FILE) $(FLOW_SCRIPTS) flow/final.tcl flow/report.tcl flow/clock_report.tcl
 STREAM_CMD = $(KLAYOUT) -zz -r flow/stream_gds.py -rd layout_def=$(BUILD)/final/$(TOP).def \
   -rd output=$(BUILD)/final/$(TOP).gds -rd platform=$(PLATFORM_DIR) -rd macros="$(MACROS)"
 # The ECO's layout takes its routed database from the ECO script in place of the route stage
@@ -93,14 +116,16 @@ final: $(FINAL_PREREQ)
 
 # Hand-off views: a timing model of each mode and corner and a SPEF of each corner, each from a session with that
 # corner alone, beside the abstract, the netlist, the constraints and the GDS
-# The models are timed from copies of the mode constraints without set_driving_cell, which would add the port driver
-# to every arc.
+# The models are timed from copies of the mode constraints at the flow's grade without set_driving_cell, which would
+# add the port driver to every arc. A model holds no port budget or period, so one model serves both grades; the
+# read-back times it at each (scripts/handoff.mk).
+GRADES := 6800 8000
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := SS TT FF
 VIEW_SDC_DIR := $(BUILD)/views
-# The shift models read up to 3.0 ps kinder in hold than the flat layout at scan_in[5], whose port drives a long
-# net, so their hold checks are raised by a guard that covers it. The func models keep within 1 ps unguarded.
-HOLD_GUARD_func := 0
+# The models' hold checks are raised by a guard that covers what the read-back found them kinder than the flat
+# layout: up to 3.0 ps in shift at scan_in[5], whose port drives a long net, and 1.0 ps in func at TT at a DFI input.
+HOLD_GUARD_func := 2
 HOLD_GUARD_shift := 4
 VIEW_CMD = $(FLOW_ENV) SDC_FILE=$(VIEW_SDC_DIR)/$(TOP)_$(1)_model.sdc MODE=$(1) CORNERS=$(2) \
   LOAD_DB=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF) $(PNR_RUN) flow/views.tcl && \
@@ -109,12 +134,17 @@ VIEWS_INPUTS = $(BUILD)/final/$(TOP).odb $(FLOW_SCRIPTS) flow/views.tcl scripts/
 view_stage = $(call stage,views_$(1)_$(2),$(VIEWS_INPUTS) $(VIEW_SDC_DIR)/$(TOP)_$(1)_model.sdc,\
   $(HANDOFF)/$(TOP)_$(1)_$(2).lib $(HANDOFF)/$(TOP)_$(2).spef,$(call VIEW_CMD,$(1),$(2)))
 ABSTRACT_CMD = $(TIMING_ENV) LOAD_DB=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF) $(PNR_RUN) flow/abstract.tcl
-ABSTRACT_INPUTS = $(BUILD)/final/$(TOP).odb $(MODE_SDCS) $(FLOW_SCRIPTS) flow/abstract.tcl
+ABSTRACT_INPUTS = $(BUILD)/final/$(TOP).odb $(FLOW_SCRIPTS) flow/abstract.tcl
+# Constraints of each mode at each grade, as timed on the extracted layout
+SDC_CMD = $(TIMING_ENV) RRE_GRADE=$(1) LOAD_DB=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF) $(PNR_RUN) flow/write_sdc.tcl
+SDC_INPUTS = $(BUILD)/final/$(TOP).odb $(MODE_SDCS) $(GRADE_FILE) $(FLOW_SCRIPTS) flow/write_sdc.tcl
+sdc_stage = $(call stage,sdc_$(1),$(SDC_INPUTS),$(foreach mode,$(MODES),$(HANDOFF)/$(TOP)_$(mode)_$(1).sdc),$(call SDC_CMD,$(1)))
 views: final
 	@mkdir -p $(VIEW_SDC_DIR) $(HANDOFF)
 	@rm -f $(HANDOFF)/MANIFEST
 	@for mode in $(MODES); do \
-	  grep -v '^set_driving_cell' constraints/$(TOP)_$$mode.sdc > $(VIEW_SDC_DIR)/$(TOP)_$${mode}_model.sdc; \
+	  tclsh scripts/grade_sdc.tcl $(RRE_GRADE) constraints/$(TOP)_$$mode.sdc $(VIEW_SDC_DIR)/$(TOP)_$${mode}_grade.sdc && \
+	  grep -v '^set_driving_cell' $(VIEW_SDC_DIR)/$(TOP)_$${mode}_grade.sdc > $(VIEW_SDC_DIR)/$(TOP)_$${mode}_model.sdc; \
 	done
 	$(call view_stage,func,SS)
 	$(call view_stage,func,TT)
@@ -123,6 +153,8 @@ views: final
 	$(call view_stage,shift,TT)
 	$(call view_stage,shift,FF)
 	$(call stage,abstract,$(ABSTRACT_INPUTS),$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v,$(ABSTRACT_CMD))
+	$(call sdc_stage,6800)
+	$(call sdc_stage,8000)
 	cp -p $(BUILD)/final/$(TOP).gds $(HANDOFF)/$(TOP).gds
 
 # Power sources at the bump sites over the final layout, an include of the sign-off configuration
@@ -242,6 +274,7 @@ SIGNOFF_EARLY_GROUPS := lock,design,bench,mutants,coverage
 
 ci:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_EARLY_GROUPS) -j $(THREADS) --out $(BUILD)/signoff_ci
+	signoff run signoff/$(TOP)_8000.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff_ci_8000
 	$(MAKE) flow-ci check-floorplan-selftest
 
 # Layout picture of the latest layout for the README, about 800 pixels tall in 32 colours
@@ -257,11 +290,14 @@ include scripts/checks.mk
 # Reports, Liberty read-back and manifest of the hand-off folder
 include scripts/handoff.mk
 
-# Whole sign-off of the layout, followed by the own checks; all always run
+# Whole sign-off of the layout against both speed grades, followed by the own checks at DDR5-8000 and those whose
+# figures depend on the grade again at DDR5-6800; all always run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-signoff: final views
+signoff: final views footprint
 	@status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_8000.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-6800 || status=1; \
 	exit $$status

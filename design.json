@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latencies,registers",
+      "+test=latencies,registers +period_ns=1.0",
       "+test=parity",
       "+test=crc",
       "+test=retry",

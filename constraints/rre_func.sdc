@@ -2,8 +2,11 @@
 
 # Times are in ps and loads in fF, the units of the cell libraries.
 
+# Speed grade: dfi_period and the DFI budgets
+source [file join [file dirname [info script]] rre_grades.tcl]
+
 # dfi_clk
-create_clock -name dfi_clk -period 1176 [get_ports dfi_clk]
+create_clock -name dfi_clk -period $dfi_period [get_ports dfi_clk]
 set_clock_uncertainty -setup 35 [get_clocks dfi_clk]
 set_clock_uncertainty -hold 8 [get_clocks dfi_clk]
 
@@ -47,10 +50,10 @@ source /opt/signoff/sdc.tcl
 set dfi_launch [at_mean_arrival dfi_clk]
 set dfi_inputs [get_ports -filter "direction == input" {dfi_a_* dfi_b_*}]
 set dfi_outputs [get_ports -filter "direction == output" {dfi_a_* dfi_b_*}]
-set_input_delay {*}$dfi_launch -max 764 $dfi_inputs
-set_input_delay {*}$dfi_launch -min 40 $dfi_inputs
-set_output_delay {*}$dfi_launch -max 764 $dfi_outputs
-set_output_delay {*}$dfi_launch -min -30 $dfi_outputs
+set_input_delay {*}$dfi_launch -max $dfi_input_max $dfi_inputs
+set_input_delay {*}$dfi_launch -min $dfi_input_min $dfi_inputs
+set_output_delay {*}$dfi_launch -max $dfi_output_max $dfi_outputs
+set_output_delay {*}$dfi_launch -min $dfi_output_min $dfi_outputs
 
 # Scheduler, east edge
 set sch_inputs [get_ports -filter "direction == input" {sch_a_* sch_b_*}]
@@ -74,16 +77,16 @@ set_output_delay {*}$ahb_launch -min 0 $ahb_outputs
 set_case_analysis 0 [get_ports scan_in*]
 # Bound the scan outputs to one dfi_clk period: they show the last flop of each chain, which only shift mode
 # observes.
-set_max_delay 1176 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $dfi_period -ignore_clock_latency -to [get_ports scan_out*]
 # Drop hold on the scan outputs, which nothing samples in this mode.
 set_false_path -hold -to [get_ports scan_out*]
 
 # Crossings between hclk and dfi_clk
 # The clocks are asynchronous and every crossing passes a synchronizer or a handshake with held data, so its delay
 # is bounded to one dfi_clk period instead of timed.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks dfi_clk]
+set_max_delay $dfi_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks dfi_clk]
 # Bound the crossings from dfi_clk to hclk alike.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks dfi_clk] -to [get_clocks hclk]
+set_max_delay $dfi_period -ignore_clock_latency -from [get_clocks dfi_clk] -to [get_clocks hclk]
 # Drop hold between the asynchronous clocks, which has no meaning there.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks dfi_clk]
 # Drop hold from dfi_clk to hclk alike.
@@ -92,6 +95,6 @@ set_false_path -hold -from [get_clocks dfi_clk] -to [get_clocks hclk]
 # Asynchronous resets
 # dfi_rst_n and hresetn are asserted at any time and reach only the reset synchronizers, so their delay is bounded
 # to one dfi_clk period.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {dfi_rst_n hresetn}]
+set_max_delay $dfi_period -ignore_clock_latency -from [get_ports {dfi_rst_n hresetn}]
 # Drop removal on the reset inputs, whose release the synchronizers retime.
 set_false_path -hold -from [get_ports {dfi_rst_n hresetn}]

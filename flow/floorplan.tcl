@@ -127,29 +127,29 @@ swap_scan_flops
 tapcell -distance $::env(TAPCELL_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y)
 
-# Place pins by interface
-# DFI pins go west and scheduler pins east, subchannel A in the north half; AHB and test pins take the middle of the north edge.
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
-    }
-  }
-  if {![llength $names]} { flow_fail "no port matches $patterns" }
-  return $names
+# Place pins at release 1.0's positions
+# The block takes release 1.0's place in the chip floorplan, so every port gets the layer and rectangle that the pin
+# table gives, fixed. The table is written from release 1.0's floorplan in database units, which the pins take
+# exactly, where place_pin would move them onto its own grid.
+set tech [ord::get_db_tech]
+set pins_placed 0
+set pin_table [open $::env(PIN_TABLE)]
+while {[gets $pin_table line] >= 0} {
+  if {$line eq "" || [string index $line 0] eq "#"} { continue }
+  lassign [split $line "\t"] name layer_name x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { flow_fail "the pin table names $name, which is no port of the netlist" }
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} { flow_fail "the pin table gives $name the unknown layer $layer_name" }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+  $bpin setPlacementStatus FIRM
+  incr pins_placed
 }
-set die_height [expr {$core_y1 + $margin}]
-set die_width [expr {$core_x1 + $margin}]
-set middle [expr {$die_height / 2.0}]
-set_io_pin_constraint -pin_names [port_names dfi_a_*] -region left:[expr {$middle + 2}]-$die_height
-set_io_pin_constraint -pin_names [port_names dfi_b_*] -region left:0-[expr {$middle - 2}]
-set_io_pin_constraint -pin_names [port_names {dfi_clk dfi_rst_n}] -region left:[expr {$middle - 2}]-[expr {$middle + 2}]
-set_io_pin_constraint -pin_names [port_names sch_a_*] -region right:$middle-$die_height
-set_io_pin_constraint -pin_names [port_names sch_b_*] -region right:0-$middle
-set_io_pin_constraint -pin_names [port_names {h* err_irq scan_* test_mode}] \
-  -region top:[expr {$die_width / 3.0}]-[expr {2.0 * $die_width / 3.0}]
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -corner_avoidance 1.0
+close $pin_table
+set port_count [llength [$block getBTerms]]
+if {$pins_placed != $port_count} { flow_fail "the pin table places $pins_placed pins of $port_count ports" }
+puts "Placed $pins_placed pins from $::env(PIN_TABLE)"
 
 # Build the power grid
 source $flow_dir/pdn.tcl

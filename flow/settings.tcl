@@ -16,8 +16,7 @@ set ::env(DFI_BAND_DEPTH) 15.0
 set ::env(MACRO_CHANNEL) 8.0
 set ::env(MACRO_STACK_GAP) 1.08
 set ::env(TAPCELL_DISTANCE) 25
-set ::env(IO_PLACER_H) {M4 M6}
-set ::env(IO_PLACER_V) {M5 M7}
+set ::env(PIN_TABLE) [file join [file dirname [file normalize [info script]]] rre_pins.tsv]
 
 # Core width and height in um, fixed at RTL freeze from 52% utilization of
 # the synthesized cells with scan, the macros and the taps

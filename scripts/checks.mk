@@ -2,7 +2,8 @@
 
 CHECK_THREADS ?= 3
 CHECK_DIR := $(BUILD)/checks
-CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" THREADS=$(CHECK_THREADS) TOP=$(TOP) WORK_DIR=$(CHECK_DIR)
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS)" THREADS=$(CHECK_THREADS) TOP=$(TOP) WORK_DIR=$(CHECK_DIR) \
+  RRE_GRADE=$(RRE_GRADE)
 
 include tools/checks.mk
 
@@ -80,8 +81,9 @@ report-paths: $(LAYOUT_DEF)
 	$(call need_stage,$@,$(LAYOUT_DEF),placed layout)
 	$(call run_check,paths,$(PATH_CLASS_RUNS),\
 	  mode=$${item%%_*}; corner=$${item#*_}; corner=$${corner%_*}; \
-	  $(CHECK_ENV) DEF=$(LAYOUT_DEF) SPEF=$(call stage_spef,$(LAYOUT_STAGE)) MODE=$$mode CORNER=$$corner SIDE=$${item##*_} \
-	  SDC=constraints/$(TOP)_$$mode.sdc REPORT=$(CHECK_DIR)/paths_$$item.rpt $(CHECK_PNR_RUN) scripts/report_path_classes.tcl)
+	  $(CHECK_ENV) DEF=$(LAYOUT_DEF) SPEF=$(call stage_spef,$(LAYOUT_STAGE)) TREE=$(LAYOUT_TREE) MODE=$$mode CORNER=$$corner \
+	  SIDE=$${item##*_} SDC=constraints/$(TOP)_$$mode.sdc REPORT=$(CHECK_DIR)/paths_$$item.rpt $(CHECK_PNR_RUN) \
+	  scripts/report_path_classes.tcl)
 
 # Latest dfi_clk clock path, stage by stage, at SS and FF
 .PHONY: report-clock-path
@@ -115,6 +117,20 @@ own-checks:
 	done; \
 	[ -z "$$missed" ] || echo "own-checks: failed$$missed"; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Checks whose figures depend on the speed grade, at DDR5-6800 in a folder of their own
+GRADE_CHECKS := check-clock-tree report-tt-hold
+.PHONY: own-checks-6800
+own-checks-6800:
+	@passed=0; failed=0; missed=""; \
+	for check in $(GRADE_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check RRE_GRADE=6800 \
+	      CHECK_DIR=$(BUILD)/checks_6800; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$check"; fi; \
+	done; \
+	[ -z "$$missed" ] || echo "own-checks-6800: failed$$missed"; \
+	echo "own-checks-6800: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 check-hold-share: $(LAYOUT_DEF)

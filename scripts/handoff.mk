@@ -38,77 +38,92 @@ handoff-hold-share:
 	@$(call keep_report,$(HANDOFF_WORK)/hold_share.log,$(HANDOFF)/hold_share.rpt,\
 	  $(CHECK_ENV) DEF=$(FINAL_DEF) $(CHECK_PNR_RUN) scripts/check_hold_share.tcl)
 
-# Both modes go into one report, each with its worst paths and its verdict
+# Both modes at both grades go into one report, each with its worst paths and its verdict
+TT_HOLD_RUNS := $(foreach grade,6800 8000,$(foreach mode,$(MODES),$(mode)_$(grade)))
 handoff-tt-hold:
 	@mkdir -p $(HANDOFF_WORK)
 	@status=0; \
-	for mode in $(MODES); do \
-	  echo "handoff: hold at TT in mode $$mode"; \
-	  $(CHECK_ENV) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) TREE=1 MODE=$$mode SDC=constraints/$(TOP)_$$mode.sdc \
-	    REPORT=$(HANDOFF_WORK)/tt_hold_$$mode.rpt $(CHECK_PNR_RUN) scripts/report_tt_hold.tcl \
-	    > $(HANDOFF_WORK)/tt_hold_$$mode.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/tt_hold_$$mode.log || status=1; \
+	for run in $(TT_HOLD_RUNS); do \
+	  mode=$${run%_*}; grade=$${run#*_}; \
+	  echo "handoff: hold at TT in mode $$mode at DDR5-$$grade"; \
+	  $(CHECK_ENV) RRE_GRADE=$$grade DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) TREE=1 MODE=$$mode \
+	    SDC=constraints/$(TOP)_$$mode.sdc REPORT=$(HANDOFF_WORK)/tt_hold_$$run.rpt $(CHECK_PNR_RUN) \
+	    scripts/report_tt_hold.tcl > $(HANDOFF_WORK)/tt_hold_$$run.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/tt_hold_$$run.log || status=1; \
 	done; \
-	for mode in $(MODES); do \
-	  grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/tt_hold_$$mode.log; \
+	for run in $(TT_HOLD_RUNS); do \
+	  grep -E '^(PASS|FAIL) ' $(HANDOFF_WORK)/tt_hold_$$run.log | sed "s/^/DDR5-$${run#*_} /"; \
 	done > $(HANDOFF)/tt_hold.rpt; \
-	for mode in $(MODES); do \
-	  echo; cat $(HANDOFF_WORK)/tt_hold_$$mode.rpt; \
+	for run in $(TT_HOLD_RUNS); do \
+	  echo; echo "DDR5-$${run#*_}"; cat $(HANDOFF_WORK)/tt_hold_$$run.rpt; \
 	done >> $(HANDOFF)/tt_hold.rpt; \
 	exit $$status
 
+CLOCK_TREE_RUNS := $(foreach grade,6800 8000,$(foreach corner,$(VIEW_CORNERS),$(corner)_$(grade)))
 handoff-clock-tree:
 	@mkdir -p $(HANDOFF_WORK)
 	@status=0; \
-	for corner in $(VIEW_CORNERS); do \
-	  echo "handoff: clock tree at $$corner"; \
-	  $(CHECK_ENV) DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) CORNER=$$corner SDC=constraints/$(TOP)_func.sdc \
-	    $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl > $(HANDOFF_WORK)/clock_tree_$$corner.log 2>&1 || status=1; \
-	  $(CHECK_LOG_LINES) $(HANDOFF_WORK)/clock_tree_$$corner.log | grep -v -E '^(Liberty|Reading|Mode|Parasitics|Drivers) '; \
+	for run in $(CLOCK_TREE_RUNS); do \
+	  corner=$${run%_*}; grade=$${run#*_}; \
+	  echo "handoff: clock tree at $$corner, DDR5-$$grade"; \
+	  $(CHECK_ENV) RRE_GRADE=$$grade DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) CORNER=$$corner SDC=constraints/$(TOP)_func.sdc \
+	    $(CHECK_PNR_RUN) scripts/check_clock_tree.tcl > $(HANDOFF_WORK)/clock_tree_$$run.log 2>&1 || status=1; \
+	  $(CHECK_LOG_LINES) $(HANDOFF_WORK)/clock_tree_$$run.log | grep -v -E '^(Liberty|Reading|Mode|Parasitics|Drivers) '; \
 	done > $(HANDOFF)/clock_tree.rpt; \
 	cat $(HANDOFF)/clock_tree.rpt; \
 	exit $$status
 
 # Liberty read-back
-# Each model is timed in a wrapper with the abstract, and the flat layout with its SPEF, from the same constraints.
-# Port delays in those constraints count from the clock port, because a model has no register to take the mean
-# arrival from.
-PORT_SDC = $(HANDOFF_WORK)/$(TOP)_$(1)_ports.sdc
+# Each model is timed in a wrapper with the abstract, and the flat layout with its SPEF, from the same constraints, at
+# each speed grade. Port delays in those constraints count from the clock port, because a model has no register to
+# take the mean arrival from. Mode shift uses no grade value, so it is compared at one grade.
+PORT_SDC = $(HANDOFF_WORK)/$(TOP)_$(1)_$(2)_ports.sdc
 MODEL_WRAPPER := $(HANDOFF_WORK)/$(TOP)_model.v
 TIME_PORTS_FILES := scripts/time_ports.tcl scripts/check_setup.tcl
-FLAT_PORTS_CMD = $(CHECK_ENV) CORNER=$(2) MODE=$(1) DEF=$(FINAL_DEF) SPEF=$(HANDOFF)/$(TOP)_$(2).spef \
-  SDC=$(call PORT_SDC,$(1)) OUTPUT=$(BUILD)/ports_flat_$(1)_$(2)/ports.tsv $(CHECK_PNR_RUN) scripts/time_ports.tcl
-MODEL_PORTS_CMD = $(CHECK_ENV) CORNER=$(2) MODE=$(1) MODEL=$(3) LEF=$(HANDOFF)/$(TOP).lef WRAPPER=$(MODEL_WRAPPER) \
-  SDC=$(call PORT_SDC,$(1)) OUTPUT=$(4) $(CHECK_PNR_RUN) scripts/time_ports.tcl
-flat_ports = $(call stage,ports_flat_$(1)_$(2),$(FINAL_DEF) $(HANDOFF)/$(TOP)_$(2).spef $(call PORT_SDC,$(1)) \
-  $(TIME_PORTS_FILES),$(BUILD)/ports_flat_$(1)_$(2)/ports.tsv,$(call FLAT_PORTS_CMD,$(1),$(2)))
-model_ports = $(call stage,ports_model_$(1)_$(2),$(HANDOFF)/$(TOP)_$(1)_$(2).lib $(HANDOFF)/$(TOP).lef $(MODEL_WRAPPER) \
-  $(call PORT_SDC,$(1)) $(TIME_PORTS_FILES),$(BUILD)/ports_model_$(1)_$(2)/ports.tsv,\
-  $(call MODEL_PORTS_CMD,$(1),$(2),$(HANDOFF)/$(TOP)_$(1)_$(2).lib,$(BUILD)/ports_model_$(1)_$(2)/ports.tsv))
-PORT_TABLES := $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),\
-  $(BUILD)/ports_flat_$(mode)_$(corner)/ports.tsv $(BUILD)/ports_model_$(mode)_$(corner)/ports.tsv))
+FLAT_PORTS_CMD = $(CHECK_ENV) RRE_GRADE=$(3) CORNER=$(2) MODE=$(1) DEF=$(FINAL_DEF) SPEF=$(HANDOFF)/$(TOP)_$(2).spef \
+  SDC=$(call PORT_SDC,$(1),$(3)) OUTPUT=$(BUILD)/ports_flat_$(1)_$(2)_$(3)/ports.tsv $(CHECK_PNR_RUN) scripts/time_ports.tcl
+MODEL_PORTS_CMD = $(CHECK_ENV) RRE_GRADE=$(5) CORNER=$(2) MODE=$(1) MODEL=$(3) LEF=$(HANDOFF)/$(TOP).lef \
+  WRAPPER=$(MODEL_WRAPPER) SDC=$(call PORT_SDC,$(1),$(5)) OUTPUT=$(4) $(CHECK_PNR_RUN) scripts/time_ports.tcl
+flat_ports = $(call stage,ports_flat_$(1)_$(2)_$(3),$(FINAL_DEF) $(HANDOFF)/$(TOP)_$(2).spef $(call PORT_SDC,$(1),$(3)) \
+  $(TIME_PORTS_FILES),$(BUILD)/ports_flat_$(1)_$(2)_$(3)/ports.tsv,$(call FLAT_PORTS_CMD,$(1),$(2),$(3)))
+model_ports = $(call stage,ports_model_$(1)_$(2)_$(3),$(HANDOFF)/$(TOP)_$(1)_$(2).lib $(HANDOFF)/$(TOP).lef \
+  $(MODEL_WRAPPER) $(call PORT_SDC,$(1),$(3)) $(TIME_PORTS_FILES),$(BUILD)/ports_model_$(1)_$(2)_$(3)/ports.tsv,\
+  $(call MODEL_PORTS_CMD,$(1),$(2),$(HANDOFF)/$(TOP)_$(1)_$(2).lib,$(BUILD)/ports_model_$(1)_$(2)_$(3)/ports.tsv,$(3)))
+READBACK := $(foreach grade,6800 8000,$(foreach corner,SS TT FF,func:$(corner):$(grade))) \
+  $(foreach corner,SS TT FF,shift:$(corner):$(RRE_GRADE))
+PORT_TABLES := $(foreach item,$(READBACK),\
+  $(BUILD)/ports_flat_$(subst :,_,$(item))/ports.tsv $(BUILD)/ports_model_$(subst :,_,$(item))/ports.tsv)
 
 liberty-inputs:
 	@mkdir -p $(HANDOFF_WORK)
-	@for mode in $(MODES); do \
-	  sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' constraints/$(TOP)_$$mode.sdc \
-	    > $(HANDOFF_WORK)/$(TOP)_$${mode}_ports.sdc; \
+	@for grade in $(GRADES); do \
+	  for mode in $(MODES); do \
+	    tclsh scripts/grade_sdc.tcl $$grade constraints/$(TOP)_$$mode.sdc $(HANDOFF_WORK)/$(TOP)_$${mode}_$${grade}.sdc && \
+	    sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $(HANDOFF_WORK)/$(TOP)_$${mode}_$${grade}.sdc \
+	      > $(HANDOFF_WORK)/$(TOP)_$${mode}_$${grade}_ports.sdc || exit 1; \
+	  done; \
 	done
 	@python3 scripts/model_wrapper.py $(HANDOFF)/$(TOP).v $(TOP) $(MODEL_WRAPPER)
 
 liberty-check: liberty-inputs
-	$(call flat_ports,func,SS)
-	$(call model_ports,func,SS)
-	$(call flat_ports,func,TT)
-	$(call model_ports,func,TT)
-	$(call flat_ports,func,FF)
-	$(call model_ports,func,FF)
-	$(call flat_ports,shift,SS)
-	$(call model_ports,shift,SS)
-	$(call flat_ports,shift,TT)
-	$(call model_ports,shift,TT)
-	$(call flat_ports,shift,FF)
-	$(call model_ports,shift,FF)
+	$(call flat_ports,func,SS,6800)
+	$(call model_ports,func,SS,6800)
+	$(call flat_ports,func,TT,6800)
+	$(call model_ports,func,TT,6800)
+	$(call flat_ports,func,FF,6800)
+	$(call model_ports,func,FF,6800)
+	$(call flat_ports,func,SS,8000)
+	$(call model_ports,func,SS,8000)
+	$(call flat_ports,func,TT,8000)
+	$(call model_ports,func,TT,8000)
+	$(call flat_ports,func,FF,8000)
+	$(call model_ports,func,FF,8000)
+	$(call flat_ports,shift,SS,$(RRE_GRADE))
+	$(call model_ports,shift,SS,$(RRE_GRADE))
+	$(call flat_ports,shift,TT,$(RRE_GRADE))
+	$(call model_ports,shift,TT,$(RRE_GRADE))
+	$(call flat_ports,shift,FF,$(RRE_GRADE))
+	$(call model_ports,shift,FF,$(RRE_GRADE))
 	python3 scripts/compare_liberty.py --tolerance $(LIBERTY_TOLERANCE) --output $(HANDOFF)/liberty_check.rpt \
 	  $(PORT_TABLES)
 
@@ -123,8 +138,8 @@ liberty-check-selftest: liberty-inputs
 	@$(FLOW_ENV) SDC_FILE=tests/cases/liberty_ideal_clock.sdc MODE=func CORNERS=FF \
 	  LOAD_DB=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(LIBERTY_CASE_DIR) $(PNR_RUN) flow/views.tcl \
 	  > $(LIBERTY_CASE_DIR)/views.log 2>&1 || { tail -20 $(LIBERTY_CASE_DIR)/views.log; exit 1; }
-	$(call flat_ports,func,FF)
+	$(call flat_ports,func,FF,$(RRE_GRADE))
 	$(call expect_failure,liberty_ideal_clock,\
-	  $(call MODEL_PORTS_CMD,func,FF,$(LIBERTY_CASE_DIR)/$(TOP)_func_FF.lib,$(LIBERTY_CASE_DIR)/ports.tsv) && \
+	  $(call MODEL_PORTS_CMD,func,FF,$(LIBERTY_CASE_DIR)/$(TOP)_func_FF.lib,$(LIBERTY_CASE_DIR)/ports.tsv,$(RRE_GRADE)) && \
 	  python3 scripts/compare_liberty.py --tolerance $(LIBERTY_TOLERANCE) --output $(LIBERTY_CASE_DIR)/liberty_check.rpt \
-	    $(BUILD)/ports_flat_func_FF/ports.tsv $(LIBERTY_CASE_DIR)/ports.tsv)
+	    $(BUILD)/ports_flat_func_FF_$(RRE_GRADE)/ports.tsv $(LIBERTY_CASE_DIR)/ports.tsv)

@@ -12,13 +12,13 @@ if {[info exists ::env(MODEL)]} {
   read_liberty $::env(MODEL)
   read_verilog $::env(WRAPPER)
   link_design $::env(TOP)_model
-  set source "model [file tail $::env(MODEL)]"
+  set source "model [file tail $::env(MODEL)] at DDR5-$::env(RRE_GRADE)"
   # The constraints' derates stay on the model's cell. Its clock-to-output arcs are nominal, and with the derates
   # taken off, the outputs came out up to 47 ps kinder than the layout at SS.
   read_mode $::env(SDC) 1
 } else {
   set block [read_layout $::env(DEF)]
-  set source "layout [file tail $::env(DEF)]"
+  set source "layout [file tail $::env(DEF)] at DDR5-$::env(RRE_GRADE)"
   read_mode $::env(SDC) 1
   load_parasitics $block
 }

@@ -9,13 +9,21 @@ synth = "$build/synth/rre.v"
 def = "$build/final/rre.def"
 gds = "$build/final/rre.gds"
 
+# The block takes release 1.0's place in the chip floorplan
+[frozen]
+start = "$build/footprint/rre.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the outline, the pins and their order are release 1.0's, whose floorplan make footprint builds from its commit"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rre_func.sdc"]
+vars = { RRE_GRADE = "6800" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/rre_shift.sdc"]
+vars = { RRE_GRADE = "6800" }
 
 [[macro]]
 name = "fakeram7_128x64"
