@@ -6,7 +6,7 @@ set mode $::env(MODE)
 set side $::env(SIDE)
 read_corner $corner
 set block [read_layout $::env(DEF)]
-read_mode $::env(SDC) 1
+read_mode $::env(SDC) [expr {[info exists ::env(TREE)] ? $::env(TREE) : 1}]
 load_parasitics $block
 
 # Sort the cells into macros and registers
@@ -28,6 +28,9 @@ proc ports {direction names} {
 }
 set ahb_names {hsel haddr* htrans* hwrite hsize* hburst* hprot* hmastlock hready hwdata* hrdata* hreadyout hresp err_irq}
 
+# Crossings between the clocks are bounded for setup and have no hold check
+set crossing_modes [expr {$::env(SIDE) eq "max" ? {func} : {}}]
+
 # Classes as start and end of the path, in the order of the report
 # Every class must have a path in the modes named after it. In shift the SRAM outputs reach only D pins, which
 # have no hold check there.
@@ -43,6 +46,8 @@ set classes [list \
   "out of the SRAMs" [list -from $macros] {func} \
   "scan in"         [list -from [ports input scan_in*]] {shift} \
   "scan out"        [list -to [ports output scan_out*]] {shift} \
+  "crossings to dfi_clk" [list -from [get_clocks -quiet hclk] -to [get_clocks -quiet dfi_clk]] $crossing_modes \
+  "crossings to hclk" [list -from [get_clocks -quiet dfi_clk] -to [get_clocks -quiet hclk]] $crossing_modes \
 ]
 
 # Find the worst path of each class
