@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
+The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Release 2.0, the DDR5-8000 speed grade, added cases 43 to 47 from the review of the plan for that grade, and cases 48 to 50, which were found when every rule of the specification that counts cycles against a DRAM time was checked at 1.000 ns. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +222,43 @@ The plan was reviewed before any design work by reading concrete cases through i
      - minor
      - The specification counts ERROR by address phase and STATUS bit 1 by data phase.
      - Bench run resets,short_reset (STATUS bit 1 read in the data phases ending on each edge of the window).
+   * - 43
+     - The DDR5-8000 budgets were scaled with the period without a source. With the stated 764 ps, a DFI path keeps 1,000 - 764 - 35 = 201 ps inside the block, while release 1.0's layout uses 298 ps of its DFI output window (377 ps less +79.0 ps, run r19). Scaling every figure would also turn the PHY's 30 ps hold into a kinder 25.5 ps, and the scheduler needs no cut, because release 1.0's layout keeps +101 ps on its outputs and +125 ps on its inputs at 1,000 ps with the stated 530 ps (r19 less 176 ps).
+     - serious
+     - The plan states the DFI budgets of 650 ps as an assumption that rests on the PHY's retiming stage keeping its 65% share of the period, which the PHY's DDR5-8000 figures must confirm before the chip uses the grade. Each minimum takes the stricter of the stated and the scaled figure (34 ps least input delay, -30 ps least output delay), and the scheduler keeps 530 ps at both grades.
+     - Sign-off of ``signoff/rre_8000.toml`` on the release layout. The DFI budget assumption in the plan (section Speed grades), the specification (section Port timing) and the integration notes (section Speed grades).
+   * - 44
+     - The engine leaves a rank out of the sequencer rows for TRFC + 9 cycles after the row of its self-refresh exit, which covers tXS (tRFC1 + 10 ns) only where 9 cycles cover 10 ns, at 850 MHz and below. At 1,000 MHz with TRFC equal to tRFC1 in cycles and the exit in slot 3, the first row that can name the rank leaves TRFC + 9.25 ns after the exit, up to 0.75 ns inside tXS.
+     - serious
+     - No RTL change. The specification states one programming rule for both grades: TRFC cycles cover tRFC1 and TRFC + 9 cycles cover tRFC1 + 10 ns, which makes TRFC at least tRFC1 in cycles at DDR5-6800 and at least tRFC1 in cycles plus 1 at DDR5-8000. A longer TRFC only lengthens the idle time after each refresh of a recovery and the time in which the rank is left out.
+     - The programming rule in the specification (section Self-refresh and power-down), repeated in the integration notes. No bench run, because the RTL does not change. The bench counts the rule in rows, as TRFC + 9 cycles, and cannot see it.
+   * - 45
+     - The 2% static drop is shared between the block and the chip, and the chip was told that it keeps the rest of the released block's share. At 1,000 MHz the macros draw 1.42 and 0.48 mW in place of 1.2 and 0.4 mW and the cells switch 1.176 times as often, so the block's drop rises, to about 1.2% when r19's 1.02% on VDD is scaled with the frequency, and the chip's share shrinks.
+     - minor
+     - The block's limit stays the specification's 2% per rail. The drop analysis of DDR5-8000 takes the faster grade's macro power, and the integration notes give the block's drop per rail at each grade, so that the chip can rebalance its share.
+     - The IR-drop check of ``rre_8000``. The integration notes' drop per rail of each grade.
+   * - 46
+     - Nothing held the claim that the new layout takes release 1.1's place. The die-area goal alone passes another shape of the same area, or moved pins. The rebuilt clock trees also move the mean clock arrival that the chip balances its own trees to, by an estimated 20 ps at FF with faster buffers.
+     - serious
+     - Both sign-off configurations keep ports, pins, pin order and outline frozen against the floorplan of release 1.0, whose pins release 1.1 kept. The floorplan places the pins from a pin table taken from that floorplan. The plan no longer claims an equal clock arrival, and the integration notes give the new mean arrival at each corner with the new timing models.
+     - The frozen check (ports, pins, pin order, outline) of ``signoff/rre.toml`` and ``signoff/rre_8000.toml`` against the floorplan of release 1.0, built from its commit c2abd1a by ``make footprint``. The pin table ``flow/rre_pins.tsv`` that the floorplan places pins from. The integration notes' new clock arrival per corner.
+   * - 47
+     - The paths out of the SRAMs were taken as about even at 1,000 ps. The worst of them in release 1.0, the command window's read into the tXS counter of the rank state, keeps +165.1 ps at 1,176 ps (r19) and would be about 11 ps short at 1,000 ps, and low-VT cells do not speed up the macro's own access.
+     - minor
+     - The plan lists the paths out of the SRAMs among the paths to close at DDR5-8000, by the logic that follows the macro, or by an RTL change with the report that shows it.
+     - The first look at placement, run r25, with the worst path of each class.
+   * - 48
+     - The specification gave GUARD no DRAM time, although the scheduler's counters take every replayed command as long past. With GUARD 2, which it allowed, a write in row L and the scheduler's precharge to its bank in the first row after the resume, the precharge can leave as little as 4 x 2 + 18 = 26 DRAM clocks after the write's last data slot, against tWR (100 DRAM clocks in the testbench's DRAM). At DDR5-8000 the reset value 40 covers 44 ns in place of 51.7 ns.
+     - serious
+     - The specification (section DRAM times of the sequence) requires that GUARD + 4 cycles cover tWR + tRP, which a write with auto-precharge needs before the next activate to its bank, and that GUARD + 9 cycles cover tRAS, unless the scheduler keeps away from the banks of the last replayed rows for that time. It gives the value to program at DDR5-8000.
+     - Specification text only. The testbench's configuration checks do not include GUARD, and its DRAM model times tWR, tRP and tRAS in DRAM clocks, which are the same at both grades.
+   * - 49
+     - The specification required only that ACT_GAP be at least 1. With ACT_GAP 1, banks of one bank group reopened in turn get activates 4 DRAM clocks apart, inside tRRD_L, and five banks of a rank get five activates within 16 DRAM clocks, inside tFAW.
+     - minor
+     - The specification requires that ACT_GAP cycles cover tRRD_L and four of them tFAW, and gives the outcome of the reset value 5 at each grade (20 DRAM clocks, 5.0 ns at DDR5-8000).
+     - Specification text only. The testbench's DRAM model does not time tRRD or tFAW.
+   * - 50
+     - The reset values of the sequence fields are cycle counts chosen with the testbench's DRAM at DDR5-6800 and cover 15% less time at DDR5-8000. There TRP puts as little as 13.75 ns between a precharge all and the next activate of the rank, REOPEN_WAIT 28 ns between the last reopening activate and a replayed precharge, and TRFC 250 ns after each refresh, while the DRAM's tRP, tRAS and tRFC1 are times in ns. The rule for TRP stood only in the integration notes.
+     - minor
+     - The reset values stay. The specification says how a time in ns becomes a count, and gives for TRP, TRFC, TREFI, ACT_GAP, REOPEN_WAIT and GUARD the DRAM time that each covers, the time of its reset value at each grade and what to program at DDR5-8000. It also gives the outcome at DDR5-8000 of the other rules that count cycles against DRAM times (the write tracker's 52 rows, tXP, SPAN_LIMIT, and SPAN_BACK against tWR).
+     - Specification text only. The bench's DRAM model counts these times in DRAM clocks, the same at both grades, so no bench run can see the grade.

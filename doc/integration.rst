@@ -5,6 +5,8 @@ Integration
 
 The figures of the layout on this page come from the closing run r19 of release 1.0 and are collected in the table of section Figures. A figure from another run or from the testbench is marked with its source. Release 1.1 is release 1.0 with an ECO of eight cells in the place of fillers (the README and run r23). Its layout keeps every pin, the outline and every placed cell of release 1.0, and its sign-off figures agree with those of r19 to within 0.2 ps of slack and 0.1 ps of clock insertion. Its hand-off folder is built with ``make eco-handoff`` in ``build/rre_eco/handoff``, with the same files as release 1.0's.
 
+Release 2.0 is a new layout with release 1.1's function, outline, pins and macros, signed off at two speed grades, DDR5-6800 and DDR5-8000 (section Speed grades). It takes release 1.1's place in the chip floorplan, but its clock trees, clock arrival, drop and timing models are new and come from its own runs. The figures on this page are those of release 1.0 and do not apply to release 2.0.
+
 Hand-off folder
 ---------------
 
@@ -25,7 +27,7 @@ Hand-off folder
    * - ``rre_SS.spef``, ``rre_TT.spef``, ``rre_FF.spef``
      - Parasitics of the routed block, one file a corner. The kit has one set of extraction rules, so the three hold the same values.
    * - ``rre_func.sdc``, ``rre_shift.sdc``
-     - Constraints of each mode as timed on the routed block, for flat timing with the netlist and SPEF
+     - Constraints of each mode as timed on the routed block, for flat timing with the netlist and SPEF. Release 2.0 has one file for each mode at each grade: ``rre_func_6800.sdc``, ``rre_shift_6800.sdc``, ``rre_func_8000.sdc`` and ``rre_shift_8000.sdc``
    * - ``rre_func_SS.lib`` and the other five ``.lib`` files
      - Timing model of each mode (func, shift) at each corner (SS, TT, FF)
    * - ``pins.rpt``
@@ -114,6 +116,8 @@ The drop analysis fed the block at bumps 50 um apart on each rail, with VSS offs
 
 The static drop allowed on each rail, 2% of 0.7 V (14 mV), is shared between the chip and the block. The block takes the drop that it showed from its bump sites, so the chip must keep its own drop, from the supply to the bumps, within the rest. Both shares are given in the table of section Figures. Dynamic drop was not analysed.
 
+The block's drop depends on the speed grade, because at DDR5-8000 the macros draw 1.42 and 0.48 mW in place of 1.2 and 0.4 mW and the cells switch 1.176 times as often. Release 2.0's drop per rail is measured at each grade, and your chip must keep its own drop within the rest at the grade that it runs. The block's limit stays 2% per rail at both grades.
+
 Clocks
 ------
 
@@ -127,7 +131,7 @@ Clocks
      - Source
    * - dfi_clk
      - west edge, M6, y = 101.0 um
-     - 850 MHz
+     - 850 MHz at DDR5-6800, 1,000 MHz at DDR5-8000
      - the PHY's PLL
    * - hclk
      - north edge, M5, x = 70.96 um
@@ -140,7 +144,48 @@ Clocks
 
 dfi_clk and hclk each pass a test clock mux, placed at their pin, before their own tree. In mode shift, scan_clk drives both trees through the muxes. The tree of dfi_clk also clocks the 14 macros.
 
-The port budgets of the DFI and scheduler interfaces count from the mean arrival of dfi_clk at the block's registers, not from the clock pin (*Implementation plan*, section Port budgets). Your clock tree must therefore deliver the clock to the PHY's DFI registers and to the scheduler's registers at the block's mean register arrival, measured from the block's dfi_clk pin. That arrival and the latest one are given at SS, TT and FF in the table of section Figures. The timing models also carry the early and late delays of each tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock pin, which a clock tree tool can take as the pin's insertion delay. The AHB-Lite budgets count from the mean arrival of hclk in the same way.
+The port budgets of the DFI and scheduler interfaces count from the mean arrival of dfi_clk at the block's registers, not from the clock pin (*Implementation plan*, section Port budgets). Your clock tree must therefore deliver the clock to the PHY's DFI registers and to the scheduler's registers at the block's mean register arrival, measured from the block's dfi_clk pin. That arrival and the latest one are given at SS, TT and FF in the table of section Figures. Release 2.0 has new clock trees, so its mean arrival differs from release 1.1's and is measured at each corner for that layout, with its own timing models. Balance your trees to the figures of the release that you place. The timing models also carry the early and late delays of each tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock pin, which a clock tree tool can take as the pin's insertion delay. The AHB-Lite budgets count from the mean arrival of hclk in the same way.
+
+Speed grades
+------------
+
+Release 2.0 runs at DDR5-6800 or at DDR5-8000, both at a 1:4 ratio, with the same function, pins and registers. Time the block with the constraints and the figures of the grade that your chip runs. The constraint files take the dfi_clk period, the DFI delays and the crossing bound from one table (``constraints/rre_grades.tcl``), and every other budget is the same at both grades. The delays count from the block's mean register arrival (*Interface*, section Port timing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - DDR5-6800
+     - DDR5-8000
+   * - dfi_clk
+     - 850 MHz, 1.176 ns
+     - 1,000 MHz, 1.000 ns
+   * - DFI input delay, min / max
+     - 40 / 764 ps
+     - 34 / 650 ps
+   * - DFI output delay, min / max
+     - -30 / 764 ps
+     - -30 / 650 ps
+   * - Scheduler input and output delay, min / max
+     - 0 / 530 ps
+     - 0 / 530 ps
+   * - AHB-Lite and err_irq delay, min / max
+     - 0 / 1,250 ps
+     - 0 / 1,250 ps
+   * - Crossings and reset inputs, bound
+     - 1,176 ps
+     - 1,000 ps
+   * - Sign-off configuration
+     - ``signoff/rre.toml``
+     - ``signoff/rre_8000.toml``
+   * - Constraints in the hand-off folder
+     - ``rre_func_6800.sdc``, ``rre_shift_6800.sdc``
+     - ``rre_func_8000.sdc``, ``rre_shift_8000.sdc``
+
+The DFI budgets of DDR5-8000 are the PHY's DDR5-6800 budgets scaled with the period, 764 of 1,176 ps (65%) becoming 650 ps. They assume that the PHY's retiming stage, which launches and captures on fixed phases of its clock, keeps its 65% share of the period at DDR5-8000. Confirm them against the PHY's own DDR5-8000 figures before your chip uses that grade. If the PHY needs more than 650 ps of setup or clock to output, or a launch earlier than 34 ps or a hold above 30 ps, the block is not signed off for it. Each minimum is the stricter of the stated and the scaled figure, so the least input delay is 34 ps and the least output delay stays -30 ps.
+
+The registers count cycles, and a cycle is 15% shorter at DDR5-8000. TRFC needs a rule of its own at that grade, and several reset values must be programmed from the DRAM's data sheet there (section Programming rules).
 
 Resets and bring-up
 -------------------
@@ -174,7 +219,7 @@ The same applies to the fatal state with cause 4 (a power state change in the sp
 Programming rules
 -----------------
 
-The reset values meet the rules below with the DRAM timing and PHY delay of the testbench (*Verification*, sections Traffic and Programming rules). When you change a field, keep to the rule that governs it. *Verification*, section Programming rules, also gives the numeric form of each rule that the testbench checks.
+The reset values meet the rules below with the DRAM timing and PHY delay of the testbench (*Verification*, sections Traffic and Programming rules), which count DRAM clocks. With a real DRAM, take its times in ns from its data sheet at the grade that your chip runs and count them in cycles of that grade. At DDR5-8000 the reset values of TRP, TRFC and REOPEN_WAIT cover only 13.75, 250 and 28 ns, so program them from the data sheet, and those of TREFI, ACT_GAP and GUARD hold only within the limits that *Interface*, section DRAM times of the sequence, gives. When you change a field, keep to the rule that governs it. *Verification*, section Programming rules, also gives the numeric form of each rule that the testbench checks.
 
 .. list-table::
    :header-rows: 1
@@ -189,15 +234,13 @@ The reset values meet the rules below with the DRAM timing and PHY delay of the 
    * - PAR_LAT, CRC_LAT, CRC_PULSE_MAX
      - The DRAM's alert latencies and the longest CRC alert pulse, in cycles (*Interface*, Suspect span). They set SPAN_BACK, the larger of PAR_LAT_MAX and CRC_LAT_MAX plus 4 (*Interface*, Normal operation). PAR_LAT_MAX also sets the scheduler's write-after-read distance (section Rules for the scheduler and the PHY).
    * - SPAN_LIMIT
-     - Below tRP + tRC in cycles (*Interface*, Suspect span), so at most 54 at DDR5-6800 (*Implementation plan*, Span limit). A larger value acts as 54, because the engine compares each read with the writes of the 52 rows before it only, so an alert whose span is longer than 54 rows is fatal with cause 2.
+     - Below tRP + tRC in cycles (*Interface*, Suspect span), so at most 54 at DDR5-6800 (*Implementation plan*, Span limit). At DDR5-8000, 54 holds while tRP + tRC is longer than 54 ns. A larger value acts as 54, because the engine compares each read with the writes of the 52 rows before it only, so an alert whose span is longer than 54 rows is fatal with cause 2.
    * - SPAN_BACK and WRLAT
-     - SPAN_BACK + WRLAT/4 rows cover a write's burst and tWR (*Interface*, Rules for the scheduler and PHY).
-   * - REOPEN_WAIT, ACT_GAP
-     - REOPEN_WAIT covers tRAS and tRCD (*Interface*, Sequence), and ACT_GAP is at least 1 (*Interface*, Registers).
-   * - TRP, TREFI
-     - Idle cycles after the precharge all, and cycles per owed refresh (*Interface*, Sequence), so at least the DRAM's tRP and at most its tREFI.
+     - SPAN_BACK + WRLAT/4 rows cover a write's burst and tWR (*Interface*, Rules for the scheduler and PHY). The reset values cover a tWR of up to 32 ns at DDR5-8000.
+   * - TRP, ACT_GAP, REOPEN_WAIT, TREFI, GUARD
+     - TRP + 0.75 cycles cover tRP, ACT_GAP cycles cover tRRD_L and four of them tFAW, REOPEN_WAIT cycles cover tRAS and tRCD, TREFI cycles are at most tREFI, GUARD + 4 cycles cover tWR + tRP and GUARD + 9 cycles tRAS. *Interface*, section DRAM times of the sequence, gives each reset value's time at both grades and what to program at DDR5-8000. ACT_GAP is also at least 1 (*Interface*, Registers).
    * - TRFC
-     - At least the DRAM's tRFC1 in cycles. It gives the idle cycles after each refresh of a recovery (*Interface*, Sequence), and the engine takes tXS as TRFC + 9 cycles (*Interface*, Self-refresh and power-down). For that time after a rank's self-refresh exit, a recovery leaves the rank out. The 9 cycles cover the 10 ns of tXS at 850 MHz and more than that at a slower dfi_clk.
+     - TRFC cycles cover tRFC1, and TRFC + 9 cycles cover tXS, which is tRFC1 + 10 ns (*Interface*, Self-refresh and power-down). TRFC gives the idle cycles after each refresh of a recovery, and for TRFC + 9 cycles after a rank's self-refresh exit a recovery leaves the rank out. At DDR5-6800 this is TRFC at least tRFC1 in cycles, because 9 cycles are 10.6 ns. At DDR5-8000 it is TRFC at least tRFC1 in cycles plus 1, because 9 cycles are only 9 ns. A larger TRFC is safe.
 
 Rules for the scheduler and the PHY
 -----------------------------------
@@ -380,7 +423,7 @@ These remain open after the closing run r19.
 - No layer above the block is free for chip routing.
 - Dynamic drop has not been analysed.
 - A release of hresetn inside the synchronizer's recovery time before edge 1, where a transfer on that edge can be dropped, has not been simulated.
-- The status copies and the reset synchronizers were simulated with dfi_clk periods of 1.176, 2.0 and 2.6 ns only, against hclk at 2.5 ns.
-- The testbench checks tXS after a self-refresh exit, but not the DRAM timing after a power-down exit.
+- The status copies and the reset synchronizers were simulated with dfi_clk periods of 1.176, 2.0 and 2.6 ns only, against hclk at 2.5 ns. No bench run uses the DDR5-8000 period of 1.000 ns.
+- The testbench checks tXS after a self-refresh exit, but not the DRAM timing after a power-down exit. It counts tXS in rows as TRFC + 9 cycles, so it cannot see the TRFC rule of DDR5-8000, and its DRAM model counts every DRAM time in DRAM clocks, the same at both grades.
 - Where the specification leaves a choice, expect either outcome. A read whose burst was partly delivered before an alert may be delivered again in full from its reissue, and the data of a read that found no free scoreboard entry may or may not be delivered.
 - The pipeline model of the protocol still applies the discard rule and the write-after-read distance from before the read reaches. The reaches and the shorter distance are checked by the message model and the testbench only.

@@ -6,7 +6,9 @@ The engine ``rre`` passes two DDR5 subchannels (A and B) from the memory schedul
 Conventions
 -----------
 
-A cycle is one dfi_clk period (1.176 ns). Every input is sampled on the rising edge that ends its cycle and every output changes just after a rising edge. A row is everything that one port carries in one cycle. A slot or phase is one of the four DRAM clocks in a cycle, numbered 0 to 3 in time order. Bit ranges below are for subchannel ``x``, which is ``a`` or ``b``. Both subchannels are identical and independent, and share dfi_clk, dfi_rst_n and one configuration.
+The engine runs at either of two DDR5 speed grades with the same function, DDR5-6800 and DDR5-8000, both at a 1:4 ratio. A cycle is one dfi_clk period, 1.176 ns at DDR5-6800 and 1.000 ns at DDR5-8000. Every input is sampled on the rising edge that ends its cycle and every output changes just after a rising edge. A row is everything that one port carries in one cycle. A slot or phase is one of the four DRAM clocks in a cycle (294 ps at DDR5-6800, 250 ps at DDR5-8000), numbered 0 to 3 in time order. Bit ranges below are for subchannel ``x``, which is ``a`` or ``b``. Both subchannels are identical and independent, and share dfi_clk, dfi_rst_n and one configuration.
+
+Every count on this page is in cycles, slots or DRAM clocks. Where a rule sets a count against a DRAM time in ns, the time is the one that the DRAM's data sheet gives at the speed grade in use, divided by the cycle or the DRAM clock and rounded up, as the write recovery of the mode register is counted in clocks (tWR / tCK) in *Design and Application of Memory Controller Based on FPGA*, section 2.2. The same count covers 15% less time at DDR5-8000, so each such rule below gives its outcome at that grade.
 
 Ports
 -----
@@ -22,7 +24,7 @@ Ports
    * - dfi_clk
      - in
      - 
-     - Main clock, 850 MHz
+     - Main clock, 850 MHz at DDR5-6800 or 1,000 MHz at DDR5-8000
    * - dfi_rst_n
      - in
      - async
@@ -128,6 +130,48 @@ Ports
      - scan_clk
      - Scan chains, inserted by the flow; scan_out is 0 in the RTL
 
+Port timing
+~~~~~~~~~~~
+
+Each port delay is the time that the logic outside the block takes, counted from the mean arrival of the port's clock at the block's registers. An input delay runs from the launching edge to the pin, and an output delay from the pin to the capturing edge. Only dfi_clk and the DFI delays differ between the grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Interface
+     - Clock
+     - DDR5-6800, min / max
+     - DDR5-8000, min / max
+   * - dfi_clk period
+     - 
+     - 1.176 ns
+     - 1.000 ns
+   * - DFI inputs
+     - dfi_clk
+     - 40 / 764 ps
+     - 34 / 650 ps
+   * - DFI outputs
+     - dfi_clk
+     - -30 / 764 ps
+     - -30 / 650 ps
+   * - Scheduler inputs and outputs
+     - dfi_clk
+     - 0 / 530 ps
+     - 0 / 530 ps
+   * - AHB-Lite ports and err_irq
+     - hclk
+     - 0 / 1,250 ps
+     - 0 / 1,250 ps
+   * - Every port in mode shift
+     - scan_clk
+     - 0 / 3,000 ps
+     - 0 / 3,000 ps
+
+The uncertainty of dfi_clk is 35 ps for setup and 8 ps for hold at both grades, and that of hclk (2.5 ns) and scan_clk (10 ns) is 75 and 8 ps. Paths between dfi_clk and hclk, and from dfi_rst_n and hresetn, are bounded to one dfi_clk period (1,176 or 1,000 ps).
+
+The DFI figures of DDR5-8000 are the PHY's DDR5-6800 budgets scaled with the period, 764 of 1,176 ps (65%) becoming 650 ps, with the stricter of the stated and the scaled figure for each minimum. They assume that the PHY's retiming stage keeps its 65% share of the period (*Implementation plan*, section Speed grades), and the PHY's own DDR5-8000 figures must confirm them before the chip uses that grade.
+
 Commands
 --------
 
@@ -187,7 +231,7 @@ The engine decodes the commands it passes, to keep its bank table, to generate t
 
 CA0 is bit 0 of the slot's field. Bank address BA[1:0] is CA[7:6] and bank group BG[2:0] is CA[10:8] of the first half. The target rank is the rank whose chip select is low in the first half; when both are low, the command applies to both ranks. The bank index inside a subchannel is {rank, BG, BA}, 64 banks. Reads and writes are always BL16, which is eight slots of data.
 
-A read and a write have the same address when they have a target rank in common, the same bank index, the same row and the same column block. The row is the one that the bank's last ACT opened. The column block is C10 to C4, which is CA[8:2] of the second half. A BL16 access covers the 16 columns of its block, and C3 and C2 (CA1 and CA0 of the second half) only set the order of the burst, so they are not compared. No other CA bit is compared, so the engine supports one die per rank and no stacked devices. The engine ends the match of a bank's earlier writes at each ACT to it, even one that opens the same row again. Under DDR5 timing a write, its write recovery, the precharge, tRP, the ACT and tRCD take more than the 52 rows that the engine looks back (section Drain), so no read can tell the two apart.
+A read and a write have the same address when they have a target rank in common, the same bank index, the same row and the same column block. The row is the one that the bank's last ACT opened. The column block is C10 to C4, which is CA[8:2] of the second half. A BL16 access covers the 16 columns of its block, and C3 and C2 (CA1 and CA0 of the second half) only set the order of the burst, so they are not compared. No other CA bit is compared, so the engine supports one die per rank and no stacked devices. The engine ends the match of a bank's earlier writes at each ACT to it, even one that opens the same row again. Under DDR5 timing a write, its write recovery, the precharge, tRP, the ACT and tRCD take more than the 52 rows that the engine looks back (section Drain), so no read can tell the two apart. The 52 rows last 61.2 ns at DDR5-6800 and 52 ns at DDR5-8000, so this holds as is at DDR5-8000 whenever the write latency and burst with tWR, tRP and tRCD last longer than 52 ns.
 
 The scheduler presents at most one read per row, and sch_x_rdtag is that read's tag. The tag is ignored in a row without a read.
 
@@ -222,7 +266,9 @@ The idle level of a rank's chip select is low while the rank is in self-refresh 
 
 The engine keeps the state of each rank twice. The accepted state follows the rows as they are accepted, and the decode for the bank table, the scoreboard and the window records uses it. The sent state follows the rows as they leave on dfi_x_cs_n. The enables, the gate, the sequencer and the fatal state use the sent state, because an entry that was accepted but gated never reached the DRAM, and a chip select held low on an awake rank would pass the CA bus to it as a command. In normal operation the two agree, three cycles apart.
 
-DDR5 allows no command to a rank until tXS (tRFC1 + 10 ns) has passed since its self-refresh exit. The engine takes tXS as TRFC + 9 cycles, because 9 cycles cover 10 ns at 850 MHz and fewer are needed at a slower dfi_clk. You must therefore program TRFC to at least tRFC1 in cycles, which the refresh step needs anyway. For the TRFC + 9 cycles that follow the row in which a rank's self-refresh exit left on dfi_x_cs_n, the sequencer treats that rank like one in self-refresh. It is not named and receives no precharge all, refresh or activate, and its banks are not reopened. This is exact, because the banks of a rank are all closed in self-refresh and no activate can reach it before tXS. The rank is awake, so the idle level of its chip select is high in that time. The first sequencer row that can name it leaves TRFC + 10 cycles after the row of the exit.
+DDR5 allows no command to a rank until tXS (tRFC1 + 10 ns) has passed since its self-refresh exit. The engine takes tXS as TRFC + 9 cycles. You must therefore program TRFC so that TRFC cycles cover tRFC1, which the refresh step needs, and TRFC + 9 cycles cover tRFC1 + 10 ns. At DDR5-6800 the 9 cycles are 10.6 ns, so TRFC at least tRFC1 in cycles meets both. At DDR5-8000 they are 9 ns, so TRFC must be at least tRFC1 in cycles plus 1. With TRFC equal to tRFC1 in cycles there, an exit in slot 3 would let the first sequencer row that names the rank leave TRFC + 9.25 ns after the exit, up to 0.75 ns inside tXS. A TRFC above tRFC1 in cycles only lengthens the idle time after each refresh of a recovery and the time in which the sequencer leaves the rank out, and both are safe. For the TRFC + 9 cycles that follow the row in which a rank's self-refresh exit left on dfi_x_cs_n, the sequencer treats that rank like one in self-refresh. It is not named and receives no precharge all, refresh or activate, and its banks are not reopened. This is exact, because the banks of a rank are all closed in self-refresh and no activate can reach it before tXS. The rank is awake, so the idle level of its chip select is high in that time. The first sequencer row that can name it leaves TRFC + 10 cycles after the row of the exit.
+
+DDR5 also allows no command to a rank until tXP has passed since its power-down exit. A power-down exit that does not make a recovery fatal lies in row I - PAR_LAT_MAX - 1 or earlier (section Suspect span). The precharge all of that recovery follows the drain, which lasts at least until the index passes L by WRLAT/4 + 4 rows, so it leaves at least PAR_LAT_MAX + 7 cycles after the exit. PAR_LAT_MAX + 7 cycles must cover tXP. At DDR5-8000 they are PAR_LAT_MAX + 7 ns, 19 ns with the reset value, so the rule holds as is whenever tXP is shorter.
 
 Normal operation
 ----------------
@@ -261,7 +307,7 @@ The engine keeps a flag for each index that tells whether slot 3 of that row sta
 
 s moves back at most once. When slot 0 of the new row s again holds a second half, the command it belongs to started in a row before the span and was executed there. The replay then sends slot 0 of row s deselected, and the rebuild leaves it out (section Sequence). Without its first half, the other rank would take a low chip select in that slot as a new command. Moving back further would never end for traffic in which every row begins with a second half.
 
-The alert is fatal when s is older than the first row recorded since dfi_rst_n, or when L - s is more than SPAN_LIMIT rows. A drain that lasts so long that the index would overwrite row s is also fatal, with the cause of a span that is too long. SPAN_LIMIT must be set below tRP + tRC in cycles, because the bank rebuild is exact only within that range. The engine takes a SPAN_LIMIT above 54 as 54, because it compares each read with the writes of the 52 rows before it only (section Drain).
+The alert is fatal when s is older than the first row recorded since dfi_rst_n, or when L - s is more than SPAN_LIMIT rows. A drain that lasts so long that the index would overwrite row s is also fatal, with the cause of a span that is too long. SPAN_LIMIT must be set below tRP + tRC in cycles, because the bank rebuild is exact only within that range. The engine takes a SPAN_LIMIT above 54 as 54, because it compares each read with the writes of the 52 rows before it only (section Drain). The 54 rows last 63.5 ns at DDR5-6800 and 54 ns at DDR5-8000, so the reset value 54 holds as is at DDR5-8000 whenever tRP + tRC is longer than 54 ns.
 
 The alert is also fatal, with the cause of a power state change, when rows s to L, by the accepted state, hold any of these:
 
@@ -289,7 +335,7 @@ Reads in flight are delivered whole unless the alert can have corrupted their da
 
 Every other read at or after s is delivered whole from its returned data. Such a read can reach the scheduler before an earlier read that waits for its reissue, so the order of delivery follows the order of acceptance only among the reads delivered whole and, separately, among the reissues. The row of a read or write is the row of its first half, and a write is earlier than a read when its row is earlier. Each reach starts one row early, because a command that starts in slot 3 has its second half in the next row, and the latency of its alert can count from there. The engine looks for the latest earlier write among the writes of the 52 rows before the read. In a recovery that is not fatal, these rows hold the whole write reach of every read outside the parity reach, because L - s of at most 54 keeps CRC_LAT_MAX within PAR_LAT_MAX + 53. A read that lies 53 or more rows after the start of the write reach counts as in the write reach whether or not a write was found. Only a recovery whose span is longer than 54 rows, which is fatal, has such a read outside the parity reach, and the rule keeps data that it may have read from a failed write from being delivered before cycle F. The class of an alert is not known when the first data can arrive, and overlapping pulses form one, so both reaches apply to every alert. Reads discarded by the write reach are always right when reissued, because the replay sends their write again before them. Reads discarded by the parity reach need the scheduler rule on writes after reads (see Rules for the scheduler and PHY).
 
-This keeps data that was read after a failed write, or that a PHY returned for a read the DRAM dropped, from reaching the scheduler. It relies on such data arriving no earlier than cycle A+2. The latencies must therefore be programmed so that the first data slot of a read reaches dfi_x_rddata at least PAR_LAT_MAX + 2 cycles after the row in which the read's second half leaves, and so that a read after a write to the same address has its data arrive at least 2 cycles after that write's latest CRC alert. A read whose data was delivered, before the alert or whole after it, is squashed when it is reissued.
+This keeps data that was read after a failed write, or that a PHY returned for a read the DRAM dropped, from reaching the scheduler. It relies on such data arriving no earlier than cycle A+2. The latencies must therefore be programmed so that the first data slot of a read reaches dfi_x_rddata at least PAR_LAT_MAX + 2 cycles after the row in which the read's second half leaves, and so that a read after a write to the same address has its data arrive at least 2 cycles after that write's latest CRC alert. Both rules compare counts of cycles, so they hold at either grade once the latencies of the DRAM and the PHY are programmed in cycles of the grade in use. A read whose data was delivered, before the alert or whole after it, is squashed when it is reissued.
 
 Sequence
 ~~~~~~~~
@@ -304,7 +350,47 @@ After the drain the sequencer sends, in this order, with every chip select not n
 
 REOPEN_WAIT idle rows follow the reopen step also when no bank is reopened, and at least 2 of them always follow. Rows after L count as replayed, so the guard is counted from row D, and sch_x_ready rises GUARD + 1 cycles after row D leaves. sch_x_ready then rises, the index continues from D + 1 and the windows are written again. A retry counter counts the alerts of one recovery. It is cleared at the resume.
 
-The state of each bank at s is rebuilt from the live table, which holds every bank's open flag and last row as of L, from the checkpoint, which holds the row each bank had before its last activate, and from the recorded rows s to L, without a second half in slot 0 of row s. A bank that no row in s to L touched keeps its live state. A bank whose first command in that range is an ACT was closed at s. A bank whose first command is a precharge (PRE, PRE all or same bank, or RD or WR with auto-precharge) was open at s, with its live row when no ACT follows, or with its checkpoint row when one does. A precharge to a bank that was already closed makes the rebuild reopen it with an old row, and the replayed precharge then closes it again. REOPEN_WAIT must cover tRAS and tRCD so that this stays legal.
+The state of each bank at s is rebuilt from the live table, which holds every bank's open flag and last row as of L, from the checkpoint, which holds the row each bank had before its last activate, and from the recorded rows s to L, without a second half in slot 0 of row s. A bank that no row in s to L touched keeps its live state. A bank whose first command in that range is an ACT was closed at s. A bank whose first command is a precharge (PRE, PRE all or same bank, or RD or WR with auto-precharge) was open at s, with its live row when no ACT follows, or with its checkpoint row when one does. A precharge to a bank that was already closed makes the rebuild reopen it with an old row, and the replayed precharge then closes it again. REOPEN_WAIT covers tRAS and tRCD (below), so this stays legal.
+
+DRAM times of the sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fields of the sequence count cycles, and each must cover the DRAM times in the table at the grade in use. The reset values were chosen with the testbench's DRAM at DDR5-6800. The third column gives the time that each covers at each grade, and the last column what you program at DDR5-8000, where a time in ns takes 1.176 times as many cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 37 20 30
+
+   * - Field
+     - Rule
+     - Reset value, DDR5-6800 / DDR5-8000
+     - At DDR5-8000
+   * - TRP
+     - TRP + 0.75 cycles cover tRP. The next command to a rank follows its precharge all by at least that much (rank 1's PRE all in slot 1, an ACT in slot 0).
+     - 13: 16.2 / 13.75 ns
+     - Program at least tRP / 1.0 ns - 0.75, rounded up.
+   * - TRFC
+     - TRFC cycles cover tRFC1, and TRFC + 9 cycles cover tXS (section Self-refresh and power-down).
+     - 250: 294 / 250 ns
+     - Program at least tRFC1 / 1.0 ns, rounded up, plus 1.
+   * - TREFI
+     - TREFI cycles are at most tREFI.
+     - 3316: 3.90 / 3.32 us
+     - Holds as is, with one refresh owed every 3.32 us. tREFI / 1.0 ns, rounded down, owes one per tREFI.
+   * - ACT_GAP
+     - ACT_GAP cycles cover tRRD_L, and 4 x ACT_GAP cycles cover tFAW, because the reopen sends the activates of a rank in rising bank index, so that consecutive ones can share a bank group.
+     - 5: 5.9 / 5.0 ns, four gaps 23.5 / 20.0 ns
+     - Holds as is while tRRD_L is at most 5 ns and tFAW at most 20 ns. Otherwise program the larger of tRRD_L / 1.0 ns and tFAW / 4.0 ns, rounded up.
+   * - REOPEN_WAIT
+     - REOPEN_WAIT cycles cover tRAS and tRCD, from the last reopening ACT to the first replayed row.
+     - 28: 32.9 / 28.0 ns
+     - Program at least the larger of tRAS and tRCD / 1.0 ns, rounded up.
+   * - GUARD
+     - GUARD + 4 cycles cover tWR + tRP, and GUARD + 9 cycles cover tRAS (below).
+     - 40: 51.7 / 44.0 ns, and 57.6 / 49.0 ns
+     - Holds as is while tWR + tRP is at most 44 ns and tRAS at most 49 ns. Otherwise program the larger of (tWR + tRP) / 1.0 ns - 4 and tRAS / 1.0 ns - 9, rounded up.
+
+The guard protects the scheduler, whose counters take every replayed command as sent long before the resume. A row that the scheduler presents when sch_x_ready rises leaves at least GUARD + 4 cycles after the last data slot of a write in row L, and at least GUARD + 9 cycles after an ACT in row L. A write with auto-precharge needs tWR + tRP after its last data slot before the next ACT to its bank, and an ACT needs tRAS before the next precharge, which sets the two rules of the table. A scheduler that keeps its commands away from the banks of the last replayed rows for that time after sch_x_ready rises may program a shorter guard.
 
 Alerts during recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,6 +566,8 @@ The bound holds at every ratio of the two clocks, because each step of the hands
 
 The sequencer states in STATUS_x are 0 run, 1 drain, 2 rebuild, 3 precharge, 4 refresh, 5 reopen, 6 replay, 7 guard, 8 fatal, 15 not configured.
 
+The reset values of the fields that count DRAM time were chosen with the testbench's DRAM at DDR5-6800, and section DRAM times of the sequence gives what you program at DDR5-8000. WRLAT, RDLAT, PAR_LAT, CRC_LAT, CRC_PULSE_MAX and RD_TIMEOUT follow the latencies and pulse widths of the DRAM and the PHY at the grade in use, which you program in DRAM clocks or cycles of that grade.
+
 Where requests meet
 -------------------
 
@@ -545,6 +633,6 @@ Rules for the scheduler and PHY
 
 The engine assumes that the scheduler meets DDR5 timing in what it sends, presents the second half of a two-cycle command in the next slot, sends write data at DFI timing for every accepted write, never has more than SB_DEPTH reads outstanding, and offers again, after the resume, the commands of slots 1 to 3 of a row in which only slot 0 was taken. It assumes that the scheduler takes read data by its tag, since an alert can deliver reads out of order. It relies on DDR5 timing in particular for the spacing of column commands: a write starts at least 8 slots after the previous write and at least 8 slots before the next read. It assumes that the PHY returns eight valid slots for each read enable burst, in order.
 
-A replay sends the span's reads and writes in their original order to memory that already holds the span's executed writes. A discarded read whose reissue follows a later write to its address would return that write's data. The scheduler must therefore not send a write to an address fewer than PAR_LAT_MAX + 3 rows after a read of that address, counted from the row of the read's first half to the row of the write's first half. A write after a read in the parity reach is then in row I + 2 or later, which the gate holds back, and in the replay it follows the reissue. Read-modify-write traffic meets this rule without waiting. The write needs the read's data, which reaches the scheduler at least PAR_LAT_MAX + 5 cycles after the read leaves, so the write leaves at least PAR_LAT_MAX + 8 rows after the read. The precharge all of a recovery is not timed against the write recovery time (tWR) of writes that left before the freeze. Writes at or after s are replayed, and a write older than s left at least SPAN_BACK + WRLAT/4 rows before the precharge all, so the programmed latencies must make that span cover the write's burst and tWR.
+A replay sends the span's reads and writes in their original order to memory that already holds the span's executed writes. A discarded read whose reissue follows a later write to its address would return that write's data. The scheduler must therefore not send a write to an address fewer than PAR_LAT_MAX + 3 rows after a read of that address, counted from the row of the read's first half to the row of the write's first half. A write after a read in the parity reach is then in row I + 2 or later, which the gate holds back, and in the replay it follows the reissue. Read-modify-write traffic meets this rule without waiting. The write needs the read's data, which reaches the scheduler at least PAR_LAT_MAX + 5 cycles after the read leaves, so the write leaves at least PAR_LAT_MAX + 8 rows after the read. The precharge all of a recovery is not timed against the write recovery time (tWR) of writes that left before the freeze. Writes at or after s are replayed, and a write older than s left at least SPAN_BACK + WRLAT/4 rows before the precharge all, so the programmed latencies must make that span cover the write's burst and tWR. Of those rows, WRLAT/4 carry the write latency, so 4 x SPAN_BACK DRAM clocks must cover the burst (8 DRAM clocks), tWR and the remainder of WRLAT divided by 4. With the reset values, SPAN_BACK is 34 and covers a tWR of up to 128 DRAM clocks, which are 37.6 ns at DDR5-6800 and 32 ns at DDR5-8000. The rule holds as is at DDR5-8000 while tWR is at most 32 ns, and otherwise PAR_LAT_MAX or CRC_LAT_MAX must be programmed larger.
 
 The scheduler holds a rank's chip select low in every slot while the rank is in self-refresh and high while it is in power-down, as DDR5 requires. A recovery sends no refresh to a rank in self-refresh or power-down, or within tXS of its self-refresh exit, so the scheduler must count the time from the freeze to the resume against the refresh postponement of a rank in power-down or within tXS. The banks of such a rank are neither closed nor reopened, and keep the state they had at s. The scheduler sends a rank only NOPs and deselects until tXS has passed after its self-refresh exit. After dfi_rst_n the scheduler restarts with every rank awake, and the DRAM must match that (section Resets).

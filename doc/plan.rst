@@ -1,9 +1,9 @@
 Implementation plan
 ===================
 
-``rre`` is the command-retry and replay engine of one DDR5 channel. It sits between the memory scheduler and the PHY's DFI port of two 40-bit subchannels (32 data and 8 ECC bits each) at DDR5-6800 with a 1:4 DFI ratio, so dfi_clk runs at 850 MHz (1.176 ns) and each cycle carries four command slots, 320 bits of write data and 320 bits of read data per subchannel. It records every row it sends, and when the DRAM raises ALERT_n for a CA parity or write-CRC error it stops the stream, rebuilds the bank state at the start of the suspect span, and sends the span again. What the block does at its ports and registers is specified in :doc:`interface`. This page gives the structure, the clocks, the floorplan and the sizes and margins behind them.
+``rre`` is the command-retry and replay engine of one DDR5 channel. It sits between the memory scheduler and the PHY's DFI port of two 40-bit subchannels (32 data and 8 ECC bits each) at DDR5-6800 or DDR5-8000 with a 1:4 DFI ratio, so dfi_clk runs at 850 MHz (1.176 ns) or 1,000 MHz (1.000 ns) and each cycle carries four command slots, 320 bits of write data and 320 bits of read data per subchannel. It records every row it sends, and when the DRAM raises ALERT_n for a CA parity or write-CRC error it stops the stream, rebuilds the bank state at the start of the suspect span, and sends the span again. What the block does at its ports and registers is specified in :doc:`interface`. This page gives the structure, the clocks, the floorplan and the sizes and margins behind them.
 
-The block is hardened flat as one level, ``rre``, in the ASAP7 kit. It holds about 50,000 placed cells and 14 SRAM macros and is signed off in two modes, func and shift.
+The block is hardened flat as one level, ``rre``, in the ASAP7 kit. It holds about 50,000 placed cells and 14 SRAM macros and is signed off in two modes, func and shift, at each of the two speed grades (section Speed grades).
 
 Structure
 ---------
@@ -103,7 +103,7 @@ A replay reaches back from the alert's pin index I by the largest programmed lat
 Span limit
 ~~~~~~~~~~
 
-The rebuild is exact only while no bank can see two activates after one precharge inside s to L, which needs tRP + tRC. At DDR5-6800 that is 16 ns + 48 ns = 64 ns, or 54 cycles, the reset value of SPAN_LIMIT.
+The rebuild is exact only while no bank can see two activates after one precharge inside s to L, which needs tRP + tRC. At DDR5-6800 that is 16 ns + 48 ns = 64 ns, or 54 cycles, the reset value of SPAN_LIMIT. At DDR5-8000 the same times are 64 cycles, so the cap of 54 below decides there.
 
 The alert locator compares L - s with the smaller of SPAN_LIMIT and 54, kept in a register of 6 flip-flops per subchannel, because the write tracker reaches back 52 rows only (section Write tracker). A larger SPAN_LIMIT would let a recovery go on whose write reach the tracker cannot see.
 
@@ -150,35 +150,35 @@ Both subchannels add 1,918 scan flip-flops and 150 clock gates, one for each tra
 Write-after-read distance
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A read in the parity reach lies in row I - PAR_LAT_MAX - 1 or later, and the rows up to I + 1 leave before the gate closes. A later write to the read's address that reaches the DRAM before the replay therefore follows the read by at most PAR_LAT_MAX + 2 rows. The scheduler keeps every write at least PAR_LAT_MAX + 3 rows after a read of its address, which is 15 rows (17.6 ns) with the reset values, against the 34 rows of SPAN_BACK before. The write reach needs no distance, because a read in it is always reissued after its own write.
+A read in the parity reach lies in row I - PAR_LAT_MAX - 1 or later, and the rows up to I + 1 leave before the gate closes. A later write to the read's address that reaches the DRAM before the replay therefore follows the read by at most PAR_LAT_MAX + 2 rows. The scheduler keeps every write at least PAR_LAT_MAX + 3 rows after a read of its address, which is 15 rows (17.6 ns at DDR5-6800, 15 ns at DDR5-8000) with the reset values, against the 34 rows of SPAN_BACK before. The write reach needs no distance, because a read in it is always reissued after its own write.
 
 The message model gives the same figure on its own timing. Its gate closes in the row of the alert, so the last row that leaves is the row before, and its parity reach starts PAR_SPAN + 1 rows before the alert row. It passes with writes more than PAR_SPAN rows after a read of their address and fails at PAR_SPAN rows. The engine lets two more rows leave (I and I + 1), which gives PAR_LAT_MAX + 3.
 
 Port budgets
 ~~~~~~~~~~~~
 
-Port budgets count from the mean clock arrival at the registers, and registers on port paths are held within 30 ps of it.
+Port budgets count from the mean clock arrival at the registers, and registers on port paths are held within 30 ps of it. The DDR5-8000 figures are derived in section Speed grades.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Outside delay (max)
-     - Left inside at SS
+     - Outside delay (max), DDR5-6800 / DDR5-8000
+     - Left inside at SS, DDR5-6800 / DDR5-8000
    * - DFI inputs
-     - 764 ps
-     - 1176 - 764 - 35 = 377 ps for the input buffer, wire, hold delay and setup
+     - 764 / 650 ps
+     - 1176 - 764 - 35 = 377 ps and 1000 - 650 - 35 = 315 ps for the input buffer, wire, hold delay and setup
    * - DFI outputs
-     - 764 ps
-     - 377 ps for clock to output, wire and the output buffer
+     - 764 / 650 ps
+     - 377 / 315 ps for clock to output, wire and the output buffer
    * - Scheduler
-     - 530 ps
-     - 611 ps each way
+     - 530 / 530 ps
+     - 611 / 435 ps each way
    * - AHB-Lite and err_irq
      - 1250 ps
      - 1175 ps each way
 
-About 650 DFI inputs per subchannel pair land on R1 and the alert register. The PHY may launch 40 ps after its edge and a register may see its clock 30 ps late, so each input needs hold delay at FF that still fits in the 377 ps at SS. Those hold buffers are placed in the DFI band.
+About 650 DFI inputs per subchannel pair land on R1 and the alert register. The PHY may launch 40 ps after its edge (34 ps at DDR5-8000) and a register may see its clock 30 ps late, so each input needs hold delay at FF that still fits in the 377 ps at SS (315 ps at DDR5-8000). Those hold buffers are placed in the DFI band.
 
 Pins
 ~~~~
@@ -194,7 +194,7 @@ The RTL was frozen at 52.2% utilization with a core of 121.284 x 193.860 um and 
 
 Subchannel A takes the north half and B the south half, mirrored about the horizontal centre line. In each half a DFI band about 15 um deep along the west edge holds R1, C3, W3, the alert register and the input hold delays, and a scheduler band about 12 um deep along the east edge holds C1, W1 and R3. The six 128x64 macros of a half stand in two columns of three in the west-centre, in R0 (MX in the south half), so that their pins, which all lie on the left edge on M4, face the DFI band. A placement channel of at least 8 um lies in front of each column's pins for the window registers and their hold buffers. The 64x28 sits beside the open-row table in the centre, and the scoreboard, locator and sequencer fill the centre between the columns and the scheduler band. The register block, crossings and test ports sit at the middle of the north edge.
 
-Signals use M1 to M7. The power grid has M1 and M2 rails, stripes on M5 to M7 and straps on M8 and M9, with straps of their own over the macro columns, which draw about twice the block's average power density. Static drop is analysed with the block fed at bump sites 50 um apart per rail, VDD and VSS offset by half a pitch, each site a set of points on the M9 straps under a 16 um pad, and must stay within 2% of 0.7 V on each rail. Each 128x64 macro is taken as 1.2 mW and each 64x28 as 0.4 mW.
+Signals use M1 to M7. The power grid has M1 and M2 rails, stripes on M5 to M7 and straps on M8 and M9, with straps of their own over the macro columns, which draw about twice the block's average power density. Static drop is analysed with the block fed at bump sites 50 um apart per rail, VDD and VSS offset by half a pitch, each site a set of points on the M9 straps under a 16 um pad, and must stay within 2% of 0.7 V on each rail. Each 128x64 macro is taken as 1.2 mW and each 64x28 as 0.4 mW at DDR5-6800, and as 1.42 and 0.48 mW at DDR5-8000, scaled with the frequency.
 
 Clocks and resets
 -----------------
@@ -209,7 +209,7 @@ Clocks and resets
      - Modes
    * - dfi_clk
      - PHY PLL, west edge
-     - 1.176 ns
+     - 1.176 ns at DDR5-6800, 1.000 ns at DDR5-8000
      - 35 / 8 ps
      - func
    * - hclk
@@ -227,7 +227,7 @@ dfi_clk and hclk are asynchronous. Each domain's root passes an ``rre_clock_mux`
 
 The dfi_clk tree must reach every register and macro clock pin within 350 ps of insertion delay and 80 ps of skew. The farthest sink lies about 210 um from the root at the middle of the west edge. The macros' clock pins are left off the tree while it is built and joined to the register tree afterwards. Registers on port paths stay within 30 ps of the mean arrival at SS and FF, so no useful skew is spent there.
 
-dfi_rst_n and hresetn are asserted asynchronously and released through ``rre_reset_sync``, whose flip-flops (DFFASRHQNx1) are the only ones with an asynchronous reset and the only ones outside the scan chains. In test mode they are bypassed from the reset ports. Every other flip-flop has a synchronous reset or none. In release 1.1 a third ``rre_reset_sync`` on hclk (u_dfi_reset_hclk) is set asynchronously by the synchronized dfi_clk reset and released by hclk. Its output passes the existing two-flip-flop synchronizer into the register block, so that every reset of the dfi_clk domain reaches the register block at any ratio of the clocks. Its set path from u_dfi_reset_sync is a crossing, bounded like the others at 1,176 ps.
+dfi_rst_n and hresetn are asserted asynchronously and released through ``rre_reset_sync``, whose flip-flops (DFFASRHQNx1) are the only ones with an asynchronous reset and the only ones outside the scan chains. In test mode they are bypassed from the reset ports. Every other flip-flop has a synchronous reset or none. In release 1.1 a third ``rre_reset_sync`` on hclk (u_dfi_reset_hclk) is set asynchronously by the synchronized dfi_clk reset and released by hclk. Its output passes the existing two-flip-flop synchronizer into the register block, so that every reset of the dfi_clk domain reaches the register block at any ratio of the clocks. Its set path from u_dfi_reset_sync is a crossing, bounded like the others to one dfi_clk period (1,176 ps at DDR5-6800, 1,000 ps at DDR5-8000).
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -235,6 +235,139 @@ Scan and clock gating
 Every flip-flop but the reset synchronizers' is a scan flip-flop. There are eight chains: scan_in[0] to scan_in[6] through the dfi_clk domain and scan_in[7] through the hclk domain, each stitched by location after the first global placement. No chain crosses between domains or ends on a synchronizer's first stage. ICGx1 cells with their SE pin on scan_en gate the open-row banks, the scoreboard entries, the register block and the write-data stages. The clock tree stage sizes them up to ICGx8DC, so that each drives its leaf buffers without a buffer of the tree in between.
 
 Mode shift times the scan path alone. With scan_en at 1 no scan flip-flop takes D, so the D pins have no timing checks in that mode, and the functional inputs, which reach only D pins, are timed in mode func alone.
+
+Speed grades
+------------
+
+The processor's faster part runs its channels at DDR5-8000, so dfi_clk also runs at 1,000 MHz. Release 2.0 is one new layout with the function, outline, pins and macros of release 1.1, signed off at both grades: ``signoff/rre.toml`` holds it to the DDR5-6800 budgets and ``signoff/rre_8000.toml`` to the DDR5-8000 ones. The func constraints take the period and the DFI delays of the grade from one table, ``constraints/rre_grades.tcl``, and the layout flow closes the block against DDR5-8000, whose budgets are the stricter ones. The RTL does not change for the faster grade unless a path that cells cannot close needs it (section Paths to close).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - DDR5-6800
+     - DDR5-8000
+   * - dfi_clk
+     - 850 MHz, 1.176 ns
+     - 1,000 MHz, 1.000 ns
+   * - dfi_clk uncertainty, setup / hold
+     - 35 / 8 ps
+     - 35 / 8 ps
+   * - DFI input delay, min / max
+     - 40 / 764 ps
+     - 34 / 650 ps
+   * - DFI output delay, min / max
+     - -30 / 764 ps
+     - -30 / 650 ps
+   * - Scheduler input and output delay, max
+     - 530 ps
+     - 530 ps
+   * - Crossing and reset bound
+     - 1,176 ps
+     - 1,000 ps
+   * - Macro power for the drop, 128x64 / 64x28
+     - 1.2 / 0.4 mW
+     - 1.42 / 0.48 mW
+
+hclk, scan_clk, the AHB-Lite and scan budgets, the outline, the clock targets, the hold-cell share and the 2% static drop are the same at both grades. The new clock trees move the mean clock arrival that the chip balances its own trees to, so the integration notes give it at each corner for the new layout, with its timing models and its drop per rail at each grade.
+
+DFI budgets at DDR5-8000
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements give the PHY's DFI budgets at DDR5-6800 only: clock to output 764 ps at most and 40 ps at least, setup 764 ps and hold 30 ps. The PHY's retiming stage launches and captures on fixed phases of its clock, so the plan takes its setup and clock-to-output budgets to keep their share of the period. That share is 764 of 1,176 ps (65%), which becomes 650 ps at 1,000 ps. This is an assumption of the plan, which rests on the retiming stage keeping its 65% share at DDR5-8000. The PHY's own DDR5-8000 figures must confirm it before the chip uses the faster grade, and until then the block's DDR5-8000 sign-off holds only under it. The stated 764 ps would leave 1,000 - 764 - 35 = 201 ps inside the block, while release 1.0's layout uses 298 ps of its DFI output window (377 ps less +79.0 ps, run r19).
+
+Each minimum takes the stricter of the stated and the scaled figure. The PHY's least launch scales from 40 to 34 ps, which is the stricter, so the DFI inputs take 34 ps. The PHY's hold scales from 30 to 25.5 ps, which is kinder, so the DFI outputs keep -30 ps. The scheduler's 530 ps is a figure of the scheduler and not a share of the PHY's period, so it stays at both grades.
+
+Windows
+~~~~~~~
+
+A DFI input keeps 1,000 - 650 - 35 = 315 ps at SS for its input buffer, wire, hold delay and setup, against 1,176 - 764 - 35 = 377 ps at DDR5-6800, and a DFI output keeps the same 315 ps for clock to output, wire and the output buffer. The hold need at FF grows by about 6 ps, because the PHY may launch 34 ps after its edge in place of 40 ps. Each input's hold delay therefore grows by that much while the window that must hold it shrinks by 62 ps. The scheduler ports keep 1,000 - 530 - 35 = 435 ps each way, against 611 ps.
+
+One layout for both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both grades are timed on the same layout, clock trees, corners and derates, so a layout that meets DDR5-8000 meets every port and register budget of DDR5-6800:
+
+- Every setup window is wider at DDR5-6800. Register paths and the crossing, reset and scan_out bounds have 1,176 against 1,000 ps, the DFI ports 412 against 350 ps (the period less the outside delay), and the scheduler ports 646 against 470 ps. hclk and scan_clk do not change.
+- No minimum is looser at DDR5-8000. The DFI inputs' least delay is 34 ps there against 40 ps, and every other minimum and the hold uncertainty are the same, so every hold check of DDR5-6800 is as kind or kinder.
+- The static drop is the larger at DDR5-8000, where the macros draw 1.42 and 0.48 mW and the cells switch 1.176 times as often.
+
+Both configurations are still run in full, and each holds the outline, the pins and their order frozen against the floorplan of release 1.0, which ``make footprint`` builds from its commit c2abd1a. The floorplan places the pins from the pin table ``flow/rre_pins.tsv``, which is taken from that floorplan, so that the new layout takes release 1.1's place in the chip floorplan.
+
+Paths to close
+~~~~~~~~~~~~~~
+
+Release 1.0's worst path of each class (run r19, ``make report-paths``) gives a first estimate of the faster grade. A path between registers loses the 176 ps of period, a DFI path the 62 ps of its window and a scheduler path 176 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup at 1.176 ns (r19)
+     - At 1.000 ns, estimate
+   * - DFI in
+     - +150.6 ps
+     - +88.6 ps
+   * - DFI out
+     - +79.0 ps
+     - +17.0 ps
+   * - Scheduler in
+     - +301.2 ps
+     - +125.2 ps
+   * - Scheduler out
+     - +277.3 ps
+     - +101.3 ps
+   * - Register to register (the scoreboard's free pointer into its head update)
+     - +94.6 ps
+     - -81.4 ps
+   * - Into the SRAMs
+     - +624.7 ps
+     - +448.7 ps
+   * - Out of the SRAMs (the command window's read into the tXS counter of the rank state)
+     - +165.1 ps
+     - -10.9 ps
+
+The register paths and the paths out of the SRAMs must close in the new layout. Cells and the clock tree come first: low-VT cells where they help, SLVT within 25% of cells, sizing, and the DFI port registers at the mean clock arrival. Low-VT cells do not speed up a macro's own access, so the paths out of the SRAMs close by the logic that follows the macro. A path that cells cannot close gets an RTL change, with the report that shows it and the same review as any change of the architecture. The hold-cell share, the clock targets and the static drop apply to the new layout as they did to release 1.0, with the power of the faster clock and of the low-VT cells.
+
+Sizes at DDR5-8000
+~~~~~~~~~~~~~~~~~~
+
+The sizes of section Sizes and margins count cycles. The latencies of the DRAM and the PHY are times, so at DDR5-8000 each takes up to 1.176 times as many cycles. Taken that way, the defaults become PAR_LAT_MAX 15 (from 12), CRC_LAT_MAX 36 (from 30), WRLAT 57 DRAM clocks (from 48, so WRLAT/4 is 14), a read return of about 20 cycles (from about 17) and SPAN_BACK 40 (from 34).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 27 27 26
+
+   * - Size
+     - DDR5-6800
+     - DDR5-8000
+     - Outcome
+   * - Window depth
+     - 30 + 3 + 12 + 4 = 49 rows of 128
+     - 36 + 3 + 14 + 4 = 57 rows of 128
+     - Holds, with room for a second alert during the drain
+   * - Scoreboard depth
+     - 3 + 17 + 3 + 34 = 57 cycles, 29 entries
+     - 3 + 20 + 3 + 40 = 66 cycles, 33 entries
+     - Holds with SB_DEPTH 48, which covers entries that live up to 96 cycles
+   * - Longest span at the defaults (CRC_LAT_MAX + 4, an extra row and s moved back)
+     - 36 rows
+     - 42 rows
+     - Holds, within the 54 that the alert locator allows
+   * - Write tracker reach
+     - 52 rows
+     - 52 rows
+     - Holds. The bound follows from L - s of at most 54 and counts rows only, and the tracker needs CRC_LAT_MAX - PAR_LAT_MAX - 1 = 20 rows of it at the DDR5-8000 defaults. Writes stay at least 8 slots apart, a BL16 burst, so 53 rows hold at most 26 writes and 27 entries suffice
+   * - Span limit
+     - 54 rows, 63.5 ns, below tRP + tRC (64 ns)
+     - 54 rows, 54 ns
+     - Holds. tRP + tRC is 64 cycles for the same times, and the cap of 54 decides
+   * - Write-after-read distance
+     - PAR_LAT_MAX + 3 = 15 rows, 17.6 ns
+     - 18 rows, 18 ns
+     - Holds, counted in rows
+
+The rules of the specification that count cycles against a DRAM time in ns are checked at 1.000 ns there, and it gives for each field the value to program at DDR5-8000 (*Interface*, sections Self-refresh and power-down and DRAM times of the sequence). tXS alone needed a new programming rule in place of an RTL change, because the engine waits TRFC + 9 cycles after a self-refresh exit and 9 cycles are 10.6 ns at 850 MHz but 9 ns at 1,000 MHz.
 
 Targets
 -------
@@ -270,7 +403,7 @@ Targets
      - within 59 ps (5%) of the period
      - placement report
 
-The paths expected to be long are the four-slot decode into the open-row banks, the scoreboard head update, the window write from W2 to the macros' pins, and the macro read to the output registers.
+The paths expected to be long are the four-slot decode into the open-row banks, the scoreboard head update, the window write from W2 to the macros' pins, and the macro read to the output registers. At DDR5-8000 the register paths and the paths out of the SRAMs are the ones to close (section Speed grades).
 
 RTL freeze
 ----------

@@ -32,7 +32,7 @@ Running
 
 You run the bench with the targets in ``tools/sim.mk``. ``make bench`` compiles and runs every plusargs entry of ``design.json`` in the four-state simulator, and ``make bench-verilator`` does the same in the two-state simulator that sign-off uses. Both print ``N passed, N failed`` and fail when any run fails. Build products and one log per run go to ``build/tb``. To look at a failure, rerun that entry with ``+trace_from`` and ``+trace_to`` around the cycle of the first ``MISMATCH`` line. The twelve runs take about 22 s together in the two-state simulator and 9 s in the four-state one, a quarter of it in the limits run.
 
-Slower DDR5 speed grades run dfi_clk slower against the same 400 MHz hclk, so the status copies and the reset synchronizers must hold at every clock ratio. The runner appends the period of ``design.json`` (1.176 ns) to every entry, and the first ``+period_ns`` on the command line counts. Two entries therefore set their own: the resets run runs a second time at 2.6 ns, slower than hclk, and the drain run runs at 2.0 ns.
+Other DDR5 speed grades run dfi_clk at another period against the same 400 MHz hclk, so the status copies and the reset synchronizers must hold at every clock ratio. The runner appends the period of ``design.json`` (1.176 ns, DDR5-6800) to every entry, and the first ``+period_ns`` on the command line counts. Three entries therefore set their own: the latencies and registers entry runs at 1.000 ns, the period of DDR5-8000, the resets run runs a second time at 2.6 ns, slower than hclk, and the drain run runs at 2.0 ns. The sign-off configuration of DDR5-8000 takes its power workload from the workload run at 1.000 ns.
 
 .. list-table::
    :header-rows: 1
@@ -53,19 +53,17 @@ Slower DDR5 speed grades run dfi_clk slower against the same 400 MHz hclk, so th
    * - ``+trace_from=C +trace_to=C``
      - Print the pins of both subchannels in these cycles.
 
-Release 1.1
------------
+Reset changes of release 1.1
+----------------------------
 
-Release 1.1 changes the testbench by the patch ``eco/01_short_dfi_reset_bench.patch``, which ``make eco-src`` applies to a copy of ``tb/`` and ``design.json`` before the RTL patch, and ``make eco-bench`` runs the patched bench on the patched RTL. The patch adds the plusarg ``+hclk_ns=T`` (hclk period, default 2.5), which the hclk clock, the output samples, the age bound of the status words and the earliest first copy follow. ``+test=`` takes a comma-separated list of runs, and the bench resets both domains between them, because the sign-off command takes at most 12 entries. The entries are those of release 1.0, with latencies and registers sharing one, and with the new run short_reset added to the two resets entries and to the drain entry. A third resets entry runs hclk at 9.408 ns, eight times slower than dfi_clk.
+Release 1.1 added to the testbench what its reset change needs, and these parts are now the testbench's own. The plusarg ``+hclk_ns=T`` (hclk period, default 2.5) sets the hclk clock, the output samples, the age bound of the status words and the earliest first copy. ``+test=`` takes a comma-separated list of runs, and the bench resets both domains between them, because the sign-off command takes at most 12 entries. The entries are those of release 1.0, with latencies and registers sharing one, and with the run short_reset added to the two resets entries and to the drain entry. A third resets entry runs hclk at 9.408 ns, eight times slower than dfi_clk.
 
-The run short_reset pulses dfi_rst_n low across exactly one rising edge of dfi_clk in mid-traffic on both subchannels, at several phases of hclk against dfi_clk. It reads a status word of each subchannel with its address phase on hclk edge 5 after D2, the first edge on which the specification serves it, and requires the cleared copy or a copy taken after the pulse, never the word from before it, which is non-zero by then. It requires that STATUS bit 1 read 1 in the window, that the configured bits fall and the automatic configuration follow, and that traffic restarts. The resets run now expects a status access to end with ERROR from hclk edge 3 after the fall of dfi_rst_n up to edge 4 after D2 and to be served from edge 5, at four phases, with dfi_rst_n held across one dfi_clk edge and across about eight hclk periods. It also holds hresetn for 3,000 dfi_clk cycles in mid-traffic, once with a parity alert every 600 cycles and once with a dfi_rst_n inside it, and requires the first status words read afterwards to lie within the age bound. The check that three cycles pass from an accepted row to the pins now also needs dfi_rst_n high on the three edges before it.
-
-``make eco-bench-selftest`` runs the bench patch on release 1.0's RTL, which must fail with the lines of ``tests/cases/eco_release_1_0.expect`` (run r21), and runs the patched bench on three bad inputs of the patched ``rre_cdc.v``: the status word taken only when a request starts, as in release 1.0 (``eco_status_take_stale``), one more flop after the running synchronizer (``eco_window_start_late``), and the held reset taken around that synchronizer (``eco_window_start_early``).
+The run short_reset pulses dfi_rst_n low across exactly one rising edge of dfi_clk in mid-traffic on both subchannels, at several phases of hclk against dfi_clk. It reads a status word of each subchannel with its address phase on hclk edge 5 after D2, the first edge on which the specification serves it, and requires the cleared copy or a copy taken after the pulse, never the word from before it, which is non-zero by then. It requires that STATUS bit 1 read 1 in the window, that the configured bits fall and the automatic configuration follow, and that traffic restarts. The resets run expects a status access to end with ERROR from hclk edge 3 after the fall of dfi_rst_n up to edge 4 after D2 and to be served from edge 5, at four phases, with dfi_rst_n held across one dfi_clk edge and across about eight hclk periods. It also holds hresetn for 3,000 dfi_clk cycles in mid-traffic, once with a parity alert every 600 cycles and once with a dfi_rst_n inside it, and requires the first status words read afterwards to lie within the age bound. The check that three cycles pass from an accepted row to the pins also needs dfi_rst_n high on the three edges before it.
 
 Bad inputs
 ----------
 
-Each check of the bench must fail on a design that breaks it. ``make bench-selftest`` applies each sed script below to a copy of one RTL file, runs the named run on it and requires the run to fail with the lines of the case's ``.expect`` file. The cases are in ``tests/cases``.
+Each check of the bench must fail on a design that breaks it. ``make bench-selftest`` applies each sed script below to a copy of one RTL file, or the case's patch to a copy of ``rtl/``, runs the named run on it and requires the run to fail with the lines of the case's ``.expect`` file. The cases are in ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
@@ -135,6 +133,22 @@ Each check of the bench must fail on a design that breaks it. ``make bench-selft
      - The mode inverter of the test clock mux has its input tied to 0, so dfi_clk and hclk pass in test mode as well
      - resets
      - Engine outputs held still under test_mode with dfi_clk running
+   * - ``eco_status_take_stale``
+     - The status word is taken only when a request starts, as in release 1.0, so a request held up by hresetn carries a word from before it
+     - resets
+     - Age of the first status words after a long hresetn
+   * - ``eco_window_start_late``
+     - One more flop after the running synchronizer, so the register block sees the dfi_clk reset an hclk edge late
+     - resets
+     - Status access on hclk edge 3 after the fall of dfi_rst_n served
+   * - ``eco_window_start_early``
+     - The held dfi_clk reset reaches the register block around the synchronizer
+     - resets,short_reset
+     - ERROR on edge 1 after the fall, and STATUS bit 1 too early
+   * - ``eco_release_1_0``
+     - The patch takes the RTL back to release 1.0, without the hclk reset synchronizer and with the status word taken when a request starts
+     - resets,short_reset
+     - STATUS bit 1 after a one-cycle dfi_rst_n pulse, and the status word read on hclk edge 5 after D2
 
 Traffic
 -------
@@ -470,11 +484,12 @@ Limitations
 -----------
 
 - The bench releases hresetn in the middle of an hclk cycle. A release inside the synchronizer's recovery window before edge 1, where the specification lets a transfer on edge 1 be dropped, is not simulated.
-- Release 1.0's bench keeps dfi_rst_n asserted for at least 6 dfi_clk cycles. Release 1.1's bench adds pulses of one dfi_clk cycle, which release 1.0 can miss (section Release 1.1). A glitch that does not span a rising edge of dfi_clk is not simulated, because zero-delay models cannot show the setup miss that makes it reset part of the domain.
-- Release 1.0's bench runs dfi_clk at 1.176, 2.0 and 2.6 ns with hclk at 2.5 ns, and release 1.1's bench adds hclk at 9.408 ns. A sweep of the drain run from 1.0 to 4.0 ns passed when the status check was fixed, but it is not part of the bench.
+- Release 1.0's bench kept dfi_rst_n asserted for at least 6 dfi_clk cycles. The bench now adds pulses of one dfi_clk cycle, which release 1.0 can miss (section Reset changes of release 1.1). A glitch that does not span a rising edge of dfi_clk is not simulated, because zero-delay models cannot show the setup miss that makes it reset part of the domain.
+- The bench runs dfi_clk at 1.000, 1.176, 2.0 and 2.6 ns with hclk at 2.5 ns, and at 1.176 ns with hclk at 9.408 ns. Only the latencies and registers entry and the power workload of DDR5-8000 run at 1.000 ns; the other runs count cycles and rows, which do not change with the grade. A sweep of the drain run from 1.0 to 4.0 ns passed when the status check was fixed, but it is not part of the bench.
 - Patterns A, B and D start a read 6 slots after a write, closer than the 8 slots that the specification takes from DDR5 timing. The engine relies on that spacing only to keep a write out of the row of a later read of its address, which no traffic does, because every such pair is rows apart.
 - The DRAM model times only tXS after a self-refresh exit, taking tRFC1 as the programmed TRFC, and not the exit from power-down. After a dropped self-refresh entry it leaves that rank unchecked until dfi_rst_n, because the specification expects the DRAM to be initialized again.
 - The reach edges at an alert in cycles R to R+2 depend on D, which the drain sets, so the retry run does not place reads exactly in rows D - PAR_LAT_MAX and D - PAR_LAT_MAX - 1 or a write at the start of the write reach. The model checks the reach of every reissue in flight there.
 - The first fatal cycle is checked from the discard side. Read data arrives two cycles before it in the limits run, but no case has read data that must still be delivered in the cycle before that.
 - Where the specification leaves a choice, the model takes the reading given here. A retry is counted for each alert from precharge all to the end of the guard, and the subchannel goes fatal at the alert that makes the count pass RETRY_LIMIT (RETRIES may or may not count that alert). Data of a read that had no free scoreboard entry may be delivered or not, and may set the unexpected-read-data bit. A read whose burst was partly delivered before the alert may be delivered again in full from its reissue.
 - The status word STATUS_x is compared for its sequencer state only against groups of states (drain and rebuild, the sequence steps), because the model does not follow the engine's internal step changes to the cycle.
+- The DRAM model counts its times in DRAM clocks, which are the same at both grades, so no run can see whether a cycle count covers a DRAM time in ns at DDR5-8000. The rules of the specification that count cycles against DRAM times (tXS, tRP, GUARD and the others) are therefore covered by the specification's arithmetic alone. Some directed runs program values that break those rules on purpose (TRFC 20, TRP 0, GUARD 0 and 2), to reach the short and zero settings of the sequence. The bench checks the register rules of the specification, not the rules against DRAM times.
