@@ -269,12 +269,14 @@ bench-selftest:
 	$(call bench_bad_input,eco_window_start_early,rtl/rre_cdc.v,+test=resets$(comma)short_reset)
 	$(call bench_bad_patch,eco_release_1_0,+test=resets$(comma)short_reset)
 
-# Checks of every landing: lock, design, bench, mutants and coverage, then the flow through placement
+# Checks of every landing: lock, design, bench, mutants and coverage of both grades where they apply, the bench on
+# its bad inputs, then the flow through placement
 SIGNOFF_EARLY_GROUPS := lock,design,bench,mutants,coverage
 
 ci:
 	signoff run signoff/$(TOP).toml --only $(SIGNOFF_EARLY_GROUPS) -j $(THREADS) --out $(BUILD)/signoff_ci
 	signoff run signoff/$(TOP)_8000.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff_ci_8000
+	$(MAKE) --no-print-directory bench-selftest
 	$(MAKE) flow-ci check-floorplan-selftest
 
 # Layout picture of the latest layout for the README, about 800 pixels tall in 32 colours
