@@ -286,6 +286,15 @@ picture:
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
 	convert $(BUILD)/layout.png -resize '800x800>' -colors 32 -strip doc/images/layout.png
 
+# Static drop maps of both rails at DDR5-8000 for the documents, from the pin voltages of the sign-off run
+DROP_DIR ?= build/signoff/$(TOP)_8000/ir
+.PHONY: drop-maps
+drop-maps:
+	python3 scripts/drop_map.py $(DROP_DIR)/VDD.voltage.csv doc/images/drop_VDD_8000.png --width-um 125.604 \
+	  --height-um 198.18
+	python3 scripts/drop_map.py $(DROP_DIR)/VSS.voltage.csv doc/images/drop_VSS_8000.png --ground --width-um 125.604 \
+	  --height-um 198.18
+
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack figures are at SS in mode func with 5% derates and the SDC's uncertainty. Placement figures use ideal clocks and placement parasitics. Area is standard-cell area without taps or macros. A record of each run is in the file named in the first column.
+Each row is one run of the flow that decided something. Slack figures are at SS in mode func with 5% derates and the SDC's uncertainty, at DDR5-6800 up to r24 and at DDR5-8000 from r25 on. Placement figures use ideal clocks and placement parasitics. Area is standard-cell area without taps or macros. A record of each run is in the file named in the first column.
 
 From the clock tree on, the hold figure is the worst over the modes and corners that the run timed. Figures of the clock tree and global-route stages are estimates, those of a routed layout come from extracted wires, and the sign-off rows are the sign-off command's own. A commit followed by "+" is a working tree above that commit, with the flow changes that the record describes.
 
@@ -296,6 +296,33 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - +12.3
      - 0
      - 0
+     - 10,691
+   * - :doc:`r25_first_look_ddr5_8000`
+     - fd17702+
+     - placement at DDR5-8000
+     - +51.5
+     - 0
+     - +13.4
+     - 
+     - 
+     - 10,029
+   * - :doc:`r26_closing_signoff_both_grades`
+     - 0355052
+     - sign-off at both grades
+     - +42.7
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 10,607
+   * - :doc:`r27_rebuild_release_1_1`
+     - b513d9f
+     - rebuild of release 1.1
+     - 
+     - 
+     - 
+     - 
+     - 
      - 10,691
 
 The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept.

@@ -2,7 +2,8 @@ First look at DDR5-8000
 =======================
 
 ``make place THREADS=8`` built the folded RTL of release 1.1 (commit fd17702, with the grade table of
-``constraints/rre_grades.tcl`` and the pin table of release 1.0 in the working tree) through placement with the
+``constraints/rre_grades.tcl`` and a first pin table of release 1.0 in the working tree, whose pins ``place_pin``
+put within 1 nm of release 1.0's) through placement with the
 DDR5-8000 constraints: dfi_clk 1,000 ps, DFI delays 34 / 650 ps in and -30 / 650 ps out, scheduler 530 ps, crossings
 bounded to 1,000 ps. No timing fix was made before it. ``make report-paths`` then listed the worst path of each class
 at placement, with ideal clocks and placement parasitics, setup at SS and hold at FF.

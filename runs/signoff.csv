@@ -1,16 +1,31 @@
 name,figure,value
 rre,bench_cycles,3368
 rre,bench_throughput_pct,100
-rre,cell_area_um2,10689.9
+rre,cell_area_um2,10607.1
 rre,core_area_um2,23512.1
 rre,die_area_um2,24892.2
 rre,excepted_endpoints,16230
 rre,exceptions,17
-rre,hold_slack_ns,0.012266
+rre,hold_slack_ns,0.013151
 rre,max_delays_ns,1.176
 rre,period_ns,1.176
-rre,power_mw,76.9663
-rre,setup_slack_ns,0.107901
-rre,synth_cells,57862
-rre,timed_endpoints,51451
-rre,wire_length_um,551044
+rre,power_mw,76.2715
+rre,setup_slack_ns,0.136278
+rre,synth_cells,55950
+rre,timed_endpoints,51455
+rre,wire_length_um,554805
+rre_8000,bench_cycles,3368
+rre_8000,bench_throughput_pct,100
+rre_8000,cell_area_um2,10607.1
+rre_8000,core_area_um2,23512.1
+rre_8000,die_area_um2,24892.2
+rre_8000,excepted_endpoints,16230
+rre_8000,exceptions,17
+rre_8000,hold_slack_ns,0.013151
+rre_8000,max_delays_ns,1
+rre_8000,period_ns,1
+rre_8000,power_mw,89.4592
+rre_8000,setup_slack_ns,0.0427
+rre_8000,synth_cells,55950
+rre_8000,timed_endpoints,51455
+rre_8000,wire_length_um,554805
