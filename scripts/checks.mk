@@ -97,7 +97,8 @@ report-clock-path: $(TREE_DEF)
 report-paths-selftest: $(LAYOUT_DEF)
 	$(call need_stage,$@,$(LAYOUT_DEF),placed layout)
 	@mkdir -p $(SELFTEST_DIR)
-	sed -f tests/cases/path_classes_no_dfi_delay.sed constraints/$(TOP)_func.sdc > $(SELFTEST_DIR)/path_classes_no_dfi_delay.sdc
+	tclsh scripts/grade_sdc.tcl $(RRE_GRADE) constraints/$(TOP)_func.sdc $(SELFTEST_DIR)/func_grade.sdc
+	sed -f tests/cases/path_classes_no_dfi_delay.sed $(SELFTEST_DIR)/func_grade.sdc > $(SELFTEST_DIR)/path_classes_no_dfi_delay.sdc
 	$(call expect_failure,path_classes_no_dfi_delay,\
 	  $(CHECK_ENV) DEF=$(LAYOUT_DEF) SPEF=$(call stage_spef,$(LAYOUT_STAGE)) MODE=func CORNER=SS SIDE=max \
 	  SDC=$(SELFTEST_DIR)/path_classes_no_dfi_delay.sdc REPORT=$(SELFTEST_DIR)/path_classes_no_dfi_delay.rpt \
