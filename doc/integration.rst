@@ -3,9 +3,9 @@ Integration
 
 ``rre`` is one flat hard block in the ASAP7 kit that sits between the memory scheduler and the DFI port of one DDR5 PHY with two 40-bit subchannels. The chip places twelve copies, each beside its PHY, with the DFI pins on the block's west edge facing the PHY and the scheduler pins on its east edge facing the scheduler. Its behaviour at the pins and in the registers is given in the specification *Interface*, and its structure, clocks and budgets in the *Implementation plan*.
 
-The figures of the layout on this page come from the closing run r19 of release 1.0 and are collected in the table of section Figures. A figure from another run or from the testbench is marked with its source. Release 1.1 is release 1.0 with an ECO of eight cells in the place of fillers (the README and run r23). Its layout keeps every pin, the outline and every placed cell of release 1.0, and its sign-off figures agree with those of r19 to within 0.2 ps of slack and 0.1 ps of clock insertion. Its hand-off folder is built with ``make eco-handoff`` in ``build/rre_eco/handoff``, with the same files as release 1.0's.
+Release 2.0 is a new layout with release 1.1's function, outline, pins and macros, signed off at two speed grades, DDR5-6800 and DDR5-8000 (section Speed grades). It takes release 1.1's place in the chip floorplan, but its clock trees, clock arrival, drop and timing models are new. The figures of the layout on this page come from the closing run r26 of release 2.0 (commit 0355052) and its release run r28 (commit 79f4b16), which rebuilt the same layout, and are collected in the table of section Figures, with release 1.1's beside them where a chip that placed release 1.1 must change something. A figure from another run or from the testbench is marked with its source.
 
-Release 2.0 is a new layout with release 1.1's function, outline, pins and macros, signed off at two speed grades, DDR5-6800 and DDR5-8000 (section Speed grades). It takes release 1.1's place in the chip floorplan, but its clock trees, clock arrival, drop and timing models are new and come from its own runs. The figures on this page are those of release 1.0 and do not apply to release 2.0.
+Release 1.1 was release 1.0 with an ECO of eight cells in the place of fillers, and kept every pin, the outline and every placed cell of release 1.0. Its figures (run r24) agree with those of release 1.0's closing run r19 to within 0.2 ps of slack and 0.1 ps of clock insertion.
 
 Hand-off folder
 ---------------
@@ -61,7 +61,7 @@ The block is a rectangle of 125.604 x 198.180 um with its core 2.16 um inside th
      - Layers
      - Inputs
      - Outputs
-     - Span along the edge (um, r19)
+     - Span along the edge (um, r19, unchanged since)
    * - DFI, subchannel A
      - west
      - M4, M6
@@ -260,7 +260,7 @@ When a recovery turns fatal, sch_x_rddata_valid is low from cycle F + 1, so a re
 Scan
 ----
 
-Every flip-flop but those of the reset synchronizers (two in release 1.0, three in release 1.1) is a scan flip-flop on one of eight chains, 15,201 in all. Each chain starts at scan_in[n] and ends at scan_out[n]. Chains 0 to 5 and 7 invert, and a bit shifted into one of them leaves at its scan_out as the complement. Chain 6 does not invert. Take the polarity of each chain from ``scan_chains.rpt`` when you build the patterns.
+Every flip-flop but the six of the three reset synchronizers is a scan flip-flop on one of eight chains, 15,201 in all. Each chain starts at scan_in[n] and ends at scan_out[n]. Chains 0 to 5 and 7 invert, and a bit shifted into one of them leaves at its scan_out as the complement. Chain 6 does not invert. Take the polarity of each chain from ``scan_chains.rpt`` when you build the patterns.
 
 .. list-table::
    :header-rows: 1
@@ -268,15 +268,15 @@ Every flip-flop but those of the reset synchronizers (two in release 1.0, three 
 
    * - Chains
      - Clock domain
-     - Flip-flops (r19)
+     - Flip-flops (r26)
      - Inverting
-   * - 0 to 2, 4, 5
+   * - 0, 1, 4, 5
      - dfi_clk
      - 2,093 on each
      - yes
-   * - 3
+   * - 2, 3
      - dfi_clk
-     - 2,097
+     - 2,095 on each
      - yes
    * - 6
      - dfi_clk
@@ -287,7 +287,7 @@ Every flip-flop but those of the reset synchronizers (two in release 1.0, three 
      - 547
      - yes
 
-To shift, hold test_mode and scan_en at 1, hold dfi_clk, hclk, dfi_rst_n and hresetn inactive (clocks low, resets high), and clock scan_clk at up to 100 MHz, the only frequency signed off. test_mode selects scan_clk in both clock muxes and bypasses the reset synchronizers, and scan_en opens every clock gate. A full load takes 2,097 scan_clk cycles. In functional use hold test_mode, scan_en, scan_clk and scan_in at 0.
+To shift, hold test_mode and scan_en at 1, hold dfi_clk, hclk, dfi_rst_n and hresetn inactive (clocks low, resets high), and clock scan_clk at up to 100 MHz, the only frequency signed off. test_mode selects scan_clk in both clock muxes and bypasses the reset synchronizers, and scan_en opens every clock gate. A full load takes 2,095 scan_clk cycles. In functional use hold test_mode, scan_en, scan_clk and scan_in at 0.
 
 Timing models
 -------------
@@ -301,129 +301,162 @@ A model leaves out the paths inside the block, which the block's own sign-off co
 Liberty read-back
 -----------------
 
-``make liberty-check`` times the interface ports of each model and of the flat routed layout with its SPEF, at the same corner and from the same constraints of the mode, and compares them port by port. Port delays there count from the block's clock pin, because a model has no register to take the mean arrival from, so the slack differs from the sign-off figure by about the mean register arrival.
+``make liberty-check`` times the interface ports of each model and of the flat routed layout with its SPEF, at the same corner and from the same constraints of the mode, and compares them port by port. The func models are compared at both grades, from the constraints of each, and the shift models at one, because mode shift uses no figure of the grade. A model holds no port budget and no period, so the same six models serve both grades. Port delays there count from the block's clock pin, because a model has no register to take the mean arrival from, so the slack differs from the sign-off figure by about the mean register arrival.
 
 Each mode is checked on its own interfaces. In mode func these are the DFI, scheduler and AHB-Lite ports, and in mode shift the scan ports. The layout must time both setup and hold at every one of them, or the check fails. Functional inputs are not timed in mode shift, because they reach only the D pins that the shift constraints cut, and mode func holds scan_in constant. Any other port that both sides time, such as a functional output in mode shift, is compared as well.
 
-The check fails when a model's setup or hold slack at any port exceeds the layout's by more than 1 ps, or when a model lacks a check that the layout has. The shift models' hold checks are raised by 4 ps when they are written. Without that guard, scan_in[5], whose port drives 11.7 fF of net, read 3.0 ps kinder in hold than the layout. The func models are left as written.
+The check fails when a model's setup or hold slack at any port exceeds the layout's by more than 1 ps, or when a model lacks a check that the layout has. The models' hold checks are raised when they are written, by 4 ps in the shift models and 2 ps in the func models. Without the guard, scan_in[5], whose port drives 11.7 fF of net, read 3.0 ps kinder in hold than release 1.0's layout, and dfi_b_rddata_valid[2] read 1.0 ps kinder in the func TT model of release 2.0.
 
-The table gives the range of the model's slack less the layout's over all ports, and ``liberty_check.rpt`` has the worst slack of each interface. The low end of the func models' setup range is scan_out, which they time without its bound and therefore up to 308 ps harsher than the layout. The low end of the shift models' hold range is the 4 ps guard.
+The table gives the range of the model's slack less the layout's over all ports, and ``liberty_check.rpt`` has the worst slack of each interface. The low end of the func models' setup range is scan_out, which they time without its bound and therefore up to 310 ps harsher than the layout. The low ends of the hold ranges are the guards.
 
-.. list-table:: Model less layout slack at each port, in ps (r19)
+.. list-table:: Model less layout slack at each port, in ps (r28)
    :header-rows: 1
 
    * - Model
      - Setup
      - Hold
      - Kinder by more than 1 ps
-   * - rre_func_SS
-     - -308.2 to +0.2
-     - -0.3 to +0.2
+   * - rre_func_SS, DDR5-6800 and DDR5-8000
+     - -309.7 to +0.1
+     - -2.2 to +0.1
      - none
-   * - rre_func_TT
-     - -234.0 to +0.1
-     - -0.2 to +0.1
+   * - rre_func_TT, DDR5-6800 and DDR5-8000
+     - -233.1 to +0.1
+     - -2.2 to +0.1
      - none
-   * - rre_func_FF
-     - -192.8 to +0.1
-     - -0.2 to +0.1
+   * - rre_func_FF, DDR5-6800 and DDR5-8000
+     - -191.1 to +0.1
+     - -2.1 to +0.1
      - none
    * - rre_shift_SS
-     - -2.9 to +0.1
-     - -4.1 to +0.1
+     - -4.3 to +0.1
+     - -4.2 to +0.2
      - none
    * - rre_shift_TT
-     - -2.6 to +0.1
-     - -4.1 to +0.1
+     - -4.6 to +0.1
+     - -4.1 to +0.5
      - none
    * - rre_shift_FF
-     - -2.9 to +0.0
+     - -4.3 to +0.0
      - -4.1 to +0.1
      - none
 
-A model written with ideal clocks, as before the clock tree, fails the check by up to 203 ps of hold at the inputs in run r19, which ``make liberty-check-selftest`` requires.
+A model written with ideal clocks, as before the clock tree, fails the check by up to 207 ps of hold at the inputs and 210 ps of setup at the scheduler outputs on release 2.0's layout, which ``make liberty-check-selftest`` requires.
 
 Figures
 -------
 
+The figures of release 2.0 come from its closing run r26 and hold at both grades unless the row gives one for each. Release 1.1's figures (run r24) stand beside those that a chip which placed release 1.1 must revisit.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 38 12
+   :widths: 40 24 24 12
 
    * - Figure
-     - Value
-     - Run
-   * - Die outline
-     - 125.604 x 198.180 um
-     - r19
-   * - Core
-     - 121.284 x 193.860 um
-     - r19
+     - Release 2.0
+     - Release 1.1
+     - Runs
+   * - Die outline, core
+     - 125.604 x 198.180 um, 121.284 x 193.860 um
+     - the same
+     - r26, r24
    * - Placed cells, standard-cell area
-     - 67,624 cells, 10,689.9 um2
-     - r19
-   * - Utilization, at floorplan / after routing
-     - 60.2% / 65.2%
-     - r16 / r19
-   * - Power in the workload run
-     - 77.0 mW
-     - r19
-   * - Static drop, VDD
-     - 1.02% (7.13 mV)
-     - r19
-   * - Static drop, VSS
-     - 0.96% (6.70 mV)
-     - r19
-   * - Drop left to the chip, VDD / VSS
+     - 66,767 cells, 10,607.1 um2
+     - 67,632 cells, 10,691 um2
+     - r26, r24
+   * - Utilization after routing
+     - 64.8%
+     - 65.2%
+     - r26, r24
+   * - Power in the workload run, DDR5-6800 / DDR5-8000
+     - 76.3 / 89.5 mW (leakage 1.8 mW)
+     - 77.0 mW at DDR5-6800
+     - r26, r24
+   * - Static drop, VDD, DDR5-6800 / DDR5-8000
+     - 1.02% (7.10 mV) / 1.19% (8.32 mV)
+     - 1.02% (7.13 mV) at DDR5-6800
+     - r26, r24
+   * - Static drop, VSS, DDR5-6800 / DDR5-8000
+     - 0.93% (6.53 mV) / 1.10% (7.68 mV)
+     - 0.96% (6.70 mV) at DDR5-6800
+     - r26, r24
+   * - Drop left to the chip at DDR5-8000, VDD / VSS
+     - 0.81% (5.68 mV) / 0.90% (6.32 mV)
+     - 
+     - r26
+   * - Drop left to the chip at DDR5-6800, VDD / VSS
+     - 0.99% (6.90 mV) / 1.07% (7.47 mV)
      - 0.98% (6.87 mV) / 1.04% (7.30 mV)
-     - r19
+     - r26, r24
    * - dfi_clk mean register arrival, SS / TT / FF
-     - 274.1 / 206.4 / 169.2 ps
-     - r19
-   * - dfi_clk insertion delay (latest sink), SS / TT / FF
-     - 295.3 / 224.8 / 186.0 ps
-     - r19
-   * - dfi_clk skew, SS / TT / FF
-     - 37.7 / 32.2 / 29.2 ps
-     - r19
-   * - DFI and scheduler port registers from the mean arrival, SS / TT / FF
-     - 15.5 / 13.6 / 12.7 ps
-     - r19
+     - 273.9 / 206.1 / 169.0 ps
+     - 274.2 / 206.5 / 169.3 ps
+     - r26, r24
+   * - dfi_clk insertion delay (latest sink), SS / FF
+     - 298.4 / 186.3 ps
+     - 295.4 / 186.0 ps
+     - r26, r24
+   * - dfi_clk skew, SS / FF
+     - 39.7 / 28.4 ps
+     - 37.8 / 29.2 ps
+     - r26, r24
+   * - DFI and scheduler port registers from the mean arrival, SS / FF
+     - 24.8 / 18.3 ps
+     - 15.5 / 12.7 ps
+     - r26, r24
    * - hclk mean register arrival, SS / TT / FF
+     - 278.0 / 207.2 / 166.9 ps
      - 273.1 / 203.4 / 163.6 ps
-     - r19
-   * - Setup slack, func at SS / FF, shift at SS
-     - +107.9 / +255.6 ps, +6,355 ps
-     - r19
-   * - Hold slack, worst (FF, both modes)
+     - r26, r24
+   * - Setup slack, func at SS, DDR5-6800 / DDR5-8000
+     - +136.3 / +42.7 ps
+     - +107.9 ps at DDR5-6800
+     - r26, r24
+   * - Setup slack, func at FF, DDR5-6800 / DDR5-8000
+     - +264.8 / +202.8 ps
+     - +255.6 ps
+     - r26, r24
+   * - Setup slack, shift at SS
+     - +6,322 ps
+     - +6,355 ps
+     - r26, r24
+   * - Hold slack, worst (FF, both modes, both grades)
+     - +13.2 ps
      - +12.3 ps
-     - r19
-   * - Hold slack at TT, func / shift
-     - +19.9 / +22.8 ps
-     - r19
+     - r26, r24
+   * - Hold slack at TT, func at DDR5-6800 / DDR5-8000, shift
+     - +20.6 / +19.4 ps, +20.6 ps
+     - +19.8 ps, +22.8 ps
+     - r26, r24
    * - Hold buffers and delay cells
-     - 6,495 cells, 432.6 um2, 4.05% of standard-cell area
-     - r19
+     - 3.50% of standard-cell area
+     - 4.05%
+     - r26, r24
+   * - LVT and SLVT cells
+     - 3,822 LVT (5.7%), no SLVT
+     - no SLVT
+     - r26, r24
    * - Scan flip-flops on the chains
      - 15,201
-     - r19
-   * - Liberty read-back, model less layout slack at any port
-     - -308.2 to +0.2 ps in setup, -4.1 to +0.2 ps in hold
-     - r19
+     - 15,201
+     - r26, r24
    * - sch_x_ready after the release of dfi_rst_n
      - 34 dfi_clk cycles
-     - testbench (r19)
+     - the same
+     - testbench
+
+The mean register arrival moved by less than 0.5 ps on dfi_clk and by 3 to 5 ps on hclk against release 1.1. The port registers lie further from the mean (24.8 ps at SS, within the 30 ps target), because the new tree reaches the W3 registers of the write-data windows later. The drop maps of both rails at DDR5-8000 are ``doc/images/drop_VDD_8000.png`` and ``drop_VSS_8000.png`` in the repository. The drop is highest at the 64x28 checkpoint macros' supply pins and in the channel between the two macro columns of each half, and lowest in the east band and near the bump sites.
 
 Known limitations
 -----------------
 
-These remain open after the closing run r19.
+These remain open after the closing run r26.
 
 - Every figure through the SRAM macros rests on their typical-only Liberty.
 - No layer above the block is free for chip routing.
 - Dynamic drop has not been analysed.
 - A release of hresetn inside the synchronizer's recovery time before edge 1, where a transfer on that edge can be dropped, has not been simulated.
-- The status copies and the reset synchronizers were simulated with dfi_clk periods of 1.176, 2.0 and 2.6 ns only, against hclk at 2.5 ns. No bench run uses the DDR5-8000 period of 1.000 ns.
+- The status copies and the reset synchronizers were simulated with dfi_clk periods of 1.176, 2.0 and 2.6 ns against hclk at 2.5 ns, and at 1.176 ns against hclk at 9.408 ns. At the DDR5-8000 period of 1.000 ns only the latencies and registers runs and the power workload ran, not the resets runs.
 - The testbench checks tXS after a self-refresh exit, but not the DRAM timing after a power-down exit. It counts tXS in rows as TRFC + 9 cycles, so it cannot see the TRFC rule of DDR5-8000, and its DRAM model counts every DRAM time in DRAM clocks, the same at both grades.
 - Where the specification leaves a choice, expect either outcome. A read whose burst was partly delivered before an alert may be delivered again in full from its reissue, and the data of a read that found no free scoreboard entry may or may not be delivered.
 - The pipeline model of the protocol still applies the discard rule and the write-after-read distance from before the read reaches. The reaches and the shorter distance are checked by the message model and the testbench only.

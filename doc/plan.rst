@@ -329,6 +329,8 @@ Release 1.0's worst path of each class (run r19, ``make report-paths``) gives a 
 
 The register paths and the paths out of the SRAMs must close in the new layout. Cells and the clock tree come first: low-VT cells where they help, SLVT within 25% of cells, sizing, and the DFI port registers at the mean clock arrival. Low-VT cells do not speed up a macro's own access, so the paths out of the SRAMs close by the logic that follows the macro. A path that cells cannot close gets an RTL change, with the report that shows it and the same review as any change of the architecture. The hold-cell share, the clock targets and the static drop apply to the new layout as they did to release 1.0, with the power of the faster clock and of the low-VT cells.
 
+That estimate holds for release 1.0's netlist, which synthesis built against 1,176 ps, and it matched the timing of release 1.0's routed layout with the DDR5-8000 constraints to the picosecond. Built against 1,000 ps, the new netlist maps the open-row table's pending chain and the logic after the command window's macro in LVT, and the first look at placement (run r25) found every setup class with margin: +51.4 ps between registers and +85.8 ps out of the SRAMs. The routed layout kept +37.6 and +52.0 ps there (run r26), with 5.7% of its cells in LVT and none in SLVT, so no RTL change and no ECO stage was needed.
+
 Sizes at DDR5-8000
 ~~~~~~~~~~~~~~~~~~
 

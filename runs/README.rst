@@ -324,5 +324,14 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 
      - 
      - 10,691
+   * - :doc:`r28_release_2_0`
+     - 79f4b16
+     - sign-off at both grades, release
+     - +42.7
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 10,607
 
 The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept.
