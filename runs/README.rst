@@ -306,6 +306,15 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 
      - 
      - 10,029
+   * - :doc:`r26_closing_signoff_both_grades` (trial before it)
+     - fd17702+
+     - sign-off of rre_8000, fails
+     - +55.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 10,658
    * - :doc:`r26_closing_signoff_both_grades`
      - 0355052
      - sign-off at both grades

@@ -16,6 +16,32 @@ Both configurations wrote their figures to ``runs/signoff.csv``, which replaced 
 passed in both: the outline, the 3,068 signal pins and their order are release 1.0's. The layout's DEF is the same,
 byte for byte, as that of the working tree's ``make final`` before the run.
 
+Trial runs before it
+--------------------
+
+Two trial runs on the working tree above fd17702 decided the last changes. The first whole sign-off of
+``signoff/rre_8000.toml`` on a layout whose pins ``place_pin`` had put from a first pin table ended::
+
+    FAIL  frozen       3 of 4 items passed, 142 s
+            fail pins: 1265 changes: dfi_a_address[11] (was M6 0.0 162.688 0.069 162.72, is M6 0.0 162.688 0.07 162.72), ...
+    FAIL  power        3 of 4 items passed, 648 s
+            fail period/dfi_clk: the workload test=workload runs dfi_clk at 1.176 ns, and the mode func signs it off at 1 ns; ...
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL rre_8000 (not signed off): 26 passed; failed: frozen, power, ir, record; ...
+
+with setup +55.7 ps and hold +12.7 ps and every other check passed. The M6 pins of release 1.0 are 69 nm wide
+around an odd centre, which ``place_pin`` rounded to 70 nm, so the pin table now holds each rectangle in database
+units and the floorplan creates the pins from it as they are. ``rre_8000`` now takes its power from the workload run
+at 1.000 ns (``power.workload``), and the check then passed with 1.28% of drop on VDD. The record check needs the
+row that this run wrote.
+
+The first hand-off folder of the new layout failed its read-back on one port of the func TT model at both grades::
+
+    FAIL rre_func_TT.lib at DDR5-8000: 1 port checks kinder than the layout, worst hold at dfi_b_rddata_valid[2] (-144.2 ps in the layout, -143.2 in the model)
+
+so the func models' hold checks are now raised by 2 ps when they are written, as the shift models' are by 4 ps, and
+the read-back then passed 9 of 9.
+
 Closure at 1,000 ps
 -------------------
 
