@@ -226,7 +226,7 @@ The plan was reviewed before any design work by reading concrete cases through i
      - The DDR5-8000 budgets were scaled with the period without a source. With the stated 764 ps, a DFI path keeps 1,000 - 764 - 35 = 201 ps inside the block, while release 1.0's layout uses 298 ps of its DFI output window (377 ps less +79.0 ps, run r19). Scaling every figure would also turn the PHY's 30 ps hold into a kinder 25.5 ps, and the scheduler needs no cut, because release 1.0's layout keeps +101 ps on its outputs and +125 ps on its inputs at 1,000 ps with the stated 530 ps (r19 less 176 ps).
      - serious
      - The plan states the DFI budgets of 650 ps as an assumption that rests on the PHY's retiming stage keeping its 65% share of the period, which the PHY's DDR5-8000 figures must confirm before the chip uses the grade. Each minimum takes the stricter of the stated and the scaled figure (34 ps least input delay, -30 ps least output delay), and the scheduler keeps 530 ps at both grades.
-     - Sign-off of ``signoff/rre_8000.toml`` on the release layout. The DFI budget assumption in the plan (section Speed grades), the specification (section Port timing) and the integration notes (section Speed grades).
+     - Sign-off of ``signoff/rre_8000.toml`` on the release layout (runs r26 and r28, SIGNOFF PASS). The DFI budget assumption in the plan (section Speed grades), the specification (section Port timing) and the integration notes (section Speed grades).
    * - 44
      - The engine leaves a rank out of the sequencer rows for TRFC + 9 cycles after the row of its self-refresh exit, which covers tXS (tRFC1 + 10 ns) only where 9 cycles cover 10 ns, at 850 MHz and below. At 1,000 MHz with TRFC equal to tRFC1 in cycles and the exit in slot 3, the first row that can name the rank leaves TRFC + 9.25 ns after the exit, up to 0.75 ns inside tXS.
      - serious
@@ -236,12 +236,12 @@ The plan was reviewed before any design work by reading concrete cases through i
      - The 2% static drop is shared between the block and the chip, and the chip was told that it keeps the rest of the released block's share. At 1,000 MHz the macros draw 1.42 and 0.48 mW in place of 1.2 and 0.4 mW and the cells switch 1.176 times as often, so the block's drop rises, to about 1.2% when r19's 1.02% on VDD is scaled with the frequency, and the chip's share shrinks.
      - minor
      - The block's limit stays the specification's 2% per rail. The drop analysis of DDR5-8000 takes the faster grade's macro power, and the integration notes give the block's drop per rail at each grade, so that the chip can rebalance its share.
-     - The IR-drop check of ``rre_8000``. The integration notes' drop per rail of each grade.
+     - The IR-drop check of ``rre_8000`` (run r26: VDD 1.19%, VSS 1.10%, against 1.02% and 0.93% at DDR5-6800). The integration notes' drop per rail of each grade.
    * - 46
      - Nothing held the claim that the new layout takes release 1.1's place. The die-area goal alone passes another shape of the same area, or moved pins. The rebuilt clock trees also move the mean clock arrival that the chip balances its own trees to, by an estimated 20 ps at FF with faster buffers.
      - serious
      - Both sign-off configurations keep ports, pins, pin order and outline frozen against the floorplan of release 1.0, whose pins release 1.1 kept. The floorplan places the pins from a pin table taken from that floorplan. The plan no longer claims an equal clock arrival, and the integration notes give the new mean arrival at each corner with the new timing models.
-     - The frozen check (ports, pins, pin order, outline) of ``signoff/rre.toml`` and ``signoff/rre_8000.toml`` against the floorplan of release 1.0, built from its commit c2abd1a by ``make footprint``. The pin table ``flow/rre_pins.tsv`` that the floorplan places pins from. The integration notes' new clock arrival per corner.
+     - The frozen check (ports, pins, pin order, outline) of ``signoff/rre.toml`` and ``signoff/rre_8000.toml`` against the floorplan of release 1.0, built from its commit c2abd1a by ``make footprint``, which failed on 1,265 pins 1 nm narrower in a trial run and passed in r26 and r28. The pin table ``flow/rre_pins.tsv`` that the floorplan places pins from. The integration notes' new clock arrival per corner.
    * - 47
      - The paths out of the SRAMs were taken as about even at 1,000 ps. The worst of them in release 1.0, the command window's read into the tXS counter of the rank state, keeps +165.1 ps at 1,176 ps (r19) and would be about 11 ps short at 1,000 ps, and low-VT cells do not speed up the macro's own access.
      - minor
