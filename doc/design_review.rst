@@ -241,7 +241,7 @@ The plan was reviewed before any design work by reading concrete cases through i
      - Nothing held the claim that the new layout takes release 1.1's place. The die-area goal alone passes another shape of the same area, or moved pins. The rebuilt clock trees also move the mean clock arrival that the chip balances its own trees to, by an estimated 20 ps at FF with faster buffers.
      - serious
      - Both sign-off configurations keep ports, pins, pin order and outline frozen against the floorplan of release 1.0, whose pins release 1.1 kept. The floorplan places the pins from a pin table taken from that floorplan. The plan no longer claims an equal clock arrival, and the integration notes give the new mean arrival at each corner with the new timing models.
-     - The frozen check (ports, pins, pin order, outline) of ``signoff/rre.toml`` and ``signoff/rre_8000.toml`` against the floorplan of release 1.0, built from its commit c2abd1a by ``make footprint``, which failed on 1,265 pins 1 nm narrower in a trial run and passed in r26 and r28. The pin table ``flow/rre_pins.tsv`` that the floorplan places pins from. The integration notes' new clock arrival per corner.
+     - The frozen check (ports, pins, pin order, outline) of ``signoff/rre.toml`` and ``signoff/rre_8000.toml`` against the floorplan of release 1.0, built from its commit c2abd1a by ``make footprint``, which failed in a trial run on 1,265 pins whose shapes were 1 nm off and passed in r26 and r28. The pin table ``flow/rre_pins.tsv`` that the floorplan places pins from. The integration notes' new clock arrival per corner.
    * - 47
      - The paths out of the SRAMs were taken as about even at 1,000 ps. The worst of them in release 1.0, the command window's read into the tXS counter of the rank state, keeps +165.1 ps at 1,176 ps (r19) and would be about 11 ps short at 1,000 ps, and low-VT cells do not speed up the macro's own access.
      - minor
