@@ -13,6 +13,7 @@
     "rtl/rre_write_tracker.v",
     "rtl/rre_recovery.v",
     "rtl/rre_csr.v",
+    "rtl/rre_metal_const.v",
     "rtl/rre_cdc.v",
     "rtl/rre_sram_128x64.v",
     "rtl/rre_sram_64x28.v",

@@ -35,6 +35,43 @@ module rre_csr (
 );
 
     localparam [31:0] BLOCK_ID = 32'h52524501;
+    localparam [7:0]  REVISION = 8'h01;
+
+    // Take the revision byte from tie cells, so that a metal-only change can
+    // set any of its bits after masks. The low byte of BLOCK_ID is not read.
+    wire [7:0] revision;
+
+    rre_metal_const #(.VALUE (REVISION[0])) u_revision_0 (
+        .value (revision[0])
+    );
+
+    rre_metal_const #(.VALUE (REVISION[1])) u_revision_1 (
+        .value (revision[1])
+    );
+
+    rre_metal_const #(.VALUE (REVISION[2])) u_revision_2 (
+        .value (revision[2])
+    );
+
+    rre_metal_const #(.VALUE (REVISION[3])) u_revision_3 (
+        .value (revision[3])
+    );
+
+    rre_metal_const #(.VALUE (REVISION[4])) u_revision_4 (
+        .value (revision[4])
+    );
+
+    rre_metal_const #(.VALUE (REVISION[5])) u_revision_5 (
+        .value (revision[5])
+    );
+
+    rre_metal_const #(.VALUE (REVISION[6])) u_revision_6 (
+        .value (revision[6])
+    );
+
+    rre_metal_const #(.VALUE (REVISION[7])) u_revision_7 (
+        .value (revision[7])
+    );
 
     // Name the word addresses
     localparam [9:0] ADDR_ID            = 10'h000;
@@ -321,7 +358,7 @@ module rre_csr (
     always @(*) begin
         hrdata = 32'b0;
         case (data_addr)
-            ADDR_ID:            hrdata = BLOCK_ID;
+            ADDR_ID:            hrdata = {BLOCK_ID[31:8], revision};
             ADDR_CTRL:          hrdata[0] = xfer_busy;
             ADDR_STATUS:        hrdata[5:0] = {configured_b, configured_a, fatal_b, fatal_a, dfi_in_reset, xfer_busy};
             ADDR_WRLAT:         hrdata[6:0] = wrlat;
