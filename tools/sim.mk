@@ -54,9 +54,11 @@ bench-lists:
 	@mkdir -p $(BENCH_BUILD)
 	@python3 -c "$$bench_lists"
 
-# Functional models of the two kit cells for Verilator, which mis-evaluates the
-# platform's UDP-based models of them (registers that reset through a clock gate stay at 0)
-KIT_LOGIC_MODELS := models/INVx1_ASAP7_75t_R.v models/AO22x1_ASAP7_75t_R.v models/AO22x2_ASAP7_75t_L.v
+# Functional models of the kit cells that the RTL instantiates
+# Verilator takes them for the clock gate and the reset flop too, because it mis-evaluates the platform's UDP-based
+# models of these (registers that reset through a clock gate stay at 0).
+KIT_LOGIC_MODELS := models/INVx1_ASAP7_75t_R.v models/AO22x1_ASAP7_75t_R.v models/AO22x2_ASAP7_75t_L.v \
+  models/TIEHIx1_ASAP7_75t_R.v models/TIELOx1_ASAP7_75t_R.v
 KIT_CELL_MODELS := models/ICGx1_ASAP7_75t_R.v models/DFFASRHQNx1_ASAP7_75t_R.v $(KIT_LOGIC_MODELS)
 
 # Four-state runs; the runs share one compile cache

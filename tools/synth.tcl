@@ -41,6 +41,10 @@ read_rtl -top $::env(TOP) {*}$includes {*}$::env(RTL_FILES)
 # Keep the top-level units apart so that cells carry their unit in their names
 set_keep_hierarchy -in_place {rre_subch rre_csr rre_cdc}
 
+# Keep each revision bit's tie pair in a module of its own
+# Nothing passes a border kept with -ports, so the ID read takes the strap's net and not a folded constant.
+set_keep_hierarchy -ports rre_metal_const
+
 # Keep registers by name and polarity for the equivalence check
 set_register_policy keep
 set_keep_registers
@@ -56,6 +60,11 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ DFFASRHQNx1_*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22x1_*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ AO22x2_*"]
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ INVx1_*"]
+
+# Keep both ties of every revision bit and their nets, the unused tie too, for a metal-only change
+# The strapped net of each pair takes the name of the port value, so OUT-014 names eight of these nets.
+set_dont_touch [get_cells -hierarchical {u_tie_high u_tie_low}]
+set_dont_touch [get_nets -hierarchical {tie_high tie_low}]
 
 # Synthesize
 synthesize -stages $out_dir/stages
