@@ -47,21 +47,6 @@ foreach port [$block getBTerms] {
 }
 detailed_placement
 
-# Follow a clock port through its buffers to the cell where it first meets another signal or fans out
-proc clock_port_cells {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set cells {}
-  while {1} {
-    set loads [lsort -unique [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]]
-    if {[llength $loads] != 1} break
-    set cell [lindex $loads 0]
-    lappend cells $cell
-    if {![string match BUF* [[$cell getMaster] getName]]} break
-    set net [[$cell findITerm Y] getNet]
-  }
-  return $cells
-}
-
 # Place each test clock mux and the buffer ahead of it at its clock port
 # The tree then starts at the port and buffers its own trunk, where a long bare wire would lead to a mux in the middle.
 set core [$block getCoreArea]

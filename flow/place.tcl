@@ -19,6 +19,11 @@ stitch_scan_chains
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 estimate_parasitics -placement
 
+# Add the spare islands and fix the revision ties where their logic now stands
+create_spare_islands
+place_revision_ties
+global_connect
+
 # Check the placed design
 check_constrained
 check_macros

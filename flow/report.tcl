@@ -36,10 +36,20 @@ set hold_count 0
 set hold_area 0.0
 set cell_count 0
 set slvt_count 0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set used_area [expr {$used_area + $area}]
+
+  # Count the spares apart, outside the shares
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
 
   # Count hold buffers and delay cells, and SLVT cells
   if {[string match hold* [$inst getName]] || [string match HB* [$master getName]]} {
@@ -60,7 +70,6 @@ foreach inst [$block getInsts] {
   dict incr counts $unit
   if {![dict exists $areas $unit]} { dict set areas $unit 0.0 }
   dict set areas $unit [expr {[dict get $areas $unit] + $area}]
-  set used_area [expr {$used_area + $area}]
   if {$unit ne "taps" && ![$master isBlock]} { set cell_area [expr {$cell_area + $area}] }
 }
 set core [$block getCoreArea]
@@ -72,10 +81,11 @@ set summary [open $stage_dir/summary.rpt w]
 puts $summary [string trim [exec cat $stage_dir/slack.rpt]]
 puts $summary [format "core %.3f x %.3f um" $core_width $core_height]
 puts $summary [format "standard cell area %.1f um2" $cell_area]
-puts $summary [format "utilization %.2f %%" [expr {100.0 * $used_area / $core_width / $core_height}]]
+puts $summary [format "utilization %.2f %%, spares included" [expr {100.0 * $used_area / $core_width / $core_height}]]
 puts $summary [format "hold buffers and delay cells %d, %.1f um2, %.2f %% of standard cell area" \
   $hold_count $hold_area [expr {100.0 * $hold_area / $cell_area}]]
 puts $summary [format "SLVT cells %d of %d, %.2f %%" $slvt_count $cell_count [expr {100.0 * $slvt_count / $cell_count}]]
+puts $summary [format "spare cells %d, %.1f um2, outside the figures above" $spare_count $spare_area]
 puts $summary ""
 puts $summary [format "%-20s %8s %10s" unit cells area_um2]
 foreach unit [lsort [dict keys $counts]] {
@@ -83,3 +93,6 @@ foreach unit [lsort [dict keys $counts]] {
 }
 close $summary
 puts [exec cat $stage_dir/summary.rpt]
+
+# Fail on any spare lost, changed, moved or released
+report_spares

@@ -63,3 +63,14 @@ set ::env(ROUTE_HOLD_LIMIT) -5
 # Final layout
 set ::env(FILL_CELLS) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set ::env(PHYSICAL_CELLS) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_R}
+
+# Spare cells, distances in um
+set ::env(SPARE_PITCH) 15.0
+set ::env(SPARE_SEARCH) 7.5
+set ::env(SPARE_CONTROL_UNITS) {u_subch_*/u_recovery.* u_subch_*/u_alert_locator.* u_csr/* u_cdc_*/* u_subch_*/u_scoreboard.* u_subch_*/u_open_rows.*}
+set ::env(SPARE_DATA_REGISTERS) {*.gen_entry* *.gen_bank* *.r1_data* *.r2_data* *.sch_rddata*}
+set ::env(SPARE_CONTROL_REGISTERS) 120
+set ::env(SPARE_ISLANDS) 141
+set ::env(SPARE_FILL_REACH) 10.7
+set ::env(SPARE_REACH) 11.0
+set ::env(SPARE_REVISION) 0x01

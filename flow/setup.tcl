@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/spares.tcl
 
 set platform $::env(PLATFORM_DIR)
 set stage_dir $::env(STAGE_DIR)
