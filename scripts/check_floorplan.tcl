@@ -46,20 +46,24 @@ check_item [expr {abs($core_width - $frozen_width) <= 0.001 && abs($core_height 
 # Utilization: cells that synthesis gave, taps and macros over the core
 set used 0.0
 set added 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   if {[$inst getSourceType] eq "TIMING"} {
     incr added
     continue
   }
   set master [$inst getMaster]
-  set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set used [expr {$used + $area}]
+  if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
 }
 set utilization [expr {100.0 * $used / $core_width / $core_height}]
 # The RTL changes after the freeze fill the frozen core further, up to the
 # ceiling that the plan derives from the routed layouts
 set utilization_ceiling 62.0
 check_item [expr {$utilization <= $utilization_ceiling}] \
-  [format "utilization %.2f%% is at most %.1f%% (%d cells added by repair left out)" $utilization $utilization_ceiling $added]
+  [format "utilization %.2f%% is at most %.1f%% (%d cells added by repair left out, spare cells of %.1f um2 counted)" \
+    $utilization $utilization_ceiling $added $spare_area]
 
 # Macros: orientation and place by half, halos, and free channels in front of the pins
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
@@ -297,6 +301,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   check_item [expr {!($foreign && !$own)}] "scan chain $chain does not end on a synchronizer's first stage"
 }
+
+# Every scan flop on a chain, the spare flops aside
+# Spare flops wait, tied, for a metal-only change, and stay off the chains.
+set on_chains 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  while {$net ne "NULL" && [incr length] < 100000} {
+    set flops [lmap load [scan_loads $net] { expr {[string match scan_out* $load] ? [continue] : $load} }]
+    if {[llength $flops] != 1} break
+    incr on_chains
+    set net [[[lindex $flops 0] findITerm QN] getNet]
+  }
+}
+set scan_flops 0
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
+}
+check_item [expr {$on_chains == $scan_flops}] \
+  "$on_chains of $scan_flops scan flops lie on the chains ($spare_flops spare flops left off: tied spares for a metal-only change)"
 
 if {$failures} {
   puts "check_floorplan: $failures checks failed"

@@ -12,10 +12,17 @@ set cell_count 0
 set hold_area 0.0
 set hold_count 0
 set by_master {}
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![is_logic_master $master]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_count
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   incr cell_count
   set name [$master getName]
@@ -28,7 +35,8 @@ foreach inst [$block getInsts] {
 if {$cell_count == 0 || $cell_area <= 0.0} { check_abort "no standard cells in $::env(DEF)" }
 
 # Report the hold cells by master
-puts [format "Standard cells: %d, %.1f um2 (macros, taps and fill left out)" $cell_count $cell_area]
+puts [format "Standard cells: %d, %.1f um2 (macros, taps, fill and spares left out)" $cell_count $cell_area]
+puts [format "Spare cells: %d, %.1f um2" $spare_count $spare_area]
 puts "Hold cells: $hold_count"
 foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $by_master] {
   puts [format "  %-24s %6d" $name $count]

@@ -108,7 +108,7 @@ report-paths-selftest: $(LAYOUT_DEF)
   check-scan-data
 
 OWN_CHECKS := check-hold-share check-slvt-share check-clock-tree report-tt-hold check-scan-shift check-reset-x \
-  check-scan-data
+  check-scan-data check-spares check-revision-strap
 
 own-checks:
 	@passed=0; failed=0; missed=""; \
@@ -190,7 +190,8 @@ endef
   report-tt-hold-selftest check-scan-shift-selftest check-reset-x-selftest check-scan-data-selftest
 
 own-checks-selftest: check-hold-share-selftest check-slvt-share-selftest check-clock-tree-selftest \
-  report-tt-hold-selftest check-scan-shift-selftest check-reset-x-selftest check-scan-data-selftest liberty-check-selftest
+  report-tt-hold-selftest check-scan-shift-selftest check-reset-x-selftest check-scan-data-selftest liberty-check-selftest \
+  check-spares-selftest check-revision-strap-selftest
 
 check-hold-share-selftest: $(LAYOUT_DEF)
 	$(call need_stage,$@,$(LAYOUT_DEF),placed layout)
@@ -244,3 +245,7 @@ check-scan-data-selftest: $(CHECK_NETLIST)
 	done
 	$(call expect_failure,scan_data_swapped_enable,\
 	  python3 scripts/check_scan_data.py $(CHECK_NETLIST) $(SELFTEST_DIR)/scan_data_asap7sc7p5t_SEQ_*)
+
+# Spare cells, revision ties and the revision straps
+include scripts/spares.mk
+include scripts/revision.mk

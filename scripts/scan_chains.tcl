@@ -94,12 +94,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr total $length
 }
 
-# Check that every scan flop lies on a chain
+# Check that every scan flop lies on a chain, the spare flops aside
+# Spare flops wait, tied, for a metal-only change, and stay off the chains.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
 }
 check_result [expr {$total == $scan_flops}] "$total of $scan_flops scan flops lie on the chains"
+puts "$spare_flops spare flops left off the chains: tied spares for a metal-only change"
 
 # Write the chains for the testbench
 if {!$::check_failures} {
