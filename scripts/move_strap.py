@@ -2,6 +2,7 @@
 """Move a revision strap to its other tie"""
 
 import argparse
+import os
 import re
 import sys
 
@@ -40,11 +41,19 @@ def main():
     parser.add_argument("netlist", help="flat netlist written by the layout tool")
     parser.add_argument("output", help="copy with the strap moved")
     parser.add_argument("--bit", type=int, required=True, help="revision bit, 0 to 7")
+    parser.add_argument("--to", choices=sorted(CELLS), required=True, help="tie that the bit's net must end on")
     args = parser.parse_args()
 
     if not 0 <= args.bit <= 7:
         fail(f"bit {args.bit} is not a revision bit (0 to 7)")
-    text = open(args.netlist).read()
+    if os.path.realpath(args.netlist) == os.path.realpath(args.output):
+        fail(f"the copy {args.output} would overwrite the netlist")
+    print(f"move_strap: reading {args.netlist}")
+    try:
+        with open(args.netlist) as netlist:
+            text = netlist.read()
+    except OSError as error:
+        fail(f"cannot read {args.netlist}: {error.strerror}")
 
     # Find the bit's pair of ties
     found = {}
@@ -66,6 +75,9 @@ def main():
     source, target = strapped[0], spare[0]
     bit_net = found[source]["net"]
     spare_net = found[target]["net"]
+    if source == args.to:
+        fail(f"bit {args.bit} net {bit_net.strip()} is already on u_tie_{args.to}")
+    print(f"move_strap: moving bit {args.bit} net {bit_net.strip()} from u_tie_{source} to u_tie_{target}")
 
     # Swap the two nets, so that the bit's net hangs on the other tie and the spare net on the first
     edits = sorted([(found[source], spare_net), (found[target], bit_net)], key=lambda edit: edit[0].start(), reverse=True)
@@ -81,11 +93,13 @@ def main():
         if len(matches) != 1 or matches[0]["net"].strip() != net.strip():
             fail(f"the copy does not have {net.strip()} on u_csr/u_revision_{args.bit}/u_tie_{side}")
 
-    with open(args.output, "w") as out:
-        out.write(moved)
+    try:
+        with open(args.output, "w") as out:
+            out.write(moved)
+    except OSError as error:
+        fail(f"cannot write {args.output}: {error.strerror}")
     value = 1 if target == "high" else 0
-    print(f"move_strap: bit {args.bit} moved from u_tie_{source} to u_tie_{target} (now {value}), "
-          f"net {bit_net.strip()}, wrote {args.output}")
+    print(f"move_strap: bit {args.bit} now reads {value}, wrote {args.output}")
 
 
 if __name__ == "__main__":

@@ -18,6 +18,7 @@ module revision_tb;
   always #(DFI_HALF) dfi_clk = !dfi_clk;
   always #(AHB_HALF) hclk = !hclk;
 
+  string expected_text;
   logic [31:0] expected;
   logic [31:0] data;
   logic response;
@@ -28,6 +29,18 @@ module revision_tb;
     $display("FAIL revision: no ID read within %0.0f ns", TIMEOUT_NS);
     $fatal(1);
   end
+
+  // Accept exactly eight hex digits, with no prefix or separator
+  function automatic bit is_hex_word(string text);
+    byte character;
+    if (text.len() != 8) return 0;
+    for (int i = 0; i < 8; i++) begin
+      character = text.getc(i);
+      if (!((character >= "0" && character <= "9") || (character >= "a" && character <= "f") ||
+            (character >= "A" && character <= "F"))) return 0;
+    end
+    return 1;
+  endfunction
 
   // Read one word over AHB-Lite, driving on falling edges and taking the data before the edge that ends the data phase
   task automatic ahb_read(input logic [11:0] address, output logic [31:0] word, output logic error);
@@ -56,11 +69,16 @@ module revision_tb;
   endtask
 
   initial begin
-    // Take the expected ID
-    if (!$value$plusargs("expect_id=%h", expected)) begin
-      $display("FAIL revision: no +expect_id=HEX given");
+    // Take the expected ID as exactly eight hex digits
+    if (!$value$plusargs("expect_id=%s", expected_text)) begin
+      $display("FAIL revision: no +expect_id given");
       $fatal(1);
     end
+    if (!is_hex_word(expected_text)) begin
+      $display("FAIL revision: +expect_id=%s is not eight hex digits", expected_text);
+      $fatal(1);
+    end
+    expected = expected_text.atohex();
     $display("Expecting ID 0x%08h", expected);
 
     // Assert both resets with the clocks running, in functional mode
@@ -91,6 +109,10 @@ module revision_tb;
 
     if (response !== 1'b0) begin
       $display("FAIL revision: the ID read ended with hresp %b", response);
+      $fatal(1);
+    end
+    if ($isunknown(data)) begin
+      $display("FAIL revision: read data 0x%08h has X or Z bits", data);
       $fatal(1);
     end
     if (data !== expected) begin
