@@ -270,7 +270,8 @@ bench-selftest:
 	$(call bench_bad_patch,eco_release_1_0,+test=resets$(comma)short_reset)
 
 # Checks of every landing: lock, design, bench, mutants and coverage of both grades where they apply, the bench on
-# its bad inputs, then the flow through placement
+# its bad inputs, then the flow through placement with the floorplan, spare and revision strap checks and their bad
+# inputs
 SIGNOFF_EARLY_GROUPS := lock,design,bench,mutants,coverage
 
 ci:
@@ -278,6 +279,8 @@ ci:
 	signoff run signoff/$(TOP)_8000.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff_ci_8000
 	$(MAKE) --no-print-directory bench-selftest
 	$(MAKE) flow-ci check-floorplan-selftest
+	$(MAKE) --no-print-directory check-spares check-spares-selftest check-revision-strap check-revision-strap-selftest \
+	  LAYOUT_STAGE=place
 
 # Layout picture of the latest layout for the README, about 800 pixels tall in 32 colours
 PICTURE_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def) $(BUILD)/place/$(TOP).def)
