@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Release 2.0, the DDR5-8000 speed grade, added cases 43 to 47 from the review of the plan for that grade, and cases 48 to 50, which were found when every rule of the specification that counts cycles against a DRAM time was checked at 1.000 ns. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
+The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Release 2.0, the DDR5-8000 speed grade, added cases 43 to 47 from the review of the plan for that grade, and cases 48 to 50, which were found when every rule of the specification that counts cycles against a DRAM time was checked at 1.000 ns. Release 2.1, which adds spare cells and a revision byte that a metal-only change can alter, added cases 51 to 53 from the review of the plan for it, and case 54 from a review of the revision change by a reviewer who had no part in it. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +262,23 @@ The plan was reviewed before any design work by reading concrete cases through i
      - minor
      - The reset values stay. The specification says how a time in ns becomes a count, and gives for TRP, TRFC, TREFI, ACT_GAP, REOPEN_WAIT and GUARD the DRAM time that each covers, the time of its reset value at each grade and what to program at DDR5-8000. It also gives the outcome at DDR5-8000 of the other rules that count cycles against DRAM times (the write tracker's 52 rows, tXP, SPAN_LIMIT, and SPAN_BACK against tWR).
      - Specification text only. The bench's DRAM model counts these times in DRAM clocks, the same at both grades, so no bench run can see the grade.
+   * - 51
+     - The revision is meant to be changed after masks by moving a strap, but synthesis removes the unused tie, flattens the wrapper and folds the constants into the ID item of the read multiplexer. Bits 1 to 7 vanish and bit 0 becomes a term of the address decode. The layout's repair also merges tie cells that stand close together.
+     - serious
+     - Synthesis keeps both ties of every pair, and keeps the wrapper as a module of its own with its ports, so that nothing passes its border. The flow places the 16 ties FIXED in abutting pairs and sets them and the bit nets dont_touch.
+     - The spare check (``make check-spares``), which finds each bit net driven by a tie with its complement beside it and reads the byte 0x01, on the placed layout of run r29 and on the final layout in ``make signoff``. ``make check-revision-strap``, a gate-level simulation of the layout's netlist, which reads 0x52524501, and of a copy with the strap of bit 1 moved, which reads 0x52524503. The equivalence check of the synthesized netlist, which passes, and fails on a copy with bit 1 moved (difference at hrdata[1]).
+   * - 52
+     - The spare flip-flops were to be left without dont_touch for the tree builder, with their outputs open. The repairs of placement, the clock tree and routing size, remove and rebuild cells that nothing reads, so about 220 flip-flops could vanish or change without a report.
+     - serious
+     - Every spare is set dont_touch as soon as it is wired. The mark would be lifted around the tree build only if the tree builder refused dont_touch sinks, and it does not refuse them, so the mark stays on.
+     - The flow's count of spares by master at the end of every stage, which stops on a loss, a changed master, a move or a released mark. The spare check's count, and its check that each spare flip-flop's clock is on its region's tree. Run r29, in which the tree builder took every spare flip-flop as a dont_touch sink (282 spare flip-flops on 121 leaf nets).
+   * - 53
+     - A uniform 15 um grid puts its islands into the macro halos and none into the 8 um channels, whose window registers and pin logic then lie 25 to 40 um from an island against the planned 11 um.
+     - minor
+     - A column of islands runs down the middle of each channel and of the strip in front of the first macro column, and the grid covers the rest.
+     - The spare check's largest distance from a standard cell to an island's centre (run r29: 10.59 um at placement, limit 11 um).
+   * - 54
+     - An independent review of the revision change found that the gate-level check moved the strap of bit 1 only, and that the script that moves a strap could not tell which bit a net feeds. With the tie names of bits 1 and 2 swapped it moved bit 2's strap and passed. Its testbench also accepted a malformed expected ID, and the checks' simulations had no time limit.
+     - minor
+     - The check moves each of the eight straps in turn in its own copy of the netlist and expects the ID with that bit inverted. The testbench takes exactly eight hex digits, and fails on an X or Z in the read data. The script states the direction of the move and fails where the strap already stands there, on a missing file and on an output that would overwrite its input. The checks' simulations run under a time limit.
+     - ``make check-revision-strap`` (nine reads of the ID) and ``make check-revision-strap-selftest``, in the own checks of ``make signoff``. The review also moved each bit by hand on the placed and final netlists of run r29 and read the eight changed IDs.

@@ -462,7 +462,7 @@ The bound holds at every ratio of the two clocks, because each step of the hands
      - ID
      - RO
      - 0x52524501
-     - Block identifier
+     - [7:0] revision, 0x01 in release 2.1, [31:8] block identifier 0x525245
    * - 0x004
      - CTRL
      - RW
@@ -563,6 +563,8 @@ The bound holds at every ratio of the two clocks, because each step of the hands
      - RO
      - 0
      - [7:0] pin index I, [15:8] s, [23:16] L, bit 24 class (1 parity, 0 CRC), [31:25] pulse width in cycles, saturating at 127
+
+Each bit of the ID register's revision field is strapped in metal to one of a pair of tie cells, so a metal-only change can alter the revision without a change to the base layers. Bits 31:8 are fixed.
 
 The sequencer states in STATUS_x are 0 run, 1 drain, 2 rebuild, 3 precharge, 4 refresh, 5 reopen, 6 replay, 7 guard, 8 fatal, 15 not configured.
 

@@ -40,6 +40,8 @@ Each subchannel is one instance of ``rre_subch`` (``u_subch_a`` and ``u_subch_b`
      - Configuration into dfi_clk and status into hclk by request and acknowledge, the fatal level and the reset state through synchronizers
    * - rre_sram_128x64, rre_sram_64x28, rre_clock_gate, rre_sync, rre_reset_sync, rre_clock_mux
      - Wrappers. Every macro, clock gate, synchronizer and test clock mux is instantiated through them
+   * - rre_metal_const
+     - One bit of the revision byte, strapped to one of a pair of tie cells (section Spare cells)
 
 Pipeline
 ~~~~~~~~
@@ -370,6 +372,141 @@ The sizes of section Sizes and margins count cycles. The latencies of the DRAM a
      - Holds, counted in rows
 
 The rules of the specification that count cycles against a DRAM time in ns are checked at 1.000 ns there, and it gives for each field the value to program at DDR5-8000 (*Interface*, sections Self-refresh and power-down and DRAM times of the sequence). tXS alone needed a new programming rule in place of an RTL change, because the engine waits TRFC + 9 cycles after a self-refresh exit and 9 cycles are 10.6 ns at 850 MHz but 9 ns at 1,000 MHz.
+
+Spare cells
+-----------
+
+After the masks are made, a change to the block is made in metal only, so the base layers must already hold the cells that it needs. The layout therefore carries islands of spare cells spread over the core, and the revision byte of the ID register comes from tie cells whose straps a metal change can move (section Revision ties).
+
+Island
+~~~~~~
+
+Each island contains 14 RVT cells in two abutting rows. Island NNN (three digits from 000) names its cells ``spare_NNN_<instance>`` and its tie nets ``spare_NNN_high`` and ``spare_NNN_low``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 24 12 24
+
+   * - Cell
+     - Count
+     - Instances
+     - Row
+     - Inputs on
+   * - SDFHx1 (scan flip-flop)
+     - 2
+     - flop0, flop1
+     - lower
+     - low net
+   * - INVx1
+     - 2
+     - inv0, inv1
+     - lower
+     - low net
+   * - TIEHIx1
+     - 1
+     - tiehi
+     - lower
+     - drives the high net
+   * - NAND2x1
+     - 2
+     - nand0, nand1
+     - upper
+     - high net
+   * - NOR2x1
+     - 2
+     - nor0, nor1
+     - upper
+     - high net
+   * - AOI22x1
+     - 1
+     - aoi22
+     - upper
+     - high net
+   * - OAI22x1
+     - 1
+     - oai22
+     - upper
+     - high net
+   * - XOR2x1
+     - 1
+     - xor
+     - upper
+     - low net
+   * - BUFx4
+     - 1
+     - buf
+     - upper
+     - low net
+   * - TIELOx1
+     - 1
+     - tielo
+     - upper
+     - drives the low net
+
+The lower row is 3.186 um long and the upper row 3.564 um, which gives 1.8225 um2 per island. The inverters, NAND2, NOR2, AOI22 and OAI22 gates can build any small gate or a 2:1 multiplexer, the XOR2 a compare or parity bit and the BUFx4 a repeater. The flip-flops give a state or pipeline bit, and they are scan flip-flops because a change may have to stitch them into a chain. The ties give new constants. Every cell is x1 and RVT, the block's main threshold voltage, to keep the leakage of cells that mostly wait low.
+
+The low net holds the D, SI and SE pins of both flip-flops and the inputs of the inverters, the buffer and the XOR2 (11 pins). The high net holds the 16 inputs of the NAND2, NOR2, AOI22 and OAI22 gates. Every output is left open. Each spare therefore drives a fixed level, and a spare flip-flop loads 0 on every clock edge because its SE is low.
+
+Placement
+~~~~~~~~~
+
+The flow creates the islands after global placement, when the registers stand within a few microns of their final places. It finds the core, the rows, the macros with their halos and the registers by query of the database, and holds no coordinates of its own. The islands are set out in this order:
+
+#. A grid of about 15 um is stretched to divide the core evenly, into 8 x 13 tiles of 15.16 x 14.91 um, and each tile gets one island at its centre.
+#. A tile that holds 120 or more registers of the control units gets four islands in place of one, at the centres of its quarters (a pitch of 7.5 um). The control units are the recovery sequencer, the alert locator, the register block and crossings, the scoreboard and the open-row table. Their data arrays (the scoreboard entries, the read-data stages and the open-row table's bank store) are not counted.
+#. A column of islands, one every 15 um, runs down the middle of each channel between two macro columns where macros stand on both sides, and down the middle of the strip in front of the first column. Grid points that fall in these channels are dropped, because the grid alone would put its islands into the macro halos and leave the 8 um channels bare (design review 53).
+#. Each island is placed at the free place nearest its point within 7.5 um. Where there is none (over a macro), it is dropped.
+#. Last, fill islands are added at the cells farthest from any island until every standard cell at global placement lies within 10.7 um of an island's centre.
+
+An island's centre is the mean of its cells' centres. After legalization every standard cell must lie within 11 um of one, and the 0.3 um between the two figures leaves room for the cells that legalization moves.
+
+Clocks
+~~~~~~
+
+A spare flip-flop's CLK is joined to the root net of its region's clock before the clock tree is built. The tree builder then takes it as a sink, and a later change needs no clock wire. The region's clock is hclk where most of the five registers nearest the island's centre are hclk registers, which is the case over the register block, and dfi_clk elsewhere. The spare flip-flops are on no scan chain.
+
+The tree builder accepts sinks that are set dont_touch. In run r29 all 282 spare flip-flops ended on 121 leaf nets of the two trees with their mark in place, so the mark stays on through the whole flow.
+
+Keeping the spares
+~~~~~~~~~~~~~~~~~~
+
+The repairs of placement, the clock tree and routing size, remove and rebuild cells that nothing reads. Every spare cell and both tie nets of its island are therefore set dont_touch when the island is created, and the cells are placed FIXED. The flow counts the spares by master at the end of placement, the clock tree, global routing, detailed routing and the final layout, and it stops when a spare is lost, a new master appears, a spare has moved or a mark has been released.
+
+Figures at placement
+~~~~~~~~~~~~~~~~~~~~
+
+The first look at placement with the spares (run r29) gave the figures below. The channel columns and the stretch of the grid account for the islands above the estimate. Utilization is the floorplan check's count, which takes the synthesized cells, the tap cells, the macros and the spares against the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Item
+     - Estimate
+     - Run r29
+   * - Islands
+     - about 110
+     - 141 (75 grid, 42 control, 22 channel, 2 fill)
+   * - Islands on dfi_clk / hclk
+     - 
+     - 133 / 8
+   * - Spare cells
+     - 
+     - 1,974
+   * - Spare area
+     - about 200 um2
+     - 257.0 um2, 2.5% of the 10,291 um2 of standard cells at placement
+   * - Utilization of the placed layout
+     - 61.1%
+     - 61.22% (at most 62%)
+   * - Largest distance from a standard cell to an island's centre
+     - 
+     - 10.59 um (at most 11 um)
+
+Revision ties
+~~~~~~~~~~~~~
+
+Each of the eight bits of the revision byte comes from its own pair of tie cells in the register block (``u_csr/u_revision_<b>/u_tie_high`` and ``u_tie_low``), of which the bit's strap selects one. Synthesis keeps both ties of every pair and keeps their wrapper, ``rre_metal_const``, as a module of its own, so that no constant passes its ports (design review 51). The flow places the 16 ties FIXED, each pair abutting in one row at the centre of the read logic that its bit reaches, and sets the ties and the bit nets dont_touch. To change a bit after masks, you move its strap in metal to the other tie of the pair. The *Interface* specification, section Registers, gives the byte of each release.
 
 Targets
 -------
