@@ -289,6 +289,14 @@ picture:
 	  openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/layout_image.log 2>&1
 	convert $(BUILD)/layout.png -resize '800x800>' -colors 32 -strip doc/images/layout.png
 
+# Picture of the spare islands and revision ties with the macros, from the same DEF
+.PHONY: spare-picture
+spare-picture:
+	python3 scripts/spare_def.py $(PICTURE_DEF) $(BUILD)/spares.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/spares.def IMAGE=$(BUILD)/spares.png \
+	  openroad -no_splash -exit scripts/layout_image.tcl > $(BUILD)/spare_image.log 2>&1
+	convert $(BUILD)/spares.png -resize '800x800>' -colors 32 -strip doc/images/spares.png
+
 # Static drop maps of both rails at DDR5-8000 for the documents, from the pin voltages of the sign-off run
 DROP_DIR ?= build/signoff/$(TOP)_8000/ir
 .PHONY: drop-maps

@@ -9,11 +9,11 @@ FINAL_SPEF := $(BUILD)/final/$(TOP).spef
 LIBERTY_TOLERANCE ?= 1.0
 
 .PHONY: handoff handoff-pins handoff-scan handoff-hold-share handoff-tt-hold handoff-clock-tree liberty-inputs liberty-check \
-  handoff-manifest liberty-check-selftest
+  handoff-manifest liberty-check-selftest handoff-spares
 
 handoff: views
 	@$(MAKE) --no-print-directory handoff-pins handoff-scan handoff-hold-share handoff-tt-hold handoff-clock-tree \
-	  liberty-check
+	  handoff-spares liberty-check
 	@$(MAKE) --no-print-directory handoff-manifest
 
 # Run a check into a log and keep its result lines as a report: $(1) log, $(2) report, $(3) command
@@ -31,6 +31,14 @@ handoff-scan:
 	@echo "handoff: scan chains of $(HANDOFF)/$(TOP).v"
 	@$(call keep_report,$(HANDOFF_WORK)/scan_chains.log,$(HANDOFF)/scan_chains.rpt,\
 	  $(CHECK_ENV) NETLIST=$(HANDOFF)/$(TOP).v PLUSARGS=$(HANDOFF_WORK)/chains.f $(CHECK_PNR_RUN) scripts/scan_chains.tcl)
+
+# Each spare island's place and cells, and the revision tie pairs, for the next metal-only change
+handoff-spares:
+	@mkdir -p $(HANDOFF_WORK)
+	@echo "handoff: spare cells of $(FINAL_DEF)"
+	@$(CHECK_ENV) DEF=$(FINAL_DEF) REPORT=$(HANDOFF)/spares.rpt $(CHECK_PNR_RUN) scripts/spare_report.tcl \
+	  > $(HANDOFF_WORK)/spares.log 2>&1 || { tail -5 $(HANDOFF_WORK)/spares.log; exit 1; }
+	@grep -E '^Spare report' $(HANDOFF_WORK)/spares.log
 
 handoff-hold-share:
 	@mkdir -p $(HANDOFF_WORK)
