@@ -1,31 +1,31 @@
 name,figure,value
 rre,bench_cycles,3368
 rre,bench_throughput_pct,100
-rre,cell_area_um2,10607.1
+rre,cell_area_um2,10951.5
 rre,core_area_um2,23512.1
 rre,die_area_um2,24892.2
 rre,excepted_endpoints,16230
 rre,exceptions,17
-rre,hold_slack_ns,0.013151
+rre,hold_slack_ns,0.011681
 rre,max_delays_ns,1.176
 rre,period_ns,1.176
-rre,power_mw,76.2715
-rre,setup_slack_ns,0.136278
-rre,synth_cells,55950
+rre,power_mw,77.0674
+rre,setup_slack_ns,0.142291
+rre,synth_cells,55968
 rre,timed_endpoints,51455
-rre,wire_length_um,554805
+rre,wire_length_um,544061
 rre_8000,bench_cycles,3368
 rre_8000,bench_throughput_pct,100
-rre_8000,cell_area_um2,10607.1
+rre_8000,cell_area_um2,10951.5
 rre_8000,core_area_um2,23512.1
 rre_8000,die_area_um2,24892.2
 rre_8000,excepted_endpoints,16230
 rre_8000,exceptions,17
-rre_8000,hold_slack_ns,0.013151
+rre_8000,hold_slack_ns,0.011681
 rre_8000,max_delays_ns,1
 rre_8000,period_ns,1
-rre_8000,power_mw,89.4592
-rre_8000,setup_slack_ns,0.0427
-rre_8000,synth_cells,55950
+rre_8000,power_mw,90.3899
+rre_8000,setup_slack_ns,0.047482
+rre_8000,synth_cells,55968
 rre_8000,timed_endpoints,51455
-rre_8000,wire_length_um,554805
+rre_8000,wire_length_um,544061
