@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow that decided something. Slack figures are at SS in mode func with 5% derates and the SDC's uncertainty, at DDR5-6800 up to r24 and at DDR5-8000 from r25 on. Placement figures use ideal clocks and placement parasitics. Area is standard-cell area without taps or macros. A record of each run is in the file named in the first column.
+Each row is one run of the flow that decided something. Slack figures are at SS in mode func with 5% derates and the SDC's uncertainty, at DDR5-6800 up to r24 and at DDR5-8000 from r25 on. Placement figures use ideal clocks and placement parasitics. Area is standard-cell area without taps or macros, and from r29 on without the spare cells. A record of each run is in the file named in the first column.
 
 From the clock tree on, the hold figure is the worst over the modes and corners that the run timed. Figures of the clock tree and global-route stages are estimates, those of a routed layout come from extracted wires, and the sign-off rows are the sign-off command's own. A commit followed by "+" is a working tree above that commit, with the flow changes that the record describes.
 
@@ -342,5 +342,23 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 0
      - 10,607
+   * - :doc:`r29_first_look_spares`
+     - 35bfe09+
+     - placement with the spare cells
+     - +51.0
+     - 0
+     - +13.4
+     - 
+     - 
+     - 10,034
+   * - :doc:`r30_closing_signoff_spares`
+     - aa8bc1d
+     - sign-off at both grades
+     - +47.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,695
 
 The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept.
