@@ -124,9 +124,10 @@ HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := SS TT FF
 VIEW_SDC_DIR := $(BUILD)/views
 # The models' hold checks are raised by a guard that covers what the read-back found them kinder than the flat
-# layout: up to 3.0 ps in shift at scan_in[5], whose port drives a long net, and 1.0 ps in func at TT at a DFI input.
+# layout: up to 5.5 ps in shift at a scan input, whose port drives a long net (scan_in[6] at TT in release 2.1,
+# scan_in[5] by 3.0 ps in release 2.0), and 1.0 ps in func at TT at a DFI input.
 HOLD_GUARD_func := 2
-HOLD_GUARD_shift := 4
+HOLD_GUARD_shift := 6
 VIEW_CMD = $(FLOW_ENV) SDC_FILE=$(VIEW_SDC_DIR)/$(TOP)_$(1)_model.sdc MODE=$(1) CORNERS=$(2) \
   LOAD_DB=$(BUILD)/final/$(TOP).odb STAGE_DIR=$(HANDOFF) $(PNR_RUN) flow/views.tcl && \
   python3 scripts/guard_model_hold.py $(HANDOFF)/$(TOP)_$(1)_$(2).lib --hold-ps $(HOLD_GUARD_$(1))
