@@ -3,14 +3,14 @@ Integration
 
 ``rre`` is one flat hard block in the ASAP7 kit that sits between the memory scheduler and the DFI port of one DDR5 PHY with two 40-bit subchannels. The chip places twelve copies, each beside its PHY, with the DFI pins on the block's west edge facing the PHY and the scheduler pins on its east edge facing the scheduler. Its behaviour at the pins and in the registers is given in the specification *Interface*, and its structure, clocks and budgets in the *Implementation plan*.
 
-Release 2.0 is a new layout with release 1.1's function, outline, pins and macros, signed off at two speed grades, DDR5-6800 and DDR5-8000 (section Speed grades). It takes release 1.1's place in the chip floorplan, but its clock trees, clock arrival, drop and timing models are new. The figures of the layout on this page come from the closing run r26 of release 2.0 (commit 0355052) and its release run r28 (commit 79f4b16), which rebuilt the same layout, and are collected in the table of section Figures, with release 1.1's beside them where a chip that placed release 1.1 must change something. A figure from another run or from the testbench is marked with its source.
+Release 2.1 is release 2.0 with 141 islands of spare cells and a revision byte in the ID register that a metal-only change can alter (section Spare cells and the revision byte). It keeps release 2.0's function, outline, pins and macros, of which the outline and pins stay frozen against release 1.0's floorplan, and is signed off at both speed grades, DDR5-6800 and DDR5-8000 (section Speed grades). The layout is new, so its clock trees, clock arrival, drop and timing models differ from release 2.0's. The figures of the layout on this page come from the closing run r30 of release 2.1 (commit aa8bc1d) and its release run r31 (commit 3d07a7c), which rebuilt the same layout from a fresh clone. They are collected in the table of section Figures, with release 2.0's beside them where a chip that placed release 2.0 must revisit something. A figure from another run or from the testbench is marked with its source.
 
-Release 1.1 was release 1.0 with an ECO of eight cells in the place of fillers, and kept every pin, the outline and every placed cell of release 1.0. Its figures (run r24) agree with those of release 1.0's closing run r19 to within 0.2 ps of slack and 0.1 ps of clock insertion.
+Release 2.0 added the DDR5-8000 grade in a new layout with release 1.1's function, outline, pins and macros (runs r26 and r28), and release 1.1 was release 1.0 with an ECO of eight cells in the place of fillers (run r24).
 
 Hand-off folder
 ---------------
 
-``make handoff RUN=NAME`` writes every view and report into one folder, from the final layout of the build. The manifest lists each file with its size, SHA-256, the commit and the run that built it. Check the files you receive against it.
+``make handoff RUN=NAME`` writes every view and report into one folder, from the final layout of the build. The folder holds 24 files. The manifest lists the other 23, each with its size, SHA-256, the commit and the run that built it. Check the files you receive against it.
 
 .. list-table::
    :header-rows: 1
@@ -26,26 +26,28 @@ Hand-off folder
      - Netlist without fill and taps, with the scan chains
    * - ``rre_SS.spef``, ``rre_TT.spef``, ``rre_FF.spef``
      - Parasitics of the routed block, one file a corner. The kit has one set of extraction rules, so the three hold the same values.
-   * - ``rre_func.sdc``, ``rre_shift.sdc``
-     - Constraints of each mode as timed on the routed block, for flat timing with the netlist and SPEF. Release 2.0 has one file for each mode at each grade: ``rre_func_6800.sdc``, ``rre_shift_6800.sdc``, ``rre_func_8000.sdc`` and ``rre_shift_8000.sdc``
+   * - ``rre_func_6800.sdc``, ``rre_shift_6800.sdc``, ``rre_func_8000.sdc``, ``rre_shift_8000.sdc``
+     - Constraints of each mode at each grade as timed on the routed block, for flat timing with the netlist and SPEF. The two shift files are the same, because mode shift uses no figure of the grade.
    * - ``rre_func_SS.lib`` and the other five ``.lib`` files
      - Timing model of each mode (func, shift) at each corner (SS, TT, FF)
    * - ``pins.rpt``
      - Pins by interface, side and layer, supply straps and obstructions of the abstract
    * - ``clock_tree.rpt``
-     - dfi_clk insertion delay, skew and port registers at SS, TT and FF
+     - dfi_clk insertion delay and skew, and the dfi_clk and hclk port registers against the mean arrival, at SS, TT and FF at both grades
    * - ``hold_share.rpt``
      - Hold buffers and delay cells, their area and share of standard-cell area against the 10% limit
    * - ``tt_hold.rpt``
-     - Hold at TT in both modes, with the worst paths and slack
+     - Hold at TT in both modes at both grades, with the worst paths and slack
    * - ``scan_chains.rpt``
      - The eight scan chains of the netlist with their lengths and polarity
+   * - ``spares.rpt``
+     - Each spare island's box, clock and cells with their places, and each revision bit's tie pair with the tie that the bit is strapped to (section Spare cells and the revision byte)
    * - ``liberty_check.rpt``
      - Each timing model against the flat layout, port by port
    * - ``MANIFEST``
      - Size, checksum, commit and run of every other file
 
-The build fails, and writes no manifest, when the hold share, the TT hold, the clock tree or the Liberty read-back fails.
+The build fails, and writes no manifest, when the hold share, the TT hold, the clock tree or the Liberty read-back fails, or when the spare report finds no spare cell or a revision bit that is not strapped to exactly one of its ties.
 
 Outline and pins
 ----------------
@@ -116,7 +118,7 @@ The drop analysis fed the block at bumps 50 um apart on each rail, with VSS offs
 
 The static drop allowed on each rail, 2% of 0.7 V (14 mV), is shared between the chip and the block. The block takes the drop that it showed from its bump sites, so the chip must keep its own drop, from the supply to the bumps, within the rest. Both shares are given in the table of section Figures. Dynamic drop was not analysed.
 
-The block's drop depends on the speed grade, because at DDR5-8000 the macros draw 1.42 and 0.48 mW in place of 1.2 and 0.4 mW and the cells switch 1.176 times as often. Release 2.0's drop per rail is measured at each grade, and your chip must keep its own drop within the rest at the grade that it runs. The block's limit stays 2% per rail at both grades.
+The block's drop depends on the speed grade, because at DDR5-8000 the macros draw 1.42 and 0.48 mW in place of 1.2 and 0.4 mW and the cells switch 1.176 times as often. As in release 2.0, release 2.1's drop per rail is measured at each grade, and your chip must keep its own drop within the rest at the grade that it runs. The block's limit stays 2% per rail at both grades.
 
 Clocks
 ------
@@ -144,12 +146,12 @@ Clocks
 
 dfi_clk and hclk each pass a test clock mux, placed at their pin, before their own tree. In mode shift, scan_clk drives both trees through the muxes. The tree of dfi_clk also clocks the 14 macros.
 
-The port budgets of the DFI and scheduler interfaces count from the mean arrival of dfi_clk at the block's registers, not from the clock pin (*Implementation plan*, section Port budgets). Your clock tree must therefore deliver the clock to the PHY's DFI registers and to the scheduler's registers at the block's mean register arrival, measured from the block's dfi_clk pin. That arrival and the latest one are given at SS, TT and FF in the table of section Figures. Release 2.0 has new clock trees, so its mean arrival differs from release 1.1's and is measured at each corner for that layout, with its own timing models. Balance your trees to the figures of the release that you place. The timing models also carry the early and late delays of each tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock pin, which a clock tree tool can take as the pin's insertion delay. The AHB-Lite budgets count from the mean arrival of hclk in the same way.
+The port budgets of the DFI and scheduler interfaces count from the mean arrival of dfi_clk at the block's registers, not from the clock pin (*Implementation plan*, section Port budgets). Your clock tree must therefore deliver the clock to the PHY's DFI registers and to the scheduler's registers at the block's mean register arrival, measured from the block's dfi_clk pin. That arrival and the latest one are given at SS, TT and FF in the table of section Figures. Release 2.1 has new clock trees again, so its mean arrival differs from release 2.0's and is measured at each corner for that layout, with its own timing models. Balance your trees to the figures of the release that you place. The timing models also carry the early and late delays of each tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock pin, which a clock tree tool can take as the pin's insertion delay. The AHB-Lite budgets count from the mean arrival of hclk in the same way.
 
 Speed grades
 ------------
 
-Release 2.0 runs at DDR5-6800 or at DDR5-8000, both at a 1:4 ratio, with the same function, pins and registers. Time the block with the constraints and the figures of the grade that your chip runs. The constraint files take the dfi_clk period, the DFI delays and the crossing bound from one table (``constraints/rre_grades.tcl``), and every other budget is the same at both grades. The delays count from the block's mean register arrival (*Interface*, section Port timing).
+Release 2.1 runs at DDR5-6800 or at DDR5-8000 as release 2.0 did, both at a 1:4 ratio, with the same function, pins and registers. Time the block with the constraints and the figures of the grade that your chip runs. The constraint files take the dfi_clk period, the DFI delays and the crossing bound from one table (``constraints/rre_grades.tcl``), and every other budget is the same at both grades. The delays count from the block's mean register arrival (*Interface*, section Port timing).
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +262,7 @@ When a recovery turns fatal, sch_x_rddata_valid is low from cycle F + 1, so a re
 Scan
 ----
 
-Every flip-flop but the six of the three reset synchronizers is a scan flip-flop on one of eight chains, 15,201 in all. Each chain starts at scan_in[n] and ends at scan_out[n]. Chains 0 to 5 and 7 invert, and a bit shifted into one of them leaves at its scan_out as the complement. Chain 6 does not invert. Take the polarity of each chain from ``scan_chains.rpt`` when you build the patterns.
+Every flip-flop but the six of the three reset synchronizers and the 282 spare flip-flops (section Spare cells and the revision byte) is a scan flip-flop on one of eight chains, 15,201 in all. Each chain starts at scan_in[n] and ends at scan_out[n]. Chains 0, 1, 4, 5 and 7 invert, and a bit shifted into one of them leaves at its scan_out as the complement. Chains 2, 3 and 6 do not invert. Chains 2 and 3 inverted in release 2.0, so patterns built for release 2.0 must take the new polarity. Take the polarity of each chain from ``scan_chains.rpt`` when you build the patterns.
 
 .. list-table::
    :header-rows: 1
@@ -268,16 +270,20 @@ Every flip-flop but the six of the three reset synchronizers is a scan flip-flop
 
    * - Chains
      - Clock domain
-     - Flip-flops (r26)
+     - Flip-flops (r31)
      - Inverting
    * - 0, 1, 4, 5
      - dfi_clk
      - 2,093 on each
      - yes
-   * - 2, 3
+   * - 2
      - dfi_clk
-     - 2,095 on each
-     - yes
+     - 2,094
+     - no
+   * - 3
+     - dfi_clk
+     - 2,096
+     - no
    * - 6
      - dfi_clk
      - 2,092
@@ -287,7 +293,16 @@ Every flip-flop but the six of the three reset synchronizers is a scan flip-flop
      - 547
      - yes
 
-To shift, hold test_mode and scan_en at 1, hold dfi_clk, hclk, dfi_rst_n and hresetn inactive (clocks low, resets high), and clock scan_clk at up to 100 MHz, the only frequency signed off. test_mode selects scan_clk in both clock muxes and bypasses the reset synchronizers, and scan_en opens every clock gate. A full load takes 2,095 scan_clk cycles. In functional use hold test_mode, scan_en, scan_clk and scan_in at 0.
+To shift, hold test_mode and scan_en at 1, hold dfi_clk, hclk, dfi_rst_n and hresetn inactive (clocks low, resets high), and clock scan_clk at up to 100 MHz, the only frequency signed off. test_mode selects scan_clk in both clock muxes and bypasses the reset synchronizers, and scan_en opens every clock gate. A full load takes 2,096 scan_clk cycles. In functional use hold test_mode, scan_en, scan_clk and scan_in at 0.
+
+Spare cells and the revision byte
+---------------------------------
+
+Once the block has gone to masks, it can be changed in its metal layers only. Release 2.1 therefore carries 141 islands of spare cells over the standard-cell area, so that a metal-only change can add gates, a repeater, a state or pipeline bit or new constants without a change to the base layers. Each island holds 14 RVT cells: two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a BUFx4, two scan flip-flops, and a TIEHI and a TIELO. ``spares.rpt`` in the hand-off folder gives each island's box, clock and cells with their places, and ``doc/images/spares.png`` in the repository shows the islands with the macros.
+
+Every spare input is tied to its island's TIEHI or TIELO, and every spare output is open. The spare flip-flops are sinks of their region's clock tree (hclk in the 8 islands over the register block, dfi_clk in the other 133), so a change needs no clock wire, but they draw clock power while they wait. They load 0 on every clock edge and are on no scan chain.
+
+Bits 7:0 of the ID register are the revision, 0x01 in release 2.1, and the ID reads 0x52524501 as long as no strap has been moved. Each revision bit is strapped in metal to one of its own pair of tie cells, and ``spares.rpt`` lists each pair with the tie that its bit is strapped to. A metal-only change inverts a bit by moving its strap to the other tie of the pair, and bits 31:8 stay 0x525245. Software must read a revision changed this way from the ID register.
 
 Timing models
 -------------
@@ -346,111 +361,115 @@ A model written with ideal clocks, as before the clock tree, fails the check by 
 Figures
 -------
 
-The figures of release 2.0 come from its closing run r26 and hold at both grades unless the row gives one for each. Release 1.1's figures (run r24) stand beside those that a chip which placed release 1.1 must revisit.
+The figures of release 2.1 come from its closing run r30 and hold at both grades unless the row gives one for each. The cell counts and the shares of area and cells leave the spare cells out. Release 2.0's figures (run r26) stand beside them.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 24 24 12
 
    * - Figure
+     - Release 2.1
      - Release 2.0
-     - Release 1.1
      - Runs
    * - Die outline, core
      - 125.604 x 198.180 um, 121.284 x 193.860 um
      - the same
-     - r26, r24
+     - r30, r26
    * - Placed cells, standard-cell area
+     - 67,599 cells, 10,694.5 um2, and 1,974 spare cells, 257.0 um2
      - 66,767 cells, 10,607.1 um2
-     - 67,632 cells, 10,691 um2
-     - r26, r24
+     - r30, r26
+   * - Spare islands
+     - 141, of which 133 on dfi_clk and 8 on hclk
+     - none
+     - r30
    * - Utilization after routing
+     - 66.3% with the spares
      - 64.8%
-     - 65.2%
-     - r26, r24
+     - r30, r26
    * - Power in the workload run, DDR5-6800 / DDR5-8000
+     - 77.1 / 90.4 mW (leakage 1.8 mW, macros 49.1 / 57.5 mW)
      - 76.3 / 89.5 mW (leakage 1.8 mW)
-     - 77.0 mW at DDR5-6800
-     - r26, r24
+     - r30, r26
    * - Static drop, VDD, DDR5-6800 / DDR5-8000
+     - 1.39% (9.76 mV) / 1.64% (11.5 mV)
      - 1.02% (7.10 mV) / 1.19% (8.32 mV)
-     - 1.02% (7.13 mV) at DDR5-6800
-     - r26, r24
+     - r30, r26
    * - Static drop, VSS, DDR5-6800 / DDR5-8000
+     - 1.50% (10.5 mV) / 1.76% (12.3 mV)
      - 0.93% (6.53 mV) / 1.10% (7.68 mV)
-     - 0.96% (6.70 mV) at DDR5-6800
-     - r26, r24
+     - r30, r26
    * - Drop left to the chip at DDR5-8000, VDD / VSS
+     - 0.36% (2.5 mV) / 0.24% (1.7 mV)
      - 0.81% (5.68 mV) / 0.90% (6.32 mV)
-     - 
-     - r26
+     - r30, r26
    * - Drop left to the chip at DDR5-6800, VDD / VSS
+     - 0.61% (4.24 mV) / 0.50% (3.5 mV)
      - 0.99% (6.90 mV) / 1.07% (7.47 mV)
-     - 0.98% (6.87 mV) / 1.04% (7.30 mV)
-     - r26, r24
+     - r30, r26
    * - dfi_clk mean register arrival, SS / TT / FF
+     - 270.1 / 203.8 / 167.2 ps
      - 273.9 / 206.1 / 169.0 ps
-     - 274.2 / 206.5 / 169.3 ps
-     - r26, r24
+     - r30, r26
    * - dfi_clk insertion delay (latest sink), SS / FF
+     - 292.5 / 181.7 ps
      - 298.4 / 186.3 ps
-     - 295.4 / 186.0 ps
-     - r26, r24
+     - r30, r26
    * - dfi_clk skew, SS / FF
+     - 39.2 / 28.4 ps
      - 39.7 / 28.4 ps
-     - 37.8 / 29.2 ps
-     - r26, r24
+     - r30, r26
    * - DFI and scheduler port registers from the mean arrival, SS / FF
+     - 15.6 / 14.6 ps
      - 24.8 / 18.3 ps
-     - 15.5 / 12.7 ps
-     - r26, r24
+     - r30, r26
    * - hclk mean register arrival, SS / TT / FF
+     - 283.3 / 213.1 / 172.6 ps
      - 278.0 / 207.2 / 166.9 ps
-     - 273.1 / 203.4 / 163.6 ps
-     - r26, r24
+     - r30, r26
    * - Setup slack, func at SS, DDR5-6800 / DDR5-8000
+     - +142.3 / +47.5 ps
      - +136.3 / +42.7 ps
-     - +107.9 ps at DDR5-6800
-     - r26, r24
+     - r30, r26
    * - Setup slack, func at FF, DDR5-6800 / DDR5-8000
+     - +263.8 / +201.8 ps
      - +264.8 / +202.8 ps
-     - +255.6 ps
-     - r26, r24
+     - r30, r26
    * - Setup slack, shift at SS
+     - +6,298 ps
      - +6,322 ps
-     - +6,355 ps
-     - r26, r24
+     - r30, r26
    * - Hold slack, worst (FF, both modes, both grades)
+     - +11.7 ps
      - +13.2 ps
-     - +12.3 ps
-     - r26, r24
+     - r30, r26
    * - Hold slack at TT, func at DDR5-6800 / DDR5-8000, shift
+     - +17.8 / +16.6 ps, +26.0 ps
      - +20.6 / +19.4 ps, +20.6 ps
-     - +19.8 ps, +22.8 ps
-     - r26, r24
+     - r30, r26
    * - Hold buffers and delay cells
-     - 3.50% of standard-cell area
-     - 4.05%
-     - r26, r24
+     - 3.95% of standard-cell area
+     - 3.50%
+     - r30, r26
    * - LVT and SLVT cells
+     - 4,195 LVT (6.2%), no SLVT
      - 3,822 LVT (5.7%), no SLVT
-     - no SLVT
-     - r26, r24
+     - r30, r26
    * - Scan flip-flops on the chains
+     - 15,201, and 282 spare flip-flops off the chains
      - 15,201
-     - 15,201
-     - r26, r24
+     - r30, r26
    * - sch_x_ready after the release of dfi_rst_n
      - 34 dfi_clk cycles
      - the same
      - testbench
 
-The mean register arrival moved by less than 0.5 ps on dfi_clk and by 3 to 5 ps on hclk against release 1.1. The port registers lie further from the mean (24.8 ps at SS, within the 30 ps target), because the new tree reaches the W3 registers of the write-data windows later. The drop maps of both rails at DDR5-8000 are ``doc/images/drop_VDD_8000.png`` and ``drop_VSS_8000.png`` in the repository. The drop is highest at the 64x28 checkpoint macros' supply pins and in the channel between the two macro columns of each half, and lowest in the east band and near the bump sites.
+Against release 2.0, the mean register arrival is 2 to 4 ps earlier on dfi_clk and 5 to 6 ps later on hclk. If your chip balanced its trees to release 2.0, balance them again to the figures of release 2.1. The port registers lie closer to the mean (15.6 ps at SS, against 24.8 ps). The drop now peaks at a BUFx16f of the dfi_clk tree in the south end of the channel between the two macro columns of subchannel B, with three more large clock buffers within 4 um of it. It stays within 2% per rail, but leaves the chip only 0.24% on VSS at DDR5-8000. The drop maps of both rails at DDR5-8000 (run r30) are ``doc/images/drop_VDD_8000.png`` and ``drop_VSS_8000.png`` in the repository.
 
 Known limitations
 -----------------
 
-These remain open after the closing run r26.
+These remain open after the closing run r30.
 
 - Every figure through the SRAM macros rests on their typical-only Liberty.
 - No layer above the block is free for chip routing.
@@ -460,3 +479,4 @@ These remain open after the closing run r26.
 - The testbench checks tXS after a self-refresh exit, but not the DRAM timing after a power-down exit. It counts tXS in rows as TRFC + 9 cycles, so it cannot see the TRFC rule of DDR5-8000, and its DRAM model counts every DRAM time in DRAM clocks, the same at both grades.
 - Where the specification leaves a choice, expect either outcome. A read whose burst was partly delivered before an alert may be delivered again in full from its reissue, and the data of a read that found no free scoreboard entry may or may not be delivered.
 - The pipeline model of the protocol still applies the discard rule and the write-after-read distance from before the read reaches. The reaches and the shorter distance are checked by the message model and the testbench only.
+- No metal-only change has yet been made on this base. The spare cells were checked for their wiring, ties and places, and the revision straps by moving them in a copy of the netlist, not by routing the layout again.
