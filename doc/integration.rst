@@ -309,7 +309,7 @@ Timing models
 
 Use the model of the mode and corner that you time: ``rre_func_SS.lib`` for setup and hold at SS in functional use, ``rre_func_TT.lib`` for hold at TT, ``rre_func_FF.lib`` for setup and hold at FF, and the three ``rre_shift`` models likewise while shifting. Each model was written in a session with its corner alone, from the constraints of its mode without driving cells, and holds that mode's constant inputs. A func model therefore assumes test_mode, scan_en, scan_clk and scan_in at 0, and a shift model assumes the shift settings above.
 
-Apply the block's cell-delay derates (0.95 early, 1.05 late) to the model's instance. The models' setup and hold checks already include them, but their clock-to-output arcs do not. Read back with these derates on its cell, no model read more than 0.2 ps kinder than the flat layout at any port. Without them, the outputs read up to 47 ps kinder at SS in run r10.
+Apply the block's cell-delay derates (0.95 early, 1.05 late) to the model's instance. The models' setup and hold checks already include them, but their clock-to-output arcs do not. Read back with these derates on its cell and with the hold guards below, no model read more than 0.1 ps kinder than the flat layout at any port (run r31). Without them, the outputs read up to 47 ps kinder at SS in run r10.
 
 A model leaves out the paths inside the block, which the block's own sign-off covers, and the exceptions with -through or -to, which in mode func are the bound and the hold exception on scan_out. The reset inputs carry a setup check only. The SRAM macros have a Liberty view at the typical corner only, which stands in every corner with a 10% derate, so every figure through a macro, in the block's sign-off and in the models, is an estimate.
 
@@ -320,11 +320,11 @@ Liberty read-back
 
 Each mode is checked on its own interfaces. In mode func these are the DFI, scheduler and AHB-Lite ports, and in mode shift the scan ports. The layout must time both setup and hold at every one of them, or the check fails. Functional inputs are not timed in mode shift, because they reach only the D pins that the shift constraints cut, and mode func holds scan_in constant. Any other port that both sides time, such as a functional output in mode shift, is compared as well.
 
-The check fails when a model's setup or hold slack at any port exceeds the layout's by more than 1 ps, or when a model lacks a check that the layout has. The models' hold checks are raised when they are written, by 4 ps in the shift models and 2 ps in the func models. Without the guard, scan_in[5], whose port drives 11.7 fF of net, read 3.0 ps kinder in hold than release 1.0's layout, and dfi_b_rddata_valid[2] read 1.0 ps kinder in the func TT model of release 2.0.
+The check fails when a model's setup or hold slack at any port exceeds the layout's by more than 1 ps, or when a model lacks a check that the layout has. The models' hold checks are raised when they are written, by 6 ps in the shift models and 2 ps in the func models. With the earlier shift guard of 4 ps, scan_in[6] read 1.1 and 1.5 ps kinder in hold in the SS and TT shift models of release 2.1, so 5.5 ps without a guard, in the first hand-off of its release run (r31). In earlier releases scan_in[5], whose port drives 11.7 fF of net, read 3.0 ps kinder without the guard, and dfi_b_rddata_valid[2] read 1.0 ps kinder in the func TT model of release 2.0.
 
-The table gives the range of the model's slack less the layout's over all ports, and ``liberty_check.rpt`` has the worst slack of each interface. The low end of the func models' setup range is scan_out, which they time without its bound and therefore up to 310 ps harsher than the layout. The low ends of the hold ranges are the guards.
+The table gives the range of the model's slack less the layout's over all ports, and ``liberty_check.rpt`` has the worst slack of each interface. The low end of the func models' setup range is scan_out, which they time without its bound and therefore up to 300 ps harsher than the layout. The low ends of the hold ranges are the guards.
 
-.. list-table:: Model less layout slack at each port, in ps (r28)
+.. list-table:: Model less layout slack at each port, in ps (r31)
    :header-rows: 1
 
    * - Model
@@ -332,28 +332,28 @@ The table gives the range of the model's slack less the layout's over all ports,
      - Hold
      - Kinder by more than 1 ps
    * - rre_func_SS, DDR5-6800 and DDR5-8000
-     - -309.7 to +0.1
+     - -299.3 to +0.1
      - -2.2 to +0.1
      - none
    * - rre_func_TT, DDR5-6800 and DDR5-8000
-     - -233.1 to +0.1
+     - -224.3 to +0.1
      - -2.2 to +0.1
      - none
    * - rre_func_FF, DDR5-6800 and DDR5-8000
-     - -191.1 to +0.1
+     - -181.1 to +0.1
      - -2.1 to +0.1
      - none
    * - rre_shift_SS
-     - -4.3 to +0.1
-     - -4.2 to +0.2
+     - -5.4 to +0.0
+     - -6.1 to +0.1
      - none
    * - rre_shift_TT
-     - -4.6 to +0.1
-     - -4.1 to +0.5
+     - -5.7 to +0.0
+     - -6.1 to +0.1
      - none
    * - rre_shift_FF
-     - -4.3 to +0.0
-     - -4.1 to +0.1
+     - -4.7 to +0.0
+     - -6.1 to +0.1
      - none
 
 A model written with ideal clocks, as before the clock tree, fails the check by up to 207 ps of hold at the inputs and 210 ps of setup at the scheduler outputs on release 2.0's layout, which ``make liberty-check-selftest`` requires.

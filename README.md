@@ -8,7 +8,7 @@ The picture shows the routed block of release 2.1 (run r30) (die 125.6 x 198.2 u
 
 ## Status
 
-Release 2.1 is the block's current layout: release 2.0's function, outline, pins and pin order, 14 macros, SB_DEPTH 48, testbench and limits, with 141 islands of spare cells and an ID revision byte that a metal-only change can alter, signed off against both speed grades. `signoff/rre.toml` holds it to the DDR5-6800 limits and `signoff/rre_8000.toml` to the DDR5-8000 limits. The release run r31 (`make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout of commit 853ad7e, records in `runs/`) ended "SIGNOFF PASS rre: 30 passed" and "SIGNOFF PASS rre_8000: 30 passed", and the project's own checks passed at both grades (9 of 9 at DDR5-8000, the spare and revision strap checks among them, and the clock tree and TT hold checks again at DDR5-6800). Both grades are signed off.
+Release 2.1 is the block's current layout: release 2.0's function, outline, pins and pin order, 14 macros, SB_DEPTH 48, testbench and limits, with 141 islands of spare cells and an ID revision byte that a metal-only change can alter, signed off against both speed grades. `signoff/rre.toml` holds it to the DDR5-6800 limits and `signoff/rre_8000.toml` to the DDR5-8000 limits. The release run r31 (`make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout of commit 3d07a7c, records in `runs/`) ended "SIGNOFF PASS rre: 30 passed" and "SIGNOFF PASS rre_8000: 30 passed", and the project's own checks passed at both grades (9 of 9 at DDR5-8000, the spare and revision strap checks among them, and the clock tree and TT hold checks again at DDR5-6800). Both grades are signed off.
 
 ### What changed in release 2.1, and why
 
@@ -23,7 +23,7 @@ The DDR5-8000 DFI budgets (650 ps in and out, 34 ps least input delay) are the P
 
 ### Targets
 
-Every figure comes from the closing run r30 at commit aa8bc1d unless its row names another. The release run r31 at commit 853ad7e rebuilt the same layout and signed it off again.
+Every figure comes from the closing run r30 at commit aa8bc1d unless its row names another. The release run r31 at commit 3d07a7c rebuilt the same layout (identical DEF) and signed it off again.
 
 | Target | Specification | DDR5-6800 (`rre`) | DDR5-8000 (`rre_8000`) | Run, commit |
 |---|---|---|---|---|
@@ -77,9 +77,9 @@ Open:
 
 A fresh clone has no tags, so each release is named by its commit. Each rebuild below starts from a fresh clone (`git clone`, then `git checkout`).
 
-Release 2.1 is commit 853ad7e. To rebuild it, its sign-off at both grades and its hand-off folder, `build/rre/handoff/`:
+Release 2.1 is commit 3d07a7c. To rebuild it, its sign-off at both grades and its hand-off folder, `build/rre/handoff/`:
 
-    git checkout 853ad7e
+    git checkout 3d07a7c
     make signoff SIGNOFF_FLAGS=--release THREADS=8
     make handoff RUN=r31 THREADS=8
 
