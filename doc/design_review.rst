@@ -271,7 +271,7 @@ The plan was reviewed before any design work by reading concrete cases through i
      - The spare flip-flops were to be left without dont_touch for the tree builder, with their outputs open. The repairs of placement, the clock tree and routing size, remove and rebuild cells that nothing reads, so about 220 flip-flops could vanish or change without a report.
      - serious
      - Every spare is set dont_touch as soon as it is wired. The mark would be lifted around the tree build only if the tree builder refused dont_touch sinks, and it does not refuse them, so the mark stays on.
-     - The flow's count of spares by master at the end of every stage, which stops on a loss, a changed master, a move or a released mark. The spare check's count, and its check that each spare flip-flop's clock is on its region's tree. Run r29, in which the tree builder took every spare flip-flop as a dont_touch sink (282 spare flip-flops on 121 leaf nets).
+     - The flow's count of spares by master after placement, the clock tree, the repair on the global routes and fill, which stops on a loss, a changed master, a move or a released mark. The spare check's count, and its check that each spare flip-flop's clock is on its region's tree. Run r29, in which the tree builder took every spare flip-flop as a dont_touch sink (282 spare flip-flops on 121 leaf nets).
    * - 53
      - A uniform 15 um grid puts its islands into the macro halos and none into the 8 um channels, whose window registers and pin logic then lie 25 to 40 um from an island against the planned 11 um.
      - minor
@@ -281,4 +281,4 @@ The plan was reviewed before any design work by reading concrete cases through i
      - An independent review of the revision change found that the gate-level check moved the strap of bit 1 only, and that the script that moves a strap could not tell which bit a net feeds. With the tie names of bits 1 and 2 swapped it moved bit 2's strap and passed. Its testbench also accepted a malformed expected ID, and the checks' simulations had no time limit.
      - minor
      - The check moves each of the eight straps in turn in its own copy of the netlist and expects the ID with that bit inverted. The testbench takes exactly eight hex digits, and fails on an X or Z in the read data. The script states the direction of the move and fails where the strap already stands there, on a missing file and on an output that would overwrite its input. The checks' simulations run under a time limit.
-     - ``make check-revision-strap`` (nine reads of the ID) and ``make check-revision-strap-selftest``, in the own checks of ``make signoff``. The review also moved each bit by hand on the placed and final netlists of run r29 and read the eight changed IDs.
+     - ``make check-revision-strap`` (nine reads of the ID) and ``make check-revision-strap-selftest``, in the own checks of ``make signoff``. The review also moved each bit by hand on the placed netlist of run r29 and the final netlist of run r30 and read the eight changed IDs.

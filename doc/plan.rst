@@ -470,7 +470,7 @@ The tree builder accepts sinks that are set dont_touch. In run r29 all 282 spare
 Keeping the spares
 ~~~~~~~~~~~~~~~~~~
 
-The repairs of placement, the clock tree and routing size, remove and rebuild cells that nothing reads. Every spare cell and both tie nets of its island are therefore set dont_touch when the island is created, and the cells are placed FIXED. The flow counts the spares by master at the end of placement, the clock tree, global routing, detailed routing and the final layout, and it stops when a spare is lost, a new master appears, a spare has moved or a mark has been released.
+The repairs of placement, the clock tree and routing size, remove and rebuild cells that nothing reads. Every spare cell and both tie nets of its island are therefore set dont_touch when the island is created, and the cells are placed FIXED. The flow counts the spares by master at the end of placement and of the clock tree, after the repair on the global routes, which is the last step of the flow that changes cells, and in the final layout after fill, and it stops when a spare is lost, a new master appears, a spare has moved or a mark has been released.
 
 Figures at placement
 ~~~~~~~~~~~~~~~~~~~~

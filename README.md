@@ -14,7 +14,7 @@ Release 2.1 is the block's current layout: release 2.0's function, outline, pins
 
 Once the block has gone to masks it can only be changed in its metal layers, and release 2.0 had no cells that such a change could use. Release 2.1 is an ECO-ready base.
 
-- Islands of spare cells stand over the whole standard-cell area. Each holds two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a BUFx4, two scan flip-flops and a TIEHI and TIELO that tie every input, all RVT, with every output open. They stand on a grid of about 15 um, at half that pitch over the control units, down each channel between the macro columns and the strip in front of the first column, and where a cell would otherwise be far from one. The flow finds all of these by query after global placement, places the islands fixed and sets them dont_touch, and counts them by master at the end of every stage (*Implementation plan*, section Spare cells).
+- Islands of spare cells stand over the whole standard-cell area. Each holds two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a BUFx4, two scan flip-flops and a TIEHI and TIELO that tie every input, all RVT, with every output open. They stand on a grid of about 15 um, at half that pitch over the control units, down each channel between the macro columns and the strip in front of the first column, and where a cell would otherwise be far from one. The flow finds all of these by query after global placement, places the islands fixed and sets them dont_touch, and counts them by master after every stage that changes cells (*Implementation plan*, section Spare cells).
 - The spare flip-flops are sinks of their region's clock tree (hclk over the register block, dfi_clk elsewhere), so a later change needs no clock wire. They stay off the scan chains. The tree builder accepted them with their dont_touch mark, so the mark is never lifted.
 - The ID register's low byte is the revision, 0x01 in release 2.1 (the ID still reads 0x52524501). Each bit comes from its own TIEHI and TIELO pair in a wrapper that synthesis keeps, strapped to one of them, so that moving the strap in metal changes the bit (*Interface*, section Registers).
 - `make check-spares` checks the islands, their ties, open outputs and clocks, the revision pairs and the largest distance from a cell to an island, on the placed layout in CI and on the final one in `make signoff`. `make check-revision-strap` reads the ID from the layout's netlist and from eight copies, each with one strap moved. The hold-cell and SLVT shares and the cell figures leave the spares out. Design review cases 51 to 54 cover the faults found in the plan and in a review of the revision change.
