@@ -369,5 +369,14 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 0
      - 10,695
+   * - :doc:`r32_rebuild_release_2_0`
+     - 79f4b16
+     - rebuild of release 2.0, sign-off at both grades
+     - +42.7
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 10,607
 
 The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept.

@@ -71,7 +71,7 @@ Open:
 - One control mutant survives (19 of 20, the bar is 14); its argument is in [verification](doc/verification.rst), section Mutants. The other limits of the bench are listed there, section Limitations.
 - The three reset synchronizers' six flip-flops have an asynchronous set or reset, which no scan flop of the kit has, so they stay off the scan chains. The 282 spare flip-flops stay off them too, tied, until a metal-only change uses them.
 - No metal-only change has yet been made on this base: the spares were checked for their wiring, ties and places, and the revision straps by moving them in a netlist copy, not by rerouting the layout.
-- At the commits of releases 1.0 and 1.1 the sign-off's lock check fails against the lock of release 2.0 (section Releases).
+- At the commits of releases 1.0 and 1.1 the sign-off's lock check fails against the lock of release 2.0, which releases 2.0 and 2.1 share (section Releases).
 
 ## Releases
 
@@ -92,6 +92,8 @@ Release 2.0 is commit 79f4b16. To rebuild it, its sign-off at both grades and it
     make handoff RUN=r28 THREADS=8
 
 The folder holds the GDS, LEF, netlist, a SPEF of each corner, the SDC of each mode at each grade (`rre_func_6800.sdc`, `rre_func_8000.sdc`, `rre_shift_6800.sdc`, `rre_shift_8000.sdc`), a timing model of each mode at SS, TT and FF, valid at both grades, the hold-cell, TT hold, clock tree, pin and scan chain reports, the read-back of the models against the flat layout at both grades, and a manifest of every file with its commit and run (runs/r28_release_2_0.rst lists it).
+
+From a fresh clone these commands gave SIGNOFF PASS for both configurations, the own checks and the read-back as in r28, a DEF identical to r28's, and a hand-off folder whose 21 other files equal r28's byte for byte; the GDS differs only in the time stamps of its library and cell headers (run r32).
 
 Release 1.1 is commit b513d9f, signed off by run r24. To rebuild its layout and hand-off folder, `build/rre_eco/handoff/`:
 
