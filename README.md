@@ -41,7 +41,7 @@ Every figure comes from the closing run r30 at commit aa8bc1d unless its row nam
 | Static IR drop | 2% per rail | VDD 1.39%, VSS 1.50% | VDD 1.64%, VSS 1.76% | r30, aa8bc1d |
 | Power in the workload run | no limit; the workload's activity at the grade's period, with the layout's VT mix | 77.1 mW, of which leakage 1.8 mW and macros 49.1 mW | 90.4 mW, of which leakage 1.8 mW and macros 57.5 mW | r30, aa8bc1d |
 | Die area (die_area_um2) | at most 24,900 um2 | 24,892 um2 (125.604 x 198.180 um), release 1.0's outline and pins (frozen check) | the same | r30, aa8bc1d |
-| Utilization | 52% at RTL freeze, which fixed the outline; at most 62% by the floorplan check | 61.2% on the placed layout with the spares (60.2% in release 2.0), 66.3% after routing | one layout | r29 and r30, aa8bc1d |
+| Utilization | 52% at RTL freeze, which fixed the outline; at most 62% by the floorplan check | 61.2% on the placed layout with the spares (60.2% in release 2.0), 66.3% after routing | one layout | r29 (fe8f8a3) and r30 (aa8bc1d) |
 | Placed cells | about 50,000 | 67,599 and 1,974 spare cells | one layout | r30, aa8bc1d |
 | Mutants, coverage | 26 of 30, 14 of 20; 90% of lines and branches | 30 of 30, 19 of 20; 99.8% and 99.1% | the same bench | r30, aa8bc1d |
 
@@ -53,7 +53,7 @@ Spare cells, which no limit covers:
 | Cells | about 1,500 | 1,974 (282 scan flip-flops) | r30, aa8bc1d |
 | Area | about 200 um2 | 257.0 um2, 2.4% of the standard-cell area | r30, aa8bc1d |
 | Largest distance from a standard cell to an island | about 11 um | 10.57 um (spare check, limit 11 um) | r30, aa8bc1d |
-| Utilization | about 61.1% at floorplan | 61.22% on the placed layout (floorplan check) | r29, aa8bc1d |
+| Utilization | about 61.1% at floorplan | 61.22% on the placed layout (floorplan check) | r29, fe8f8a3 |
 | Revision byte | 0x01 | 0x01, each of its 8 bits movable (strap check) | r30, aa8bc1d |
 
 The static drop now peaks at one BUFx16f of the dfi_clk tree in the south end of the channel between subchannel B's macro columns, where three more large clock buffers stand within 4 um. It stays within 2% per rail, but leaves the chip less of the shared budget than release 2.0 did (run r30). `doc/images/drop_VDD_8000.png` and `drop_VSS_8000.png` map it at DDR5-8000 (`make drop-maps`, from r30). The integration notes give the drop per rail and the mean clock arrival at each corner beside release 2.0's.
