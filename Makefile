@@ -104,11 +104,15 @@ ROUTE_INPUTS = $(BUILD)/cts/$(TOP).odb $(MODE_SDCS) $(GRADE_FILE) $(FLOW_SCRIPTS
 route: cts
 	$(call stage,route,$(ROUTE_INPUTS),$(BUILD)/route/$(TOP).odb,$(ROUTE_CMD))
 
-FINAL_CMD = $(TIMING_ENV) LOAD_DB=$(BUILD)/route/$(TOP).odb STAGE_DIR=$(BUILD)/final $(PNR_RUN) flow/final.tcl
-FINAL_INPUTS = $(BUILD)/route/$(TOP).odb $(MODE_SDCS) $(GRADE_FILE) $(FLOW_SCRIPTS) flow/final.tcl flow/report.tcl flow/clock_report.tcl
+# The metal-only change takes its final stage from its own steps (scripts/eco.mk)
+FINAL_DB ?= $(BUILD)/route/$(TOP).odb
+FINAL_SCRIPT ?= flow/final.tcl
+FINAL_EXTRA ?=
+FINAL_CMD = $(TIMING_ENV) LOAD_DB=$(FINAL_DB) STAGE_DIR=$(BUILD)/final $(PNR_RUN) $(FINAL_SCRIPT)
+FINAL_INPUTS = $(FINAL_DB) $(MODE_SDCS) $(GRADE_FILE) $(FLOW_SCRIPTS) $(FINAL_SCRIPT) flow/report.tcl flow/clock_report.tcl \
+  $(FINAL_EXTRA)
 STREAM_CMD = $(KLAYOUT) -zz -r flow/stream_gds.py -rd layout_def=$(BUILD)/final/$(TOP).def \
   -rd output=$(BUILD)/final/$(TOP).gds -rd platform=$(PLATFORM_DIR) -rd macros="$(MACROS)"
-# The ECO's layout takes its routed database from the ECO script in place of the route stage
 FINAL_PREREQ ?= route
 final: $(FINAL_PREREQ)
 	$(call stage,final,$(FINAL_INPUTS),$(BUILD)/final/$(TOP).odb $(BUILD)/final/$(TOP).def,$(FINAL_CMD))
@@ -313,8 +317,12 @@ include scripts/checks.mk
 # Reports, Liberty read-back and manifest of the hand-off folder
 include scripts/handoff.mk
 
-# Whole sign-off of the layout against both speed grades, followed by the own checks at DDR5-8000 and those whose
-# figures depend on the grade again at DDR5-6800; all always run
+# Release 2.2, the metal-only change on release 2.1
+include scripts/eco.mk
+
+# Whole sign-off: release 2.1's layout against both speed grades with its own checks at DDR5-8000 and those whose
+# figures depend on the grade again at DDR5-6800, then the metal-only change built on it, signed off against both
+# grades with the own checks of its layout; all always run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff: final views footprint
@@ -323,4 +331,5 @@ signoff: final views footprint
 	signoff run signoff/$(TOP)_8000.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-6800 || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status

@@ -145,6 +145,75 @@ if {[llength $spares]} {
      [llength $wrong_masters] of another master[some $wrong_masters])"
 }
 
+# Spares that a metal-only change used, from its bit table (ECO_TABLE): each row that takes spare gates makes its
+# register's D pin the output of an inverter whose input is a NOR2 of the row's old D net and the reset r, both of
+# one island. Those two cells leave the checks of ties and open outputs below; every other spare stays in them.
+set used_spares {}
+if {[info exists ::env(ECO_TABLE)]} {
+  if {![file readable $::env(ECO_TABLE)]} { check_abort "cannot read the bit table $::env(ECO_TABLE)" }
+  set reset_net ""
+  set rows {}
+  set columns {}
+  set file [open $::env(ECO_TABLE)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^#\s*reset r:\s*(\S+)} $line -> reset_net]} continue
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    if {![llength $columns]} { set columns [split $line \t]; continue }
+    set row {}
+    foreach column $columns field [split $line \t] { dict set row $column $field }
+    lappend rows $row
+  }
+  close $file
+  if {![llength $rows]} { check_abort "the bit table $::env(ECO_TABLE) has no rows" }
+  if {$reset_net eq ""} { check_abort "the bit table names no reset r" }
+  set planned_rows 0
+  set wired {}
+  set miswired {}
+  foreach row $rows {
+    if {[dict get $row takes] ne "spare"} continue
+    incr planned_rows
+    set bit [dict get $row bit]
+    set flop [$block findInst [dict get $row instance]]
+    if {$flop eq "NULL"} { lappend miswired "$bit: no flip-flop [dict get $row instance]"; continue }
+    set d_net [[$flop findITerm D] getNet]
+    set inv ""
+    set nor ""
+    if {$d_net ne "NULL"} {
+      foreach iterm [$d_net getITerms] {
+        if {[$iterm isOutputSignal]} { set inv [$iterm getInst] }
+      }
+    }
+    if {$inv eq "" || ![regexp {^spare_([0-9]{3})_inv[01]$} [$inv getName] -> island]} {
+      lappend miswired "$bit: D is not driven by a spare inverter"
+      continue
+    }
+    set a_net [[$inv findITerm A] getNet]
+    if {$a_net ne "NULL"} {
+      foreach iterm [$a_net getITerms] {
+        if {[$iterm isOutputSignal]} { set nor [$iterm getInst] }
+      }
+    }
+    if {$nor eq "" || ![regexp "^spare_${island}_nor\[01\]\$" [$nor getName]]} {
+      lappend miswired "$bit: [$inv getName] is not driven by a NOR2 of island $island"
+      continue
+    }
+    set inputs [lsort [lmap pin {A B} { set net [[$nor findITerm $pin] getNet]; expr {$net eq "NULL" ? "none" : [$net getName]} }]]
+    set want [lsort [list [dict get $row leaves] $reset_net]]
+    set loads_d [llength [$d_net getITerms]]
+    set loads_a [llength [$a_net getITerms]]
+    if {$inputs ne $want || $loads_d != 2 || $loads_a != 2} {
+      lappend miswired "$bit: [$nor getName] on [join $inputs { and }] (planned [join $want { and }]),\
+        [expr {$loads_d - 1}] loads behind the inverter, [expr {$loads_a - 1}] behind the NOR2"
+      continue
+    }
+    lappend used_spares [$nor getName] [$inv getName]
+    lappend wired "$bit by [$nor getName] and [$inv getName]"
+  }
+  puts "Spares used by the bit table: [expr {[llength $wired] ? [join $wired {; }] : {none}}]"
+  check_result [expr {$planned_rows > 0 && ![llength $miswired]}] \
+    "the spare gates of the bit table's $planned_rows row(s) are wired as planned ([llength $miswired] not[some $miswired])"
+}
+
 # Check the tie nets of every island
 puts "Checking the tie nets of [dict size $islands] islands"
 set bad_ties {}
@@ -167,7 +236,7 @@ dict for {index cells} $islands {
 
   foreach {suffix inst} $cells {
     set level [lindex [dict get $island_cells $suffix] 1]
-    if {$level eq ""} continue
+    if {$level eq "" || [$inst getName] in $used_spares} continue
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {![$iterm isInputSignal] || $pin eq "CLK"} continue
@@ -191,7 +260,7 @@ if {[llength $spares]} {
   check_result [expr {![llength $bad_ties]}] \
     "the TIEHI and TIELO spares of every island drive spare_NNN_high and spare_NNN_low ([llength $bad_ties] off[some $bad_ties])"
   check_result [expr {$inputs > 0 && ![llength $bad_inputs]}] \
-    "every spare input is on its island's tie net, high or low as planned ([llength $bad_inputs] of $inputs off[some $bad_inputs])"
+    "every spare input[expr {[llength $used_spares] ? " but those of the [llength $used_spares] used" : ""}] is on its island's tie net, high or low as planned ([llength $bad_inputs] of $inputs off[some $bad_inputs])"
 }
 
 # Check that the spare outputs are open
@@ -199,7 +268,7 @@ set outputs 0
 set used_outputs {}
 dict for {index cells} $islands {
   foreach {suffix inst} $cells {
-    if {$suffix in {tiehi tielo}} continue
+    if {$suffix in {tiehi tielo} || [$inst getName] in $used_spares} continue
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal]} continue
       incr outputs
@@ -209,7 +278,7 @@ dict for {index cells} $islands {
 }
 if {[llength $spares]} {
   check_result [expr {$outputs > 0 && ![llength $used_outputs]}] \
-    "every spare output is open ([llength $used_outputs] of $outputs reach a pin or port[some $used_outputs])"
+    "every spare output[expr {[llength $used_spares] ? " but those of the [llength $used_spares] used" : ""}] is open ([llength $used_outputs] of $outputs reach a pin or port[some $used_outputs])"
 }
 
 # Find the test clock mux behind each functional clock port, past its port buffers
@@ -411,6 +480,10 @@ for {set bit 0} {$bit < 8} {incr bit} {
 puts "Revision straps, bit 7 to 0: [join $bits {}]"
 if {!$known} {
   check_result 0 "the revision byte can be read from the straps (bit 7 to 0: [join $bits {}])"
+} elseif {[info exists ::env(REVISION)]} {
+  # A metal-only change gives the revision of its own layout
+  check_result [expr {[string is integer -strict $::env(REVISION)] && $revision == $::env(REVISION)}] \
+    [format "revision byte 0x%02X is %s (the change's revision)" $revision $::env(REVISION)]
 } elseif {![info exists ::env(SPARE_REVISION)]} {
   check_result 0 [format "revision byte 0x%02X, but the flow settings hold no SPARE_REVISION to compare it with" $revision]
 } elseif {![string is integer -strict $::env(SPARE_REVISION)]} {
