@@ -276,7 +276,7 @@ bench-selftest:
 
 # Checks of every landing: lock, design, bench, mutants and coverage of both grades where they apply, the bench on
 # its bad inputs, then the flow through placement with the floorplan, spare and revision strap checks and their bad
-# inputs
+# inputs; last the patch of release 2.2, its bench's runs, and its new run on release 2.1's RTL, which must fail
 SIGNOFF_EARLY_GROUPS := lock,design,bench,mutants,coverage
 
 ci:
@@ -286,6 +286,10 @@ ci:
 	$(MAKE) flow-ci check-floorplan-selftest
 	$(MAKE) --no-print-directory check-spares check-spares-selftest check-revision-strap check-revision-strap-selftest \
 	  LAYOUT_STAGE=place
+	$(MAKE) --no-print-directory eco-src
+	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench -j $(THREADS) --out $(ECO_BUILD)/signoff_ci
+	signoff run signoff/$(TOP)_metal_8000.toml --only lock,design -j $(THREADS) --out $(ECO_BUILD)/signoff_ci_8000
+	$(MAKE) --no-print-directory eco-bench-before
 
 # Layout picture of the latest layout for the README, about 800 pixels tall in 32 colours
 PICTURE_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def) $(BUILD)/place/$(TOP).def)
@@ -317,8 +321,11 @@ include scripts/checks.mk
 # Reports, Liberty read-back and manifest of the hand-off folder
 include scripts/handoff.mk
 
-# Release 2.2, the metal-only change on release 2.1
+# Release 2.2, the metal-only change on release 2.1: its patched copy and bench, its layout, and the comparison of
+# its masks with release 2.1's
+include scripts/eco_bench.mk
 include scripts/eco.mk
+include scripts/masks.mk
 
 # Whole sign-off: release 2.1's layout against both speed grades with its own checks at DDR5-8000 and those whose
 # figures depend on the grade again at DDR5-6800, then the metal-only change built on it, signed off against both
