@@ -289,7 +289,7 @@ ci:
 	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench -j $(THREADS) --out $(ECO_BUILD)/signoff_ci
 	signoff run signoff/$(TOP)_metal_8000.toml --only lock,design -j $(THREADS) --out $(ECO_BUILD)/signoff_ci_8000
-	$(MAKE) --no-print-directory eco-bench-before
+	$(MAKE) --no-print-directory eco-bench-before eco-bench-selftest
 
 # Layout picture of the latest layout for the README, about 800 pixels tall in 32 colours
 PICTURE_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def) $(BUILD)/place/$(TOP).def)

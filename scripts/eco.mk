@@ -81,5 +81,17 @@ eco-signoff: eco
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
+# Hand-off folder of the changed layout, as the release's, with the report of the change for the mask shop and the
+# next change
+ECO_HANDOFF := $(ECO_BUILD)/handoff
 eco-handoff:
+	$(ECO_MAKE) views
+	@test -f $(RELEASE_BUILD)/handoff/$(TOP).lef || { echo "eco-handoff: no abstract of release 2.1 (make views)"; exit 1; }
+	$(MAKE) --no-print-directory check-masks $(MASK_VARS)
+	python3 scripts/eco_report.py --table $(ECO_TABLE) --touched $(ECO_DIR)/touched.txt \
+	  --used $(ECO_DIR)/spares_used.tsv --masks $(ECO_BUILD)/checks/masks/masks.rpt --def $(ECO_BUILD)/final/$(TOP).def \
+	  --base-lef $(RELEASE_BUILD)/handoff/$(TOP).lef --lef $(ECO_HANDOFF)/$(TOP).lef \
+	  --title "Metal-only change of release 2.2 on release 2.1, ID 0x$(ECO_ID)" --output $(ECO_HANDOFF)/eco.rpt
+	cp -p $(ECO_BUILD)/checks/masks/masks.rpt $(ECO_HANDOFF)/masks.rpt
+	cp -p $(ECO_BUILD)/final/eco_hold.rpt $(ECO_HANDOFF)/eco_hold.rpt
 	$(ECO_MAKE) handoff
