@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Release 2.0, the DDR5-8000 speed grade, added cases 43 to 47 from the review of the plan for that grade, and cases 48 to 50, which were found when every rule of the specification that counts cycles against a DRAM time was checked at 1.000 ns. Release 2.1, which adds spare cells and a revision byte that a metal-only change can alter, added cases 51 to 53 from the review of the plan for it, and case 54 from a review of the revision change by a reviewer who had no part in it. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
+The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Release 2.0, the DDR5-8000 speed grade, added cases 43 to 47 from the review of the plan for that grade, and cases 48 to 50, which were found when every rule of the specification that counts cycles against a DRAM time was checked at 1.000 ns. Release 2.1, which adds spare cells and a revision byte that a metal-only change can alter, added cases 51 to 53 from the review of the plan for it, and case 54 from a review of the revision change by a reviewer who had no part in it. Release 2.2, the first metal-only change on release 2.1, added cases 55 to 59 from the review of the plan for it, and case 60, the reason for the change: case 50's finding and the bench run that shows it. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -282,3 +282,33 @@ The plan was reviewed before any design work by reading concrete cases through i
      - minor
      - The check moves each of the eight straps in turn in its own copy of the netlist and expects the ID with that bit inverted. The testbench takes exactly eight hex digits, and fails on an X or Z in the read data. The script states the direction of the move and fails where the strap already stands there, on a missing file and on an output that would overwrite its input. The checks' simulations run under a time limit.
      - ``make check-revision-strap`` (nine reads of the ID) and ``make check-revision-strap-selftest``, in the own checks of ``make signoff``. The review also moved each bit by hand on the placed netlist of run r29 and the final netlist of run r30 and read the eight changed IDs.
+   * - 55
+     - The plan kept the masks from V4 and M5 upward, but each touched net is rerouted whole. Three of the D nets that lose or gain a register already run on M5 to M7 in release 2.1 (hwdata bit 8's reset-0 net has a 50 um trunk on M5 and M7), and so does the reset net that the spare gate takes, so the frozen layer check would fail and the hand-off's list of masks would be false.
+     - serious
+     - The frozen layers are the base layers and V7 to M9, above the signal routing. Every other net is held while the touched nets route, and a per-layer comparison of the two GDS lists the masks that changed for the hand-off.
+     - The frozen check of ``rre_metal`` and ``rre_metal_8000`` (placement, base layers, clock tree, ports, pins, pin order, outline, and V7, M8, V8 and M9 unchanged; run r35). ``make check-masks``, which lists M2 to M7 and V1 to V6 as changed, and its self-test, in which a GDS with one M8 stripe moved and one with a macro moved fail (run r34).
+   * - 56
+     - The run at 1.000 ns was to time the DRAM in ns from its DDR5-6800 clock counts, but the bench's traffic, responder and rules space their own commands with the same counts. At 250 ps a DRAM clock, its row misses put PRE and ACT 13.5 ns apart against 15.9 ns, so the run would fail on the patched copy as well.
+     - serious
+     - In that run the responder, the traffic of the run and the rules take every count times 1.176, rounded up (tRCD 62, tRP 64, tRAS 132, tWR 118 DRAM clocks), so release 2.1 fails only on the sequencer's own rows.
+     - The test grade_8000 of the patched bench, in the run ``+test=latencies,registers,grade_8000 +period_ns=1.0``: it fails on release 2.1's RTL on the sequencer's rows alone (run r33, ``make eco-bench-before``) and passes on the patched copy in both simulators and on the changed layout's netlist (runs r34 and r35). Its traffic is directed rows; the bench's pattern generators keep their DDR5-6800 counts and are not used in it.
+   * - 57
+     - The DRAM model had no tRFC1, tRRD_L or tFAW, and its tXS check followed the programmed TRFC + 9, so the TRFC and ACT_GAP changes went untested. The planned TRFC of 295 also failed the plan's own rule: 250 + 9 cycles cover 304.6 ns at DDR5-6800, and 295 cycles + 9.25 ns are 304.25 ns.
+     - serious
+     - TRFC becomes 296 (5 flipped bits in place of 7). The run checks tRFC1 after each refresh, tXS after a self-refresh exit, and tRRD_L and tFAW between activates against figures typed into the bench (294, 304.6, 5.88 and 23.52 ns).
+     - The test grade_8000, with a case for each time: on release 2.1's RTL it reports tRP, tRRD_L, tFAW, tRAS, tRFC1, tWR + tRP and tXS (run r33). ``make eco-bench-selftest`` sets TRFC 295 in the patched copy, and the test fails on tXS by one DRAM clock (1,218 against 1,219).
+   * - 58
+     - Every spare, the islands' tie nets, the revision ties and the bit nets are dont_touch in release 2.1, and the database refuses to connect or disconnect their pins, so the script would stop at its first reconnect. Holding the other nets as special wiring crashes when done from the database rather than from the DEF.
+     - serious
+     - The script lifts the mark only on what the bit table uses, reconnects it and sets it again. The change routes in a scratch session read from the DEF, and its wiring is spliced into the patched DEF, from which the database, parasitics and GDS are written; the base's marks are set again on the same objects.
+     - The change's log, which lists each pin moved and each mark (run r34), and its spare count after each step (1,974 spares, none released or moved). The spare check on the changed layout with the bit table, whose bad input moves the used NOR2's input and fails.
+   * - 59
+     - The plan said the old values break tRCD, which REOPEN_WAIT 28 covers at DDR5-8000 against the bench's 15.3 ns, and left out tRRD_L, tFAW and tWR + tRP, which ACT_GAP 5 and GUARD 40 do break.
+     - minor
+     - The list reads tRP, tRAS, tRRD_L, tFAW, tWR + tRP and tRFC.
+     - The specification (section Reset values of release 2.2) and this table. Run r33 reports each of them on release 2.1's RTL and none for tRCD.
+   * - 60
+     - Case 50 left the reset values of the sequence as chosen at DDR5-6800 and fixed the finding in the specification alone. A system at DDR5-8000 that programs only the latencies then gets a recovery that breaks tRP, tRAS, tRRD_L, tFAW, tWR + tRP, tRFC1 and tXS.
+     - serious
+     - Release 2.2 gives TRP, TRFC, ACT_GAP, REOPEN_WAIT and GUARD reset values that cover at DDR5-8000 what the old ones cover at DDR5-6800, and the revision 0x02, by a metal-only change of release 2.1. The dfi_clk side's copy of the configuration keeps its reset constant, because it is loaded only with cfg_valid by a complete transfer.
+     - Run r33: the test grade_8000 fails on release 2.1's RTL with 56 mismatches, and passes on the patched copy. Sign-off of ``rre_metal`` and ``rre_metal_8000`` (run r35), whose bench, gate-level, equivalence and RTL checks run the patched copy.

@@ -355,7 +355,7 @@ The state of each bank at s is rebuilt from the live table, which holds every ba
 DRAM times of the sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fields of the sequence count cycles, and each must cover the DRAM times in the table at the grade in use. The reset values were chosen with the testbench's DRAM at DDR5-6800. The third column gives the time that each covers at each grade, and the last column what you program at DDR5-8000, where a time in ns takes 1.176 times as many cycles.
+The fields of the sequence count cycles, and each must cover the DRAM times in the table at the grade in use. The reset values of release 2.2 cover at DDR5-8000 the times of the testbench's DRAM at DDR5-6800, which release 2.1's values cover only at DDR5-6800 (section Reset values of release 2.2). The third column gives the time that each reset value covers at each grade, and the last column what you program at DDR5-8000 for other times, where a time in ns takes 1.176 times as many cycles.
 
 .. list-table::
    :header-rows: 1
@@ -367,11 +367,11 @@ The fields of the sequence count cycles, and each must cover the DRAM times in t
      - At DDR5-8000
    * - TRP
      - TRP + 0.75 cycles cover tRP. The next command to a rank follows its precharge all by at least that much (rank 1's PRE all in slot 1, an ACT in slot 0).
-     - 13: 16.2 / 13.75 ns
+     - 16: 19.7 / 16.75 ns
      - Program at least tRP / 1.0 ns - 0.75, rounded up.
    * - TRFC
      - TRFC cycles cover tRFC1, and TRFC + 9 cycles cover tXS (section Self-refresh and power-down).
-     - 250: 294 / 250 ns
+     - 296: 348 / 296 ns, and TRFC + 9: 359 / 305 ns
      - Program at least tRFC1 / 1.0 ns, rounded up, plus 1.
    * - TREFI
      - TREFI cycles are at most tREFI.
@@ -379,18 +379,57 @@ The fields of the sequence count cycles, and each must cover the DRAM times in t
      - Holds as is, with one refresh owed every 3.32 us. tREFI / 1.0 ns, rounded down, owes one per tREFI.
    * - ACT_GAP
      - ACT_GAP cycles cover tRRD_L, and 4 x ACT_GAP cycles cover tFAW, because the reopen sends the activates of a rank in rising bank index, so that consecutive ones can share a bank group.
-     - 5: 5.9 / 5.0 ns, four gaps 23.5 / 20.0 ns
-     - Holds as is while tRRD_L is at most 5 ns and tFAW at most 20 ns. Otherwise program the larger of tRRD_L / 1.0 ns and tFAW / 4.0 ns, rounded up.
+     - 6: 7.1 / 6.0 ns, four gaps 28.2 / 24.0 ns
+     - Holds as is while tRRD_L is at most 6 ns and tFAW at most 24 ns. Otherwise program the larger of tRRD_L / 1.0 ns and tFAW / 4.0 ns, rounded up.
    * - REOPEN_WAIT
      - REOPEN_WAIT cycles cover tRAS and tRCD, from the last reopening ACT to the first replayed row.
-     - 28: 32.9 / 28.0 ns
+     - 33: 38.8 / 33.0 ns
      - Program at least the larger of tRAS and tRCD / 1.0 ns, rounded up.
    * - GUARD
      - GUARD + 4 cycles cover tWR + tRP, and GUARD + 9 cycles cover tRAS (below).
-     - 40: 51.7 / 44.0 ns, and 57.6 / 49.0 ns
-     - Holds as is while tWR + tRP is at most 44 ns and tRAS at most 49 ns. Otherwise program the larger of (tWR + tRP) / 1.0 ns - 4 and tRAS / 1.0 ns - 9, rounded up.
+     - 49: 62.3 / 53.0 ns, and 68.2 / 58.0 ns
+     - Holds as is while tWR + tRP is at most 53 ns and tRAS at most 58 ns. Otherwise program the larger of (tWR + tRP) / 1.0 ns - 4 and tRAS / 1.0 ns - 9, rounded up.
 
 The guard protects the scheduler, whose counters take every replayed command as sent long before the resume. A row that the scheduler presents when sch_x_ready rises leaves at least GUARD + 4 cycles after the last data slot of a write in row L, and at least GUARD + 9 cycles after an ACT in row L. A write with auto-precharge needs tWR + tRP after its last data slot before the next ACT to its bank, and an ACT needs tRAS before the next precharge, which sets the two rules of the table. A scheduler that keeps its commands away from the banks of the last replayed rows for that time after sch_x_ready rises may program a shorter guard.
+
+
+Reset values of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 reset five fields of the sequence to values chosen with the testbench's DRAM at DDR5-6800. At DDR5-8000 a cycle is 15% shorter, so a system that programs only the latencies and leaves these fields at reset gets a sequence that breaks tRP, tRAS, tRRD_L, tFAW, tWR + tRP and tRFC1 (with tXS). tRCD is not broken: REOPEN_WAIT 28 covers 28 ns at DDR5-8000, more than the 15.3 ns of the testbench's DRAM, but tRAS (32.9 ns) is. Release 2.2 changes the reset values by a metal-only change of release 2.1's layout, so that each covers at DDR5-8000 the times that release 2.1's value covers at DDR5-6800, by the rules of the table above. TREFI keeps 3316, which owes one refresh every 3.32 us at DDR5-8000 and so stays within tREFI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Field
+     - Release 2.1
+     - Release 2.2
+     - Time of the testbench's DRAM at DDR5-6800, and what the new value covers at DDR5-8000
+   * - TRP
+     - 13
+     - 16
+     - tRP 16.2 ns: TRP + 0.75 cycles, 16.75 ns (release 2.1: 13.75 ns)
+   * - TRFC
+     - 250
+     - 296
+     - tRFC1 294 ns: 296 ns (250 ns); tXS 304.6 ns: TRFC + 9 cycles after a self-refresh exit, at least 305 ns and 305.25 ns for an exit in slot 3 (259 ns)
+   * - ACT_GAP
+     - 5
+     - 6
+     - tRRD_L 5.88 ns: 6 ns (5 ns); tFAW 23.52 ns: 4 x ACT_GAP, 24 ns (20 ns)
+   * - REOPEN_WAIT
+     - 28
+     - 33
+     - tRAS 32.9 ns and tRCD 15.3 ns: 33 ns (28 ns)
+   * - GUARD
+     - 40
+     - 49
+     - tWR + tRP 51.7 ns: GUARD + 4 cycles, 53 ns (44 ns); tRAS 57.6 ns after an ACT in row L: GUARD + 9 cycles, 58 ns (49 ns)
+
+TRFC needs 296 rather than tRFC1 in cycles (294): TRFC + 9 cycles must cover tXS = tRFC1 + 10 ns after an exit in any slot (section Self-refresh and power-down), and 295 would give 304.25 ns after an exit in slot 3, short of 304.6 ns. At DDR5-6800 the new values cost time that the DRAM does not need: a recovery with one owed refresh and 64 reopened banks takes about 125 cycles, or 150 ns, longer than with release 2.1's values, against a recovery of over 1 us.
+
+Each subchannel's dfi_clk side holds its own copy of the configuration, which also has a reset value. That copy keeps release 2.1's constant. It is loaded only by a complete configuration transfer, together with cfg_valid, and until cfg_valid is set sch_x_ready stays low and the sequencer waits in state 15, so no recovery can run on the copy's reset value. The register block starts a transfer by itself when a subchannel is out of reset without a configuration, and that transfer carries the register block's values, release 2.2's reset values among them where software has not written the fields.
 
 Alerts during recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -461,8 +500,8 @@ The bound holds at every ratio of the two clocks, because each step of the hands
    * - 0x000
      - ID
      - RO
-     - 0x52524501
-     - [7:0] revision, 0x01 in release 2.1, [31:8] block identifier 0x525245
+     - 0x52524502
+     - [7:0] revision, 0x02 in release 2.2 (0x01 in release 2.1), [31:8] block identifier 0x525245. The revision is metal-programmable: each bit is strapped to a tie cell, and a change of the metal layers alone moves a strap
    * - 0x004
      - CTRL
      - RW
@@ -511,18 +550,18 @@ The bound holds at every ratio of the two clocks, because each step of the hands
    * - 0x02C
      - GUARD
      - RW
-     - 40
-     - [7:0] guard cycles after the replay
+     - 49
+     - [7:0] guard cycles after the replay (reset 40 in release 2.1)
    * - 0x030
      - TRP
      - RW
-     - 13
-     - [5:0] idle cycles after precharge all
+     - 16
+     - [5:0] idle cycles after precharge all (reset 13 in release 2.1)
    * - 0x034
      - TRFC
      - RW
-     - 250
-     - [9:0] idle cycles after each refresh
+     - 296
+     - [9:0] idle cycles after each refresh (reset 250 in release 2.1)
    * - 0x038
      - TREFI
      - RW
@@ -531,13 +570,13 @@ The bound holds at every ratio of the two clocks, because each step of the hands
    * - 0x03C
      - ACT_GAP
      - RW
-     - 5
-     - [3:0] cycles from one reopen ACT to the next, at least 1
+     - 6
+     - [3:0] cycles from one reopen ACT to the next, at least 1 (reset 5 in release 2.1)
    * - 0x040
      - REOPEN_WAIT
      - RW
-     - 28
-     - [5:0] idle cycles after the last reopen ACT
+     - 33
+     - [5:0] idle cycles after the last reopen ACT (reset 28 in release 2.1)
    * - 0x044
      - RD_TIMEOUT
      - RW

@@ -508,6 +508,87 @@ Revision ties
 
 Each of the eight bits of the revision byte comes from its own pair of tie cells in the register block (``u_csr/u_revision_<b>/u_tie_high`` and ``u_tie_low``), of which the bit's strap selects one. Synthesis keeps both ties of every pair and keeps their wrapper, ``rre_metal_const``, as a module of its own, so that no constant passes its ports (design review 51). The flow places the 16 ties FIXED, each pair abutting in one row at the centre of the read logic that its bit reaches, and sets the ties and the bit nets dont_touch. To change a bit after masks, you move its strap in metal to the other tie of the pair. The *Interface* specification, section Registers, gives the byte of each release.
 
+Metal-only change of release 2.2
+--------------------------------
+
+Release 2.2 is release 2.1 changed in its metal layers alone: the revision byte becomes 0x02 and five fields of the recovery sequence get reset values that cover at DDR5-8000 the DRAM times that release 2.1's values cover at DDR5-6800 (the *Interface* specification, section Reset values of release 2.2). No cell is added, removed, moved or resized. The change runs on release 2.1's final layout, which make builds from release 2.1's RTL and scripts, and its RTL, model and testbench changes are one patch (``eco/release_2_2.patch``) applied to a copy in the build folder. The copy is synthesized with release 2.1's synthesis script, and its netlist is the reference for equivalence.
+
+Bit table
+~~~~~~~~~
+
+The configuration registers sit in the register block on hclk, each behind its own clock gate, which opens during reset, and load either hwdata or the reset value. Synthesis shares one D net among all registers with the same reset value in the same hwdata bit: an AND2 of the hclk reset and the bit for a reset value 0, an OR2 of the bit and the active-high reset r for 1. A flipped bit therefore moves its flip-flop's D pin onto the existing net of the other value in the same bit. The flip-flops are scan flip-flops whose scan input is a pin of its own, so the chains are untouched. ``eco/bits.tsv`` lists each changed bit with its old and new reset value, the D net that it leaves and the net that it takes; ``scripts/eco_table.py`` writes it from release 2.1's final netlist (``make eco-table``), and each build of the change first checks that the rebuilt release still gives the same table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 10 30 32
+
+   * - Field
+     - Reset value
+     - Bits
+     - Bits that become 1
+     - Bits that become 0
+   * - GUARD
+     - 40 to 49
+     - 3
+     - 0, 4
+     - 3
+   * - TRP
+     - 13 to 16
+     - 4
+     - 4
+     - 0, 2, 3
+   * - TRFC
+     - 250 to 296
+     - 5
+     - 8 (spare gates)
+     - 1, 4, 6, 7
+   * - ACT_GAP
+     - 5 to 6
+     - 2
+     - 1
+     - 0
+   * - REOPEN_WAIT
+     - 28 to 33
+     - 5
+     - 0, 5
+     - 2, 3, 4
+
+No register resets to 1 in hwdata bit 8, so TRFC bit 8 has no net to take. It takes a NOR2 and an inverter of the nearest island with both free, spare_071, 2.9 um from the flip-flop: the NOR2 of the old D net (u_csr/_0672_) and r (_0884_, the output of the reset's inverter ahead of its buffers), and the inverter behind it, give D | r. The two revision straps move their loads: bit 0 from its TIEHI to its TIELO, bit 1 from its TIELO to its TIEHI.
+
+The steps
+~~~~~~~~~
+
+The change is four steps of the flow (``scripts/eco.mk``), each a stage whose outputs are kept while the content of its inputs is unchanged:
+
+#. ``flow/eco_patch.tcl`` reads release 2.1's final database and the table. It lists the base's dont_touch marks, lifts the mark only on the spare cells, tie nets, revision ties and bit nets that a row uses while their pins move (the database refuses to rewire a marked pin), sets it again, and marks the two new nets of the spare gates. It drops the wiring of each of the 26 nets whose pins changed and writes the patched DEF.
+#. ``flow/eco_route.tcl`` reads the patched DEF in a scratch session, makes every other net special with its shapes as special wiring, and routes the 26 nets on M2 to M7 with the global and detailed routers. Held as special wiring, no other net moves, which the router would otherwise do on a routed database with its neighbours and clock trunks.
+#. ``flow/splice_def.py`` replaces each touched net's entry of the patched DEF by its routed entry of the scratch DEF, after checking that both connect the same pins. ``flow/eco_load.tcl`` reads the spliced DEF and sets the base's marks again on the same objects (a DEF carries none).
+#. ``flow/eco_final.tcl`` takes the place of the final stage: the database, the DEF, the netlist and the parasitics are written from the spliced layout, the reports of the final stage follow, and hold is read at FF on every rewired pin. A pin that failed would get a spare buffer of its island; none failed.
+
+The flow's spare count runs after the first and third steps and at the end: all 1,974 spares stand, fixed and dont_touch. The spare check takes the bit table, finds the NOR2 and inverter that feed TRFC bit 8 and their inputs, and holds every other spare to its ties and open outputs.
+
+Nets, spares and masks
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Change
+   * - Nets rerouted
+     - 26: the 17 D nets of the register block that lose or gain a flip-flop, the reset r, the island's two tie nets and the two new nets of its NOR2 and inverter, and the two nets of each moved strap
+   * - Spares used
+     - spare_071_nor0 (NOR2x1) and spare_071_inv0 (INVx1); 1,972 spares are left, 281 of them NOR2 and 281 inverters
+   * - Masks changed
+     - M2 to M7 and V1 to V6, all of the signal routing. Several touched nets already ran on M5 to M7 in release 2.1 (hwdata bit 8's reset-0 net has a trunk on M5 to M7), and the router lays each touched net again whole. M1, V7, M8, V8, M9 and the base layers are release 2.1's
+   * - Worst hold at FF on a rewired pin
+     - +27.0 ps (trfc bit 6's D pin), against the block's worst +11.7 ps
+   * - Cost at DDR5-6800
+     - about 125 cycles, or 150 ns, more for a recovery with one owed refresh and 64 reopened banks (TRP 3, TRFC 46, ACT_GAP 63, REOPEN_WAIT 5 and GUARD 9 cycles), in a recovery of over 1 us
+
+The per-layer comparison of the two GDS (``make check-masks``) gives the changed masks, and fails on a change of any layer outside V1 to M7 or on any moved, added or removed cell.
+
 Targets
 -------
 

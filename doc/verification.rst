@@ -60,6 +60,17 @@ Release 1.1 added to the testbench what its reset change needs, and these parts 
 
 The run short_reset pulses dfi_rst_n low across exactly one rising edge of dfi_clk in mid-traffic on both subchannels, at several phases of hclk against dfi_clk. It reads a status word of each subchannel with its address phase on hclk edge 5 after D2, the first edge on which the specification serves it, and requires the cleared copy or a copy taken after the pulse, never the word from before it, which is non-zero by then. It requires that STATUS bit 1 read 1 in the window, that the configured bits fall and the automatic configuration follow, and that traffic restarts. The resets run expects a status access to end with ERROR from hclk edge 3 after the fall of dfi_rst_n up to edge 4 after D2 and to be served from edge 5, at four phases, with dfi_rst_n held across one dfi_clk edge and across about eight hclk periods. It also holds hresetn for 3,000 dfi_clk cycles in mid-traffic, once with a parity alert every 600 cycles and once with a dfi_rst_n inside it, and requires the first status words read afterwards to lie within the age bound. The check that three cycles pass from an accepted row to the pins also needs dfi_rst_n high on the three edges before it.
 
+The patched bench of release 2.2
+--------------------------------
+
+Release 2.2 changes release 2.1 by its metal layers, so its RTL, model and testbench changes are one patch, ``eco/release_2_2.patch``, that ``make eco-src`` applies to a copy in ``build/rre_metal/src``; ``tb/`` keeps release 1.1's locked bench. The patched bench expects the ID 0x52524502 and the new reset values (TRP 16, TRFC 296, ACT_GAP 6, REOPEN_WAIT 33, GUARD 49) wherever it reads or restores them, and adds the test grade_8000. Sign-off allows twelve plusargs entries, which the bench already has, so the test joins the entry at 1.000 ns after a reset of its own: ``+test=latencies,registers,grade_8000 +period_ns=1.0``.
+
+grade_8000 programs only the latencies (WRLAT 57 and RDLAT 62, which are 48 and 52 times 1.176, and PAR_LAT and CRC_LAT at their reset values) and leaves every field of the sequence at reset. It gives the DRAM the bench's DDR5-6800 times in ns: the responder, the directed rows of the test and the programming rules take every DRAM-clock count times 1.176, rounded up (tRCD 62, tRP 64, tRAS 132, tWR 118 DRAM clocks of 250 ps), and the DRAM model also checks, against figures typed into the bench, tRFC1 (294 ns) from each refresh to the next command to its rank, tXS (304.6 ns) from each self-refresh exit, tRRD_L (5.88 ns) between activates of one bank group and tFAW (23.52 ns) over four activates of a rank. Every other run keeps these checks off and the counts of DDR5-6800. Subchannel A has banks 32 to 36 and 40 of rank 1 open at the span start, replays a write with auto-precharge to bank 40 in row L, and takes a second alert, TREFI cycles long, that holds the retry in its drain until a refresh is owed; this reaches tRP, tRRD_L, tFAW, tRAS, tRFC1 and tWR + tRP. Subchannel B wakes rank 1 from self-refresh in slot 3 and sends precharge all 280 cycles and then exactly TRFC + 10 cycles after the exit row, which reaches tXS. The bench's traffic patterns A to D hold DDR5-6800 counts of their own and are not used in the test.
+
+On the patched copy the sequencer keeps 0.75 ns over tRP, 0.12 ns over tRRD_L, 0.48 ns over tFAW, 1 ns over tRAS, 2.75 ns over tRFC1, 0.9 ns over tXS and 8.75 ns over tWR + tRP. The patch also mends two checks of the bench that the test was the first to reach: the alert-bound check read the sequencer's row bits a cycle early or late depending on the order in which the simulator ran two processes, and flagged a legal precharge all at the exact tXS boundary, and the watchdog on a missing precharge all counted from the alert's fall, while a retry's drain legally waits for its rise.
+
+``make eco-bench`` and ``make eco-bench-verilator`` run every entry of the copy in both simulators. ``make eco-bench-before`` runs grade_8000 alone with the patched bench on release 2.1's RTL, where it must fail with the lines of ``tests/cases/eco_release_2_1.expect``: one for each of tRP, tRRD_L, tFAW, tRAS, tRP before the refresh, tRFC1, tWR + tRP and tXS (run r33). ``make eco-bench-selftest`` sets TRFC 295 in the patched RTL, model and bench, and the test must fail on tXS (``tests/cases/eco_trfc_295.expect``). Both run in ``make ci``.
+
 Bad inputs
 ----------
 

@@ -378,5 +378,32 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 0
      - 10,607
+   * - :doc:`r33_bench_grade_8000_on_release_2_1`
+     - 5fa5707
+     - bench test grade_8000 on release 2.1's RTL, fails as it must
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`r34_first_eco`
+     - 8c45c3a+
+     - metal-only change on release 2.1, partial sign-offs
+     - +47.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,695
+   * - :doc:`r35_closing_signoff_eco`
+     - f8d71df+
+     - sign-off of the change at both grades
+     - +47.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,695
 
 The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept.

@@ -93,7 +93,39 @@ if missing:
     fail(f"touched nets not in the layout: {', '.join(missing)}")
 
 used_masters = collections.Counter(row["master"] for row in used)
-lef_same = filecmp.cmp(args.base_lef, args.lef, shallow=False)
+
+
+def lef_parts(path):
+    """The LEF's lines outside its PIN blocks, and its PIN blocks by name."""
+    rest, pins, block, name = [], {}, None, None
+    for line in open(path):
+        match = re.match(r"\s*PIN (\S+)", line)
+        if block is None and match:
+            block, name = [line], match.group(1)
+        elif block is not None:
+            block.append(line)
+            if re.match(rf"\s*END {re.escape(name)}\s*$", line):
+                pins[name] = "".join(block)
+                block = None
+        else:
+            rest.append(line)
+    if block is not None:
+        fail(f"{path}: PIN {name} is not closed")
+    return rest, pins
+
+
+if filecmp.cmp(args.base_lef, args.lef, shallow=False):
+    lef_text = "the LEF is identical to the base's"
+else:
+    base_rest, base_pins = lef_parts(args.base_lef)
+    rest, pins = lef_parts(args.lef)
+    if base_rest == rest and base_pins == pins:
+        lef_text = (f"the LEF holds the same pins, shapes and obstructions as the base's; only the order of its "
+                    f"{len(pins)} PIN blocks differs (the supply pins {', '.join(n for n in pins if n in ('VDD', 'VSS'))} "
+                    f"come first, where the base lists them last)" if list(pins)[:2] == ["VDD", "VSS"] else
+                    f"the LEF holds the same pins, shapes and obstructions as the base's in another order")
+    else:
+        fail(f"the LEF differs from the base's beyond the order of its pins: compare {args.base_lef} and {args.lef}")
 
 out = [args.title, ""]
 out.append(f"Changed bits ({len(table)}), from {args.table}")
@@ -121,9 +153,8 @@ for master in sorted(spares):
 out.append(f"  {'total':24} {sum(spares.values()) - len(used):5} of {sum(spares.values())}")
 out.append("")
 out.append("Abstract")
-out.append("  " + ("the LEF is identical to the base's" if lef_same else
-                   "the LEF differs from the base's: see the difference of the two files"))
+out.append("  " + lef_text)
 with open(args.output, "w") as handle:
     handle.write("\n".join(out) + "\n")
 print(f"eco_report: {len(table)} bits, {len(touched)} nets, {len(used)} spares used, masks {changed.group(1)}, "
-      f"LEF {'identical' if lef_same else 'different'}; written to {args.output}")
+      f"{lef_text}; written to {args.output}")
