@@ -5,7 +5,7 @@ Integration
 
 Release 2.1 is release 2.0 with 141 islands of spare cells and a revision byte in the ID register that a metal-only change can alter (section Spare cells and the revision byte). It keeps release 2.0's function, outline, pins and macros, of which the outline and pins stay frozen against release 1.0's floorplan, and is signed off at both speed grades, DDR5-6800 and DDR5-8000 (section Speed grades). The layout is new, so its clock trees, clock arrival, drop and timing models differ from release 2.0's. The figures of the layout on this page come from the closing run r30 of release 2.1 (commit aa8bc1d) and its release run r31 (commit 3d07a7c), which rebuilt the same layout from a fresh clone. They are collected in the table of section Figures, with release 2.0's beside them where a chip that placed release 2.0 must revisit something. A figure from another run or from the testbench is marked with its source.
 
-Release 2.2 is release 2.1 changed in its metal layers alone (runs r34 to r36): the revision byte reads 0x02, and five fields of the recovery sequence reset to values that cover at DDR5-8000 the DRAM times that release 2.1's values cover at DDR5-6800 (section Programming rules). Its cells, their places, its clock trees, outline, pins, abstract and base layers are release 2.1's, and so are its timing figures within the rounding of the reports; only the signal routing of 26 nets in the register block changed, on M2 to M7 and V1 to V6. A chip that placed release 2.1 takes release 2.2 by its masks M2 to M7 and V1 to V6, and by its netlist, SPEF and timing models. The figures on this page are release 2.1's (runs r30 and r31) unless they name a run of release 2.2.
+Release 2.2 is release 2.1 changed in its metal layers alone (runs r34 to r36, released as commit 745f39c): the revision byte reads 0x02, and five fields of the recovery sequence reset to values that cover at DDR5-8000 the DRAM times that release 2.1's values cover at DDR5-6800 (section Programming rules). Its cells, their places, its clock trees, outline, pins, abstract and base layers are release 2.1's, and so are its timing figures within the rounding of the reports; only the signal routing of 26 nets in the register block changed, on M2 to M7 and V1 to V6. A chip that placed release 2.1 takes release 2.2 by its masks M2 to M7 and V1 to V6, and by its netlist, SPEF and timing models. The figures on this page are release 2.1's (runs r30 and r31) unless they name a run of release 2.2.
 
 Release 2.0 added the DDR5-8000 grade in a new layout with release 1.1's function, outline, pins and macros (runs r26 and r28), and release 1.1 was release 1.0 with an ECO of eight cells in the place of fillers (run r24).
 
@@ -225,7 +225,7 @@ The same applies to the fatal state with cause 4 (a power state change in the sp
 Programming rules
 -----------------
 
-The reset values meet the rules below with the DRAM timing and PHY delay of the testbench (*Verification*, sections Traffic and Programming rules), which count DRAM clocks. With a real DRAM, take its times in ns from its data sheet at the grade that your chip runs and count them in cycles of that grade. In release 2.2 the reset values of TRP, TRFC, ACT_GAP, REOPEN_WAIT and GUARD (16, 296, 6, 33 and 49) cover at DDR5-8000 the testbench's DRAM times in ns at DDR5-6800 (tRP 16.2, tRFC1 294, tXS 304.6, tRRD_L 5.88, tFAW 23.52, tRAS 32.9 and tWR + tRP 51.7 ns), which the bench's test grade_8000 checks at 1.000 ns (run r33); program them from the data sheet where its times are longer. In release 2.1 these reset values (13, 250, 5, 28 and 40) cover those times only at DDR5-6800, so a chip with release 2.1 at DDR5-8000 must program all five. *Interface*, sections DRAM times of the sequence and Reset values of release 2.2, gives each value's time at both grades. When you change a field, keep to the rule that governs it. *Verification*, section Programming rules, also gives the numeric form of each rule that the testbench checks.
+The reset values meet the rules below with the DRAM timing and PHY delay of the testbench (*Verification*, sections Traffic and Programming rules), which count DRAM clocks. With a real DRAM, take its times in ns from its data sheet at the grade that your chip runs and count them in cycles of that grade. In release 2.2 the reset values of TRP, TRFC, ACT_GAP, REOPEN_WAIT and GUARD (16, 296, 6, 33 and 49) cover at DDR5-8000 the times that release 2.1's values cover at DDR5-6800 (tRP 16.2, tRFC1 294, tXS 304.6, tRRD_L 5.88, tFAW 23.52, tRAS 32.9 and tWR + tRP 51.7 ns), and with them the testbench's DRAM times in ns, which the bench's test grade_8000 checks at 1.000 ns (run r33); program them from the data sheet where its times are longer. In release 2.1 these reset values (13, 250, 5, 28 and 40) cover those times only at DDR5-6800, so a chip with release 2.1 at DDR5-8000 must program all five. *Interface*, sections DRAM times of the sequence and Reset values of release 2.2, gives each value's time at both grades. When you change a field, keep to the rule that governs it. *Verification*, section Programming rules, also gives the numeric form of each rule that the testbench checks.
 
 .. list-table::
    :header-rows: 1

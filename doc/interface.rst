@@ -396,7 +396,7 @@ The guard protects the scheduler, whose counters take every replayed command as 
 Reset values of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 reset five fields of the sequence to values chosen with the testbench's DRAM at DDR5-6800. At DDR5-8000 a cycle is 15% shorter, so a system that programs only the latencies and leaves these fields at reset gets a sequence that breaks tRP, tRAS, tRRD_L, tFAW, tWR + tRP and tRFC1 (with tXS). tRCD is not broken: REOPEN_WAIT 28 covers 28 ns at DDR5-8000, more than the 15.3 ns of the testbench's DRAM, but tRAS (32.9 ns) is. Release 2.2 changes the reset values by a metal-only change of release 2.1's layout, so that each covers at DDR5-8000 the times that release 2.1's value covers at DDR5-6800, by the rules of the table above. TREFI keeps 3316, which owes one refresh every 3.32 us at DDR5-8000 and so stays within tREFI.
+Release 2.1 reset five fields of the sequence to values chosen with the testbench's DRAM at DDR5-6800. At DDR5-8000 a cycle is 15% shorter, so a system that programs only the latencies and leaves these fields at reset gets a sequence that breaks tRP, tRAS, tRRD_L, tFAW, tWR + tRP and tRFC1 (with tXS). tRCD is not broken: REOPEN_WAIT 28 covers 28 ns at DDR5-8000, more than the 15.3 ns of the testbench's DRAM, but tRAS (32.9 ns) is. Release 2.2 changes the reset values by a metal-only change of release 2.1's layout, so that each covers at DDR5-8000 the times that release 2.1's value covers at DDR5-6800, by the rules of the table above. Those times cover the testbench's DRAM (tRCD 15.3, tRP 15.9, tRAS 32.9, tWR 29.4 ns and the tRFC1, tXS, tRRD_L and tFAW of the table below). TREFI keeps 3316, which owes one refresh every 3.32 us at DDR5-8000 and so stays within tREFI.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +405,7 @@ Release 2.1 reset five fields of the sequence to values chosen with the testbenc
    * - Field
      - Release 2.1
      - Release 2.2
-     - Time of the testbench's DRAM at DDR5-6800, and what the new value covers at DDR5-8000
+     - Time that release 2.1's value covers at DDR5-6800, and what the new value covers at DDR5-8000 (release 2.1's value at DDR5-8000 in brackets)
    * - TRP
      - 13
      - 16
@@ -421,7 +421,7 @@ Release 2.1 reset five fields of the sequence to values chosen with the testbenc
    * - REOPEN_WAIT
      - 28
      - 33
-     - tRAS 32.9 ns and tRCD 15.3 ns: 33 ns (28 ns)
+     - tRAS and tRCD 32.9 ns: 33 ns (28 ns)
    * - GUARD
      - 40
      - 49

@@ -405,5 +405,14 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 0
      - 10,695
+   * - :doc:`r36_release_2_2`
+     - 745f39c
+     - sign-off of releases 2.1 and 2.2 at both grades, release
+     - +47.5
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 10,695
 
 The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept.

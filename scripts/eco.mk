@@ -95,3 +95,13 @@ eco-handoff:
 	cp -p $(ECO_BUILD)/checks/masks/masks.rpt $(ECO_HANDOFF)/masks.rpt
 	cp -p $(ECO_BUILD)/final/eco_hold.rpt $(ECO_HANDOFF)/eco_hold.rpt
 	$(ECO_MAKE) handoff
+
+# Picture of the change: the 26 rerouted nets by layer around the register block, with the macros, from the
+# changed layout's DEF (the box in um holds every touched net but the top of hwdata bit 8's trunk)
+ECO_PICTURE_AREA ?= 50 85 100 145
+.PHONY: eco-picture
+eco-picture:
+	python3 scripts/eco_def.py $(ECO_BUILD)/final/$(TOP).def $(ECO_DIR)/touched.txt $(ECO_BUILD)/eco_picture.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ECO_BUILD)/eco_picture.def AREA="$(ECO_PICTURE_AREA)" \
+	  IMAGE=$(ECO_BUILD)/eco.png openroad -no_splash -exit scripts/eco_image.tcl > $(ECO_BUILD)/eco_image.log 2>&1
+	convert $(ECO_BUILD)/eco.png -resize '800x800>' -colors 32 -strip doc/images/eco.png

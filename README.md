@@ -4,11 +4,11 @@
 
 ![Layout of rre](doc/images/layout.png)
 
-The picture shows the routed block of release 2.1 (run r30) (die 125.6 x 198.2 um) with its macros outlined, the placed cells in grey and the clock wires in colour, without signal and supply wires. Release 2.2 has the same cells in the same places and the same clock wires; it changed the signal wiring of 26 nets in the register block. Subchannel A takes the north half and B the south, each with its six 128x64 window macros in two columns facing the DFI pins on the west edge, and its 64x28 checkpoint in the east centre. The dfi_clk mux sits at the middle of the west edge and the hclk mux at the north edge. `doc/images/spares.png` shows the spare islands alone with the macros (`make spare-picture`, from r30).
+The picture shows the routed block of release 2.1 (run r30) (die 125.6 x 198.2 um) with its macros outlined, the placed cells in grey and the clock wires in colour, without signal and supply wires. Release 2.2 has the same cells in the same places and the same clock wires; it changed the signal wiring of 26 nets in the register block. Subchannel A takes the north half and B the south, each with its six 128x64 window macros in two columns facing the DFI pins on the west edge, and its 64x28 checkpoint in the east centre. The dfi_clk mux sits at the middle of the west edge and the hclk mux at the north edge. `doc/images/spares.png` shows the spare islands alone with the macros (`make spare-picture`, from r30), and `doc/images/eco.png` the 26 nets that release 2.2 rerouted, coloured by layer, around the register block between the first macro column and the core (`make eco-picture`, from r35).
 
 ## Status
 
-Release 2.2 is the block's current layout: release 2.1 changed in its metal layers alone, with the ID revision byte 0x02 (ID 0x52524502) and reset values of five fields of the recovery sequence that cover at DDR5-8000 the DRAM times that release 2.1's cover at DDR5-6800. It is signed off against both speed grades: `signoff/rre_metal.toml` holds it to the DDR5-6800 limits and `signoff/rre_metal_8000.toml` to the DDR5-8000 limits, each with a frozen check against release 2.1's final DEF and the goals of the change. Release 2.1, its base, stays signed off by `signoff/rre.toml` and `signoff/rre_8000.toml`, and `make signoff` builds and signs off both. The closing run r35 (`make eco-signoff SIGNOFF_FLAGS=--record` at commit f8d71df, records in `runs/`) ended "SIGNOFF PASS rre_metal: 29 passed" and "SIGNOFF PASS rre_metal_8000: 29 passed", with the frozen check and the goals of the change in both, and the own checks of the changed layout passed at both grades (9 of 9 at DDR5-8000, 2 of 2 again at DDR5-6800) with the mask comparison.
+Release 2.2 is the block's current layout: release 2.1 changed in its metal layers alone, with the ID revision byte 0x02 (ID 0x52524502) and reset values of five fields of the recovery sequence that cover at DDR5-8000 the DRAM times that release 2.1's cover at DDR5-6800. It is signed off against both speed grades: `signoff/rre_metal.toml` holds it to the DDR5-6800 limits and `signoff/rre_metal_8000.toml` to the DDR5-8000 limits, each with a frozen check against release 2.1's final DEF and the goals of the change. Release 2.1, its base, stays signed off by `signoff/rre.toml` and `signoff/rre_8000.toml`, and `make signoff` builds and signs off both. The release run r36 (`make signoff SIGNOFF_FLAGS=--release`, `make handoff` and `make eco-handoff` from a clean checkout of commit 745f39c, records in `runs/`) ended "SIGNOFF PASS rre: 30 passed", "SIGNOFF PASS rre_8000: 30 passed", "SIGNOFF PASS rre_metal: 30 passed" and "SIGNOFF PASS rre_metal_8000: 30 passed", with the frozen check and the goals of the change in both of its configurations, and the own checks passed on both layouts at both grades (9 of 9 at DDR5-8000 and 2 of 2 again at DDR5-6800 on each), with the mask comparison. Both releases are signed off at both grades.
 
 ### What changed in release 2.2, and why
 
@@ -24,7 +24,7 @@ The DDR5-8000 DFI budgets (650 ps in and out, 34 ps least input delay) are the P
 
 ### Targets
 
-Every figure of release 2.2 comes from the closing run r35 at commit f8d71df unless its row names another. Release 2.1's figures, from r30 at aa8bc1d, are the same unless the last column says otherwise.
+Every figure of release 2.2 comes from the closing run r35 at commit f8d71df unless its row names another. The release run r36 at commit 745f39c rebuilt the same two layouts (DEF files identical to r30's and r35's) and signed them off again, every figure within the record check's 2%. Release 2.1's figures, from r30 at aa8bc1d, are the same unless the last column says otherwise.
 
 | Target | Specification | DDR5-6800 (`rre_metal`) | DDR5-8000 (`rre_metal_8000`) | Run, commit; release 2.1 (r30) where it differs |
 |---|---|---|---|---|
@@ -84,6 +84,15 @@ Open:
 ## Releases
 
 A fresh clone has no tags, so each release is named by its commit. Each rebuild below starts from a fresh clone (`git clone`, then `git checkout`).
+
+Release 2.2 is commit 745f39c. To rebuild release 2.1's layout and release 2.2's, the sign-off of all four configurations and both hand-off folders, `build/rre/handoff/` (release 2.1) and `build/rre_metal/handoff/` (release 2.2):
+
+    git checkout 745f39c
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+    make handoff RUN=r36 THREADS=8
+    make eco-handoff RUN=r36 THREADS=8
+
+Release 2.2's folder holds the files of release 2.1's folder, built from the changed layout, and three more: `eco.rpt`, the report of the change for the mask shop and for the next change (the changed bits with the nets they left and took, the 26 nets rerouted with their layers, the spares used with island and place, the masks that changed and the spares left), `masks.rpt`, the per-layer comparison of the GDS with release 2.1's, and `eco_hold.rpt`, the hold at FF on each rewired pin. Its LEF holds the same pins, shapes and obstructions as release 2.1's, with the supply pins listed first (`eco.rpt` says so); its GDS differs from release 2.1's in M2 to M7 and V1 to V6 alone (runs/r36_release_2_2.rst lists the folder).
 
 Release 2.1 is commit 3d07a7c. To rebuild it, its sign-off at both grades and its hand-off folder, `build/rre/handoff/`:
 
