@@ -14,6 +14,8 @@ import json
 design = json.load(open("$(BENCH_JSON)"))
 bench = design["bench"]
 with open("$(BENCH_BUILD)/files.f", "w") as out:
+    for folder in design.get("inc") or []:
+        out.write("+incdir+" + folder + "\n")
     for name in design["files"] + bench["files"]:
         out.write(name + "\n")
 with open("$(BENCH_BUILD)/runs.txt", "w") as out:
