@@ -22,7 +22,9 @@
     "rtl/rre_reset_sync.v",
     "rtl/rre_clock_mux.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "dfi_clk",
@@ -65,7 +67,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latencies,registers +period_ns=1.0",
+      "+test=latencies,registers,grade_8000 +period_ns=1.0",
       "+test=parity",
       "+test=crc",
       "+test=retry",

@@ -36,10 +36,7 @@ module rre_cdc (
     input  wire         fatal
 );
 
-    // Pack the reset values as the transfer carries them
-    localparam [116:0] CONFIG_RESET = {8'd64, 6'd28, 4'd5, 14'd3316, 10'd250, 6'd13, 8'd40,
-                                       4'd3, 7'd54, 8'd6, 7'd30, 7'd16,
-                                       7'd12, 7'd4, 7'd52, 7'd48};
+    `include "rre_config_reset.vh"
 
     localparam [1:0] IDLE    = 2'd0;
     localparam [1:0] REQUEST = 2'd1;

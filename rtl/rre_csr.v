@@ -34,8 +34,10 @@ module rre_csr (
     input  wire         dfi_running_b
 );
 
-    localparam [31:0] BLOCK_ID = 32'h52524501;
-    localparam [7:0]  REVISION = 8'h01;
+    `include "rre_config_reset.vh"
+
+    localparam [31:0] BLOCK_ID = 32'h52524510;
+    localparam [7:0]  REVISION = 8'h10;
 
     // Take the revision byte from tie cells, so that a metal-only change can
     // set any of its bits after masks. The low byte of BLOCK_ID is not read.
@@ -208,22 +210,22 @@ module rre_csr (
 
     always @(posedge config_clk[0]) begin
         if (!hrst_n)
-            wrlat <= 7'd48;
+            wrlat <= RESET_WRLAT;
         else
             wrlat <= hwdata[6:0];
     end
 
     always @(posedge config_clk[1]) begin
         if (!hrst_n)
-            rdlat <= 7'd52;
+            rdlat <= RESET_RDLAT;
         else
             rdlat <= hwdata[6:0];
     end
 
     always @(posedge config_clk[2]) begin
         if (!hrst_n) begin
-            par_lat_min <= 7'd4;
-            par_lat_max <= 7'd12;
+            par_lat_min <= RESET_PAR_LAT_MIN;
+            par_lat_max <= RESET_PAR_LAT_MAX;
         end else begin
             par_lat_min <= hwdata[6:0];
             par_lat_max <= hwdata[14:8];
@@ -232,8 +234,8 @@ module rre_csr (
 
     always @(posedge config_clk[3]) begin
         if (!hrst_n) begin
-            crc_lat_min <= 7'd16;
-            crc_lat_max <= 7'd30;
+            crc_lat_min <= RESET_CRC_LAT_MIN;
+            crc_lat_max <= RESET_CRC_LAT_MAX;
         end else begin
             crc_lat_min <= hwdata[6:0];
             crc_lat_max <= hwdata[14:8];
@@ -242,70 +244,70 @@ module rre_csr (
 
     always @(posedge config_clk[4]) begin
         if (!hrst_n)
-            crc_pulse_max <= 8'd6;
+            crc_pulse_max <= RESET_CRC_PULSE_MAX;
         else
             crc_pulse_max <= hwdata[7:0];
     end
 
     always @(posedge config_clk[5]) begin
         if (!hrst_n)
-            span_limit <= 7'd54;
+            span_limit <= RESET_SPAN_LIMIT;
         else
             span_limit <= hwdata[6:0];
     end
 
     always @(posedge config_clk[6]) begin
         if (!hrst_n)
-            retry_limit <= 4'd3;
+            retry_limit <= RESET_RETRY_LIMIT;
         else
             retry_limit <= hwdata[3:0];
     end
 
     always @(posedge config_clk[7]) begin
         if (!hrst_n)
-            guard <= 8'd40;
+            guard <= RESET_GUARD;
         else
             guard <= hwdata[7:0];
     end
 
     always @(posedge config_clk[8]) begin
         if (!hrst_n)
-            trp <= 6'd13;
+            trp <= RESET_TRP;
         else
             trp <= hwdata[5:0];
     end
 
     always @(posedge config_clk[9]) begin
         if (!hrst_n)
-            trfc <= 10'd250;
+            trfc <= RESET_TRFC;
         else
             trfc <= hwdata[9:0];
     end
 
     always @(posedge config_clk[10]) begin
         if (!hrst_n)
-            trefi <= 14'd3316;
+            trefi <= RESET_TREFI;
         else
             trefi <= hwdata[13:0];
     end
 
     always @(posedge config_clk[11]) begin
         if (!hrst_n)
-            act_gap <= 4'd5;
+            act_gap <= RESET_ACT_GAP;
         else
             act_gap <= hwdata[3:0];
     end
 
     always @(posedge config_clk[12]) begin
         if (!hrst_n)
-            reopen_wait <= 6'd28;
+            reopen_wait <= RESET_REOPEN_WAIT;
         else
             reopen_wait <= hwdata[5:0];
     end
 
     always @(posedge config_clk[13]) begin
         if (!hrst_n)
-            rd_timeout <= 8'd64;
+            rd_timeout <= RESET_RD_TIMEOUT;
         else
             rd_timeout <= hwdata[7:0];
     end
