@@ -209,7 +209,8 @@ endif
 
 include tools/sim.mk
 
-# Bench bad inputs: each sed script breaks one RTL file, and the named run must fail with the case's lines
+# Bench bad inputs: each sed script breaks one RTL file or header, and the named run must fail with the case's lines
+# The case's folder comes first among the include folders, so that a broken header is found before the original.
 BENCH_SELFTEST := build/bench_selftest
 
 # $(1) case, $(2) file that the case changes, $(3) plusargs of the run
@@ -219,6 +220,7 @@ define bench_bad_input
 	@! cmp -s $(2) $(BENCH_SELFTEST)/$(1)/$(notdir $(2)) || { echo "$(1): the sed script changed nothing"; exit 1; }
 	@python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
 	  d["files"] = ["$(BENCH_SELFTEST)/$(1)/$(notdir $(2))" if f == "$(2)" else f for f in d["files"]]; \
+	  d["inc"] = ["$(BENCH_SELFTEST)/$(1)"] + (d.get("inc") or []); \
 	  d["bench"]["plusargs"] = ["$(3)"]; json.dump(d, open("$(BENCH_SELFTEST)/$(1)/design.json", "w"), indent=2)'
 	@rm -rf $(BENCH_SELFTEST)/$(1)/tb
 	@echo "$(1): running $(3) on the bad input, logs in $(BENCH_SELFTEST)/$(1)"
@@ -239,6 +241,7 @@ define bench_bad_patch
 	patch -s -d $(BENCH_SELFTEST)/$(1) -p1 --no-backup-if-mismatch < tests/cases/$(1).patch
 	@python3 -c 'import json, os; d = json.load(open("$(DESIGN_JSON)")); \
 	  d["files"] = [os.path.join("$(BENCH_SELFTEST)/$(1)", f) if f.startswith("rtl/") else f for f in d["files"]]; \
+	  d["inc"] = [os.path.join("$(BENCH_SELFTEST)/$(1)", f) if f.startswith("rtl") else f for f in d.get("inc") or []]; \
 	  d["bench"]["plusargs"] = ["$(2)"]; json.dump(d, open("$(BENCH_SELFTEST)/$(1)/design.json", "w"), indent=2)'
 	@echo "$(1): running $(2) on the patched RTL, logs in $(BENCH_SELFTEST)/$(1)"
 	@if $(MAKE) --no-print-directory bench BENCH_JSON=$(BENCH_SELFTEST)/$(1)/design.json \
