@@ -1,7 +1,8 @@
 #!/bin/sh
-# Prove the last netlist of the flow equal to the RTL
-# Usage: run.sh WORK_DIR NETLIST STAGES_DIR TOP THREADS WALL_SECONDS LIBERTY.. -- RTL..
+# Equivalence of a netlist and the RTL
 set -eu
+
+# Read the arguments: WORK_DIR NETLIST STAGES_DIR TOP THREADS WALL_SECONDS LIBERTY.. -- RTL..
 
 work=$1 netlist=$2 stages=$3 top=$4 threads=$5 wall=$6
 shift 6
