@@ -1,15 +1,8 @@
-# rre speed grades: the dfi_clk period and the DFI port budgets of each grade
-#
-# This is the one place where the grades differ. The func constraints source it and take the grade from the Tcl
-# variable RRE_GRADE, or else from the environment variable of that name: each sign-off configuration passes it
-# through its modes, and the layout flow passes the faster grade, whose budgets are the stricter ones (the plan,
-# section Speed grades).
-#
-# Times are in ps. The DFI budgets of DDR5-8000 are those of DDR5-6800 scaled with the period (764 of 1,176 ps, 65%,
-# to 650 of 1,000 ps), on the assumption that the PHY's retiming stage keeps its share of the period; the least input
-# delay takes the stricter of the stated 40 ps and the scaled 34 ps, and the least output delay stays -30 ps.
-# Scheduler, AHB-Lite and scan budgets are the same at both grades and stand in the constraint files.
+# rre speed grades
 
+# Take the grade from the caller or the environment
+# Each sign-off configuration passes RRE_GRADE through its modes, and the layout flow passes 8000, whose budgets are
+# the stricter ones.
 if {![info exists ::RRE_GRADE]} {
   if {![info exists ::env(RRE_GRADE)]} {
     error "rre_grades.tcl: no speed grade given; set RRE_GRADE to 6800 or 8000"
@@ -17,6 +10,9 @@ if {![info exists ::RRE_GRADE]} {
   set ::RRE_GRADE $::env(RRE_GRADE)
 }
 
+# Period and DFI budgets in ps
+# The DDR5-8000 DFI budgets are those of DDR5-6800 scaled with the period, on the assumption that the PHY's retiming
+# stage keeps its share; the least input delay takes the stricter of the stated 40 ps and the scaled 34 ps.
 #                      dfi_clk  DFI input    DFI output
 #                      period   min   max    min   max
 set rre_grade_table {

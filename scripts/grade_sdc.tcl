@@ -1,14 +1,14 @@
 # rre constraints of one speed grade
-#
-# Writes a mode's constraint file with the grade's values in place of the line that sources the grade table, so
-# that the copy stands alone in another folder. Usage: tclsh scripts/grade_sdc.tcl GRADE INPUT OUTPUT
 
+# Read the arguments and the grade table
+# Usage: tclsh scripts/grade_sdc.tcl GRADE INPUT OUTPUT
 lassign $argv grade input output
 if {$output eq ""} { error "usage: tclsh grade_sdc.tcl GRADE INPUT OUTPUT" }
 set ::RRE_GRADE $grade
 source [file join [file dirname [info script]] .. constraints rre_grades.tcl]
 
 # Replace the source line of the grade table
+# The copy then stands alone in another folder, as the hand-off folder needs.
 set in [open $input]
 set lines [split [read $in] "\n"]
 close $in
