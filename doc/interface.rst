@@ -355,7 +355,7 @@ The state of each bank at s is rebuilt from the live table, which holds every ba
 DRAM times of the sequence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fields of the sequence count cycles, and each must cover the DRAM times in the table at the grade in use. The reset values of release 2.2 cover at DDR5-8000 the times of the testbench's DRAM at DDR5-6800, which release 2.1's values cover only at DDR5-6800 (section Reset values of release 2.2). The third column gives the time that each reset value covers at each grade, and the last column what you program at DDR5-8000 for other times, where a time in ns takes 1.176 times as many cycles.
+The fields of the sequence count cycles, and each must cover the DRAM times in the table at the grade in use. The reset values cover at DDR5-8000 the times of the testbench's DRAM (tRCD 15.3, tRP 15.9, tRAS 32.9, tWR 29.4 ns, and tRFC1 294, tXS 304.6, tRRD_L 5.88 and tFAW 23.52 ns). The third column gives the time that each reset value covers at each grade, and the last column what you program at DDR5-8000 for other times, where a time in ns takes 1.176 times as many cycles.
 
 .. list-table::
    :header-rows: 1
@@ -393,43 +393,10 @@ The fields of the sequence count cycles, and each must cover the DRAM times in t
 The guard protects the scheduler, whose counters take every replayed command as sent long before the resume. A row that the scheduler presents when sch_x_ready rises leaves at least GUARD + 4 cycles after the last data slot of a write in row L, and at least GUARD + 9 cycles after an ACT in row L. A write with auto-precharge needs tWR + tRP after its last data slot before the next ACT to its bank, and an ACT needs tRAS before the next precharge, which sets the two rules of the table. A scheduler that keeps its commands away from the banks of the last replayed rows for that time after sch_x_ready rises may program a shorter guard.
 
 
-Reset values of release 2.2
+History of the reset values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.1 reset five fields of the sequence to values chosen with the testbench's DRAM at DDR5-6800. At DDR5-8000 a cycle is 15% shorter, so a system that programs only the latencies and leaves these fields at reset gets a sequence that breaks tRP, tRAS, tRRD_L, tFAW, tWR + tRP and tRFC1 (with tXS). tRCD is not broken: REOPEN_WAIT 28 covers 28 ns at DDR5-8000, more than the 15.3 ns of the testbench's DRAM, but tRAS (32.9 ns) is. Release 2.2 changes the reset values by a metal-only change of release 2.1's layout, so that each covers at DDR5-8000 the times that release 2.1's value covers at DDR5-6800, by the rules of the table above. Those times cover the testbench's DRAM (tRCD 15.3, tRP 15.9, tRAS 32.9, tWR 29.4 ns and the tRFC1, tXS, tRRD_L and tFAW of the table below). TREFI keeps 3316, which owes one refresh every 3.32 us at DDR5-8000 and so stays within tREFI.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 12 12 62
-
-   * - Field
-     - Release 2.1
-     - Release 2.2
-     - Time that release 2.1's value covers at DDR5-6800, and what the new value covers at DDR5-8000 (release 2.1's value at DDR5-8000 in brackets)
-   * - TRP
-     - 13
-     - 16
-     - tRP 16.2 ns: TRP + 0.75 cycles, 16.75 ns (release 2.1: 13.75 ns)
-   * - TRFC
-     - 250
-     - 296
-     - tRFC1 294 ns: 296 ns (250 ns); tXS 304.6 ns: TRFC + 9 cycles after a self-refresh exit, at least 305 ns and 305.25 ns for an exit in slot 3 (259 ns)
-   * - ACT_GAP
-     - 5
-     - 6
-     - tRRD_L 5.88 ns: 6 ns (5 ns); tFAW 23.52 ns: 4 x ACT_GAP, 24 ns (20 ns)
-   * - REOPEN_WAIT
-     - 28
-     - 33
-     - tRAS and tRCD 32.9 ns: 33 ns (28 ns)
-   * - GUARD
-     - 40
-     - 49
-     - tWR + tRP 51.7 ns: GUARD + 4 cycles, 53 ns (44 ns); tRAS 57.6 ns after an ACT in row L: GUARD + 9 cycles, 58 ns (49 ns)
-
-TRFC needs 296 rather than tRFC1 in cycles (294): TRFC + 9 cycles must cover tXS = tRFC1 + 10 ns after an exit in any slot (section Self-refresh and power-down), and 295 would give 304.25 ns after an exit in slot 3, short of 304.6 ns. At DDR5-6800 the new values cost time that the DRAM does not need: a recovery with one owed refresh and 64 reopened banks takes about 125 cycles, or 150 ns, longer than with release 2.1's values, against a recovery of over 1 us.
-
-Each subchannel's dfi_clk side holds its own copy of the configuration, which also has a reset value. That copy keeps release 2.1's constant. It is loaded only by a complete configuration transfer, together with cfg_valid, and until cfg_valid is set sch_x_ready stays low and the sequencer waits in state 15, so no recovery can run on the copy's reset value. The register block starts a transfer by itself when a subchannel is out of reset without a configuration, and that transfer carries the register block's values, release 2.2's reset values among them where software has not written the fields.
+Releases up to 2.1 reset GUARD to 40, TRP to 13, TRFC to 250, ACT_GAP to 5 and REOPEN_WAIT to 28, values that cover the testbench's DRAM at DDR5-6800 alone. Release 2.2 gave the present values by a metal-only change of release 2.1, and release 3.0 holds them in its RTL. TRFC is 296 rather than tRFC1 in cycles (294), because TRFC + 9 cycles must cover tXS after an exit in any slot, and 295 gives 304.25 ns after an exit in slot 3. At DDR5-6800 the present values make a recovery with one owed refresh and 64 reopened banks about 125 cycles (150 ns) longer than the old ones did.
 
 Alerts during recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -500,8 +467,8 @@ The bound holds at every ratio of the two clocks, because each step of the hands
    * - 0x000
      - ID
      - RO
-     - 0x52524502
-     - [7:0] revision, 0x02 in release 2.2 (0x01 in release 2.1), [31:8] block identifier 0x525245. The revision is metal-programmable: each bit is strapped to a tie cell, and a change of the metal layers alone moves a strap
+     - 0x52524510
+     - [7:0] revision (section Revision), [31:8] block identifier 0x525245
    * - 0x004
      - CTRL
      - RW
@@ -551,17 +518,17 @@ The bound holds at every ratio of the two clocks, because each step of the hands
      - GUARD
      - RW
      - 49
-     - [7:0] guard cycles after the replay (reset 40 in release 2.1)
+     - [7:0] guard cycles after the replay
    * - 0x030
      - TRP
      - RW
      - 16
-     - [5:0] idle cycles after precharge all (reset 13 in release 2.1)
+     - [5:0] idle cycles after precharge all
    * - 0x034
      - TRFC
      - RW
      - 296
-     - [9:0] idle cycles after each refresh (reset 250 in release 2.1)
+     - [9:0] idle cycles after each refresh
    * - 0x038
      - TREFI
      - RW
@@ -571,12 +538,12 @@ The bound holds at every ratio of the two clocks, because each step of the hands
      - ACT_GAP
      - RW
      - 6
-     - [3:0] cycles from one reopen ACT to the next, at least 1 (reset 5 in release 2.1)
+     - [3:0] cycles from one reopen ACT to the next, at least 1
    * - 0x040
      - REOPEN_WAIT
      - RW
      - 33
-     - [5:0] idle cycles after the last reopen ACT (reset 28 in release 2.1)
+     - [5:0] idle cycles after the last reopen ACT
    * - 0x044
      - RD_TIMEOUT
      - RW
@@ -603,11 +570,37 @@ The bound holds at every ratio of the two clocks, because each step of the hands
      - 0
      - [7:0] pin index I, [15:8] s, [23:16] L, bit 24 class (1 parity, 0 CRC), [31:25] pulse width in cycles, saturating at 127
 
-Each bit of the ID register's revision field is strapped in metal to one of a pair of tie cells, so a metal-only change can alter the revision without a change to the base layers. Bits 31:8 are fixed.
+Revision
+~~~~~~~~
+
+Each bit of the ID register's revision field is strapped in metal to one of a pair of tie cells, so a metal-only change can alter the revision without a change to the base layers. Bits 31:8 are fixed. The high nibble counts the sets of base layers after the first and the low nibble the metal-only changes on one base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Revision
+     - ID
+     - Release
+   * - 0x01
+     - 0x52524501
+     - 2.1, the first base with the straps
+   * - 0x02
+     - 0x52524502
+     - 2.2, a metal-only change of release 2.1
+   * - 0x03 to 0x0F
+     - 
+     - later metal-only changes of release 2.1
+   * - 0x10
+     - 0x52524510
+     - 3.0, the second base
+   * - 0x11 onwards
+     - 
+     - metal-only changes of release 3.0
 
 The sequencer states in STATUS_x are 0 run, 1 drain, 2 rebuild, 3 precharge, 4 refresh, 5 reopen, 6 replay, 7 guard, 8 fatal, 15 not configured.
 
-The reset values of the fields that count DRAM time were chosen with the testbench's DRAM at DDR5-6800, and section DRAM times of the sequence gives what you program at DDR5-8000. WRLAT, RDLAT, PAR_LAT, CRC_LAT, CRC_PULSE_MAX and RD_TIMEOUT follow the latencies and pulse widths of the DRAM and the PHY at the grade in use, which you program in DRAM clocks or cycles of that grade.
+The reset values of the fields that count DRAM time cover the testbench's DRAM at DDR5-8000 and DDR5-6800, and section DRAM times of the sequence gives what you program for other DRAM times. WRLAT, RDLAT, PAR_LAT, CRC_LAT, CRC_PULSE_MAX and RD_TIMEOUT follow the latencies and pulse widths of the DRAM and the PHY at the grade in use, which you program in DRAM clocks or cycles of that grade.
 
 Where requests meet
 -------------------
