@@ -272,14 +272,16 @@ bench-selftest:
 	$(call bench_bad_input,bench_discard_all,rtl/rre_scoreboard.v,+test=crc)
 	$(call bench_bad_input,bench_tracker_only,rtl/rre_scoreboard.v,+test=limits)
 	$(call bench_bad_input,bench_mux_mode_stuck,rtl/rre_clock_mux.v,+test=resets)
-	$(call bench_bad_input,eco_status_take_stale,rtl/rre_cdc.v,+test=resets)
-	$(call bench_bad_input,eco_window_start_late,rtl/rre_cdc.v,+test=resets)
-	$(call bench_bad_input,eco_window_start_early,rtl/rre_cdc.v,+test=resets$(comma)short_reset)
-	$(call bench_bad_patch,eco_release_1_0,+test=resets$(comma)short_reset)
+	$(call bench_bad_input,status_take_stale,rtl/rre_cdc.v,+test=resets)
+	$(call bench_bad_input,window_start_late,rtl/rre_cdc.v,+test=resets)
+	$(call bench_bad_input,window_start_early,rtl/rre_cdc.v,+test=resets$(comma)short_reset)
+	$(call bench_bad_patch,release_1_0,+test=resets$(comma)short_reset)
+	$(call bench_bad_input,reset_values_2_1,rtl/rre_config_reset.vh,+test=grade_8000 +period_ns=1.0)
+	$(call bench_bad_input,reset_trfc_295,rtl/rre_config_reset.vh,+test=grade_8000 +period_ns=1.0)
 
 # Checks of every landing: lock, design, bench, mutants and coverage of both grades where they apply, the bench on
 # its bad inputs, then the flow through placement with the floorplan, spare and revision strap checks and their bad
-# inputs; last the patch of release 2.2, its bench's runs, and its new run on release 2.1's RTL, which must fail
+# inputs
 SIGNOFF_EARLY_GROUPS := lock,design,bench,mutants,coverage
 
 ci:
@@ -287,12 +289,8 @@ ci:
 	signoff run signoff/$(TOP)_8000.toml --only lock,design -j $(THREADS) --out $(BUILD)/signoff_ci_8000
 	$(MAKE) --no-print-directory bench-selftest
 	$(MAKE) flow-ci check-floorplan-selftest
-	$(MAKE) --no-print-directory check-spares check-spares-selftest check-revision-strap check-revision-strap-selftest \
-	  LAYOUT_STAGE=place
-	$(MAKE) --no-print-directory eco-src
-	signoff run signoff/$(TOP)_metal.toml --only lock,design,bench -j $(THREADS) --out $(ECO_BUILD)/signoff_ci
-	signoff run signoff/$(TOP)_metal_8000.toml --only lock,design -j $(THREADS) --out $(ECO_BUILD)/signoff_ci_8000
-	$(MAKE) --no-print-directory eco-bench-before eco-bench-selftest
+	$(MAKE) --no-print-directory check-spares check-spares-selftest check-spares-table-selftest check-revision-strap \
+	  check-revision-strap-selftest LAYOUT_STAGE=place
 
 # Layout picture of the latest layout for the README, about 800 pixels tall in 32 colours
 PICTURE_DEF ?= $(firstword $(wildcard $(BUILD)/final/$(TOP).def) $(BUILD)/place/$(TOP).def)
@@ -321,18 +319,20 @@ drop-maps:
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
+# Power by cell class and unit, and the drop peaks, from the last sign-off of each grade
+include scripts/breakdown.mk
+
 # Reports, Liberty read-back and manifest of the hand-off folder
 include scripts/handoff.mk
 
-# Release 2.2, the metal-only change on release 2.1: its patched copy and bench, its layout, and the comparison of
-# its masks with release 2.1's
+# Metal-only change on a base layout: the patched copy and its bench, the layout, and the mask comparison
 include scripts/eco_bench.mk
 include scripts/eco.mk
 include scripts/masks.mk
 
-# Whole sign-off: release 2.1's layout against both speed grades with its own checks at DDR5-8000 and those whose
-# figures depend on the grade again at DDR5-6800, then the metal-only change built on it, signed off against both
-# grades with the own checks of its layout; all always run
+# Whole sign-off: the layout against both speed grades with its own checks at DDR5-8000 and those whose figures
+# depend on the grade again at DDR5-6800, then the bad inputs of the mask comparison and of the spare check with a
+# bit table on this layout; all always run
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 signoff: final views footprint
@@ -341,5 +341,6 @@ signoff: final views footprint
 	signoff run signoff/$(TOP)_8000.toml -D build=$(BUILD) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-6800 || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory check-masks-selftest || status=1; \
+	$(MAKE) --no-print-directory check-spares-table-selftest || status=1; \
 	exit $$status

@@ -511,12 +511,14 @@ Each of the eight bits of the revision byte comes from its own pair of tie cells
 Metal-only change of release 2.2
 --------------------------------
 
-Release 2.2 is release 2.1 changed in its metal layers alone: the revision byte becomes 0x02 and five fields of the recovery sequence get reset values that cover at DDR5-8000 the DRAM times that release 2.1's values cover at DDR5-6800 (the *Interface* specification, section Reset values of release 2.2). No cell is added, removed, moved or resized. The change runs on release 2.1's final layout, which make builds from release 2.1's RTL and scripts, and its RTL, model and testbench changes are one patch (``eco/release_2_2.patch``) applied to a copy in the build folder. The copy is synthesized with release 2.1's synthesis script, and its netlist is the reference for equivalence.
+Release 2.2 is release 2.1 changed in its metal layers alone. The revision byte became 0x02, and five fields of the recovery sequence got reset values that cover at DDR5-8000 the DRAM times that release 2.1's values cover at DDR5-6800 (the *Interface* specification, section History of the reset values). No cell was added, removed, moved or resized. The change ran on release 2.1's final layout, and its RTL, model and testbench changes were one patch applied to a copy of release 2.1's sources. The copy was synthesized with release 2.1's synthesis script, and its netlist was the reference for equivalence. The patch (``eco/release_2_2.patch``), the bit table and the two sign-off configurations of the change are kept at release 2.2's commit, 745f39c, from which the release is rebuilt.
+
+The main line has since taken release 2.2's reset values into its RTL as the second base, revision 0x10. Its steps below serve every later metal-only change, and section Making a metal-only change tells how you run one.
 
 Bit table
 ~~~~~~~~~
 
-The configuration registers sit in the register block on hclk, each behind its own clock gate, which opens during reset, and load either hwdata or the reset value. Synthesis shares one D net among all registers with the same reset value in the same hwdata bit: an AND2 of the hclk reset and the bit for a reset value 0, an OR2 of the bit and the active-high reset r for 1. A flipped bit therefore moves its flip-flop's D pin onto the existing net of the other value in the same bit. The flip-flops are scan flip-flops whose scan input is a pin of its own, so the chains are untouched. ``eco/bits.tsv`` lists each changed bit with its old and new reset value, the D net that it leaves and the net that it takes; ``scripts/eco_table.py`` writes it from release 2.1's final netlist (``make eco-table``), and each build of the change first checks that the rebuilt release still gives the same table.
+The configuration registers sit in the register block on hclk, each behind its own clock gate, which opens during reset, and load either hwdata or the reset value. Synthesis shares one D net among all registers with the same reset value in the same hwdata bit: an AND2 of the hclk reset and the bit for a reset value 0, an OR2 of the bit and the active-high reset r for 1. A flipped bit therefore moves its flip-flop's D pin onto the existing net of the other value in the same bit. The flip-flops are scan flip-flops whose scan input is a pin of its own, so the chains are untouched. The bit table lists each changed bit with its old and new reset value, the D net that it leaves and the net that it takes. ``scripts/eco_table.py`` writes it from the base's final netlist (``make eco-table``), and each build of a change first checks that the rebuilt base still gives the same table. Release 2.2's table is below.
 
 .. list-table::
    :header-rows: 1
@@ -558,14 +560,14 @@ No register resets to 1 in hwdata bit 8, so TRFC bit 8 has no net to take. It ta
 The steps
 ~~~~~~~~~
 
-The change is four steps of the flow (``scripts/eco.mk``), each a stage whose outputs are kept while the content of its inputs is unchanged:
+A change is four steps of the flow (``scripts/eco.mk``), each a stage whose outputs are kept while the content of its inputs is unchanged. They take the place of routing and fill, and the stages of the base's flow build the views after them.
 
-#. ``flow/eco_patch.tcl`` reads release 2.1's final database and the table. It lists the base's dont_touch marks, lifts the mark only on the spare cells, tie nets, revision ties and bit nets that a row uses while their pins move (the database refuses to rewire a marked pin), sets it again, and marks the two new nets of the spare gates. It drops the wiring of each of the 26 nets whose pins changed and writes the patched DEF.
-#. ``flow/eco_route.tcl`` reads the patched DEF in a scratch session, makes every other net special with its shapes as special wiring, and routes the 26 nets on M2 to M7 with the global and detailed routers. Held as special wiring, no other net moves, which the router would otherwise do on a routed database with its neighbours and clock trunks.
-#. ``flow/splice_def.py`` replaces each touched net's entry of the patched DEF by its routed entry of the scratch DEF, after checking that both connect the same pins. ``flow/eco_load.tcl`` reads the spliced DEF and sets the base's marks again on the same objects (a DEF carries none).
-#. ``flow/eco_final.tcl`` takes the place of the final stage: the database, the DEF, the netlist and the parasitics are written from the spliced layout, the reports of the final stage follow, and hold is read at FF on every rewired pin. A pin that failed would get a spare buffer of its island; none failed.
+#. ``flow/eco_patch.tcl`` reads the base's final database and the bit table. It lists the base's dont_touch marks and lifts the mark on a cell or net that a row uses only while its pin moves, because the database refuses to rewire a marked pin. It moves the D pins and the revision straps, wires a NOR2 and an inverter of the nearest island with both free for each row that takes spare gates, and marks their two new nets. Last it drops the wiring of every net whose pins changed and writes the patched DEF, the touched nets, the rewired pins, the spares used and the base's marks.
+#. ``flow/eco_route.tcl`` reads the patched DEF in a scratch session, because the router can't hold wiring taken from the database. It makes every other net special, with its shapes as special wiring, and routes the touched nets on M2 to M7 with the global and detailed routers. Held as special wiring, no other net moves, which the router would otherwise do on a routed layout with its neighbours and clock trunks.
+#. ``flow/splice_def.py`` replaces each touched net's entry of the patched DEF by its routed entry of the scratch DEF, after checking that both connect the same pins. ``flow/eco_load.tcl`` reads the spliced DEF and sets the base's marks again on the same objects, since a DEF carries none.
+#. ``flow/eco_final.tcl`` takes the place of the final stage. The database, the DEF, the netlist and the parasitics are written from the spliced layout without new fill, since the base already holds its fill, and the reports of the final stage follow. Hold is read at FF in mode func on every rewired pin. A pin that fails needs a spare buffer of its island.
 
-The flow's spare count runs after the first and third steps and at the end: all 1,974 spares stand, fixed and dont_touch. The spare check takes the bit table, finds the NOR2 and inverter that feed TRFC bit 8 and their inputs, and holds every other spare to its ties and open outputs.
+The flow's spare count runs after the first and third steps and at the end, and every spare must stand fixed and dont_touch. The spare check takes the bit table, finds the NOR2 and inverter that feed each row that takes spare gates and their inputs, and holds every other spare to its ties and open outputs. In release 2.2 all 1,974 spares stood, and no rewired pin failed hold.
 
 Nets, spares and masks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -588,6 +590,49 @@ Nets, spares and masks
      - about 125 cycles, or 150 ns, more for a recovery with one owed refresh and 64 reopened banks (TRP 3, TRFC 46, ACT_GAP 63, REOPEN_WAIT 5 and GUARD 9 cycles), in a recovery of over 1 us
 
 The per-layer comparison of the two GDS (``make check-masks``) gives the changed masks, and fails on a change of any layer outside V1 to M7 or on any moved, added or removed cell.
+
+``make signoff`` runs the bad inputs of the mask comparison and of the spare check with a bit table on the main line's own layout, which has no change to compare. ``make check-masks-selftest`` plants changes in copies of its GDS. A moved M8 stripe, a moved macro and a missing file must fail, and a moved M4 shape must pass and be named. ``make check-spares-table-selftest`` writes a one-row table from the layout's DEF, because the nets of a row carry synthesis names that change with every layout. The row gives the lowest reset-0 bit of TRFC a NOR2 and an inverter of the nearest island. A copy of the DEF wired as the row plans must pass, and a copy with the NOR2's input B on the hwrite net must fail. CI runs the second on the placed layout.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change starts from the base's final layout, built from the base release's commit into a build folder of its own (the *Releases* page gives the commands). You name the base, the patch and the table to make, and every target of the change stops with a list of the settings that are missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Variable
+     - Value
+   * - ``ECO_BASE``
+     - Build folder of the base, whose ``final/rre.odb``, ``final/rre.v`` and ``final/rre.gds`` the change reads
+   * - ``ECO_PATCH``
+     - Patch of the base's RTL, model and testbench, applied with ``patch -p1`` to a copy of ``rtl/``, ``tb/``, ``models/`` and ``design.json``
+   * - ``ECO_TABLE``
+     - Bit table, which ``make eco-table`` writes
+   * - ``ECO_FIELDS``
+     - Registers of the register block whose reset value changes, each as ``NAME:WIDTH:OLD:NEW`` (for example ``trfc:10:296:300``)
+   * - ``ECO_REVISION``
+     - Revision byte as ``OLD:NEW`` in hex (``10:11`` for the first change of the second base)
+   * - ``ECO_COMMIT``
+     - Commit whose sources the patch changes, the working tree when it is not given
+   * - ``ECO_BUILD``
+     - Folder of the change, ``build/rre_metal`` when it is not given
+   * - ``ECO_TEST``, ``ECO_JOIN``
+     - New test of the patched bench and the bench run that it joins after a reset of its own, because sign-off allows the bench twelve runs
+   * - ``ECO_SIGNOFF``
+     - Sign-off configurations of the change
+
+You make a change in this order:
+
+#. Write the bit table with ``make eco-table`` and review it.
+#. Run ``make eco``. It applies the patch to a copy in ``ECO_BUILD/src`` (``make eco-src``), synthesizes the copy as the reference netlist, checks that the base still gives the table, runs the four steps and builds the views. ``make eco-bench`` and ``make eco-bench-verilator`` run the patched bench.
+#. Run ``make eco-own-checks``, which runs the own checks of the changed layout at both grades with the change's revision and bit table and compares its masks with the base's.
+#. Write the sign-off configurations and run ``make eco-signoff``, then ``make eco-handoff RUN=NAME`` for the hand-off folder with the report of the change, the mask comparison and the hold of the rewired pins.
+
+The ID of the change is the block identifier with the new revision byte. A run of the new test on the base's RTL must fail, and it joins the bench's bad inputs as a case that puts the base's values back (*Verification*, section Bad inputs).
+
+Write the change's sign-off configuration when you make the change. Copy ``signoff/rre.toml``, and ``signoff/rre_8000.toml`` for DDR5-8000, and point ``design`` at the patched copy's description, ``$build/design.json``. Declare ``build`` and ``base`` under ``[vars]``, which ``make eco-signoff`` sets to ``ECO_BUILD`` and ``ECO_BASE``. The ``[frozen]`` table holds the layout to the base. It starts from ``$base/final/rre.def``, keeps ``ports``, ``placement``, ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``, and keeps the layers V7, M8, V8 and M9, with the reason. Release 2.2's configurations also set goals of no cell added, removed, moved or resized and no more nets rerouted than its table touched.
 
 Targets
 -------

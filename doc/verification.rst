@@ -63,13 +63,13 @@ The run short_reset pulses dfi_rst_n low across exactly one rising edge of dfi_c
 The patched bench of release 2.2
 --------------------------------
 
-Release 2.2 changes release 2.1 by its metal layers, so its RTL, model and testbench changes are one patch, ``eco/release_2_2.patch``, that ``make eco-src`` applies to a copy in ``build/rre_metal/src``; ``tb/`` keeps release 1.1's locked bench. The patched bench expects the ID 0x52524502 and the new reset values (TRP 16, TRFC 296, ACT_GAP 6, REOPEN_WAIT 33, GUARD 49) wherever it reads or restores them, and adds the test grade_8000. Sign-off allows twelve plusargs entries, which the bench already has, so the test joins the entry at 1.000 ns after a reset of its own: ``+test=latencies,registers,grade_8000 +period_ns=1.0``.
+Release 2.2 changed release 2.1 by its metal layers, so its RTL, model and testbench changes were one patch, which ``make eco-src`` applied to a copy (``eco/release_2_2.patch`` at commit 745f39c). The main line's bench has since taken the patched bench over with the ID 0x52524510. It expects the new reset values (TRP 16, TRFC 296, ACT_GAP 6, REOPEN_WAIT 33, GUARD 49) wherever it reads or restores them, and holds the test grade_8000. Sign-off allows twelve plusargs entries, which the bench already has, so the test joins the entry at 1.000 ns after a reset of its own: ``+test=latencies,registers,grade_8000 +period_ns=1.0``.
 
 grade_8000 programs only the latencies (WRLAT 57 and RDLAT 62, which are 48 and 52 times 1.176, and PAR_LAT and CRC_LAT at their reset values) and leaves every field of the sequence at reset. It gives the DRAM the bench's DDR5-6800 times in ns: the responder, the directed rows of the test and the programming rules take every DRAM-clock count times 1.176, rounded up (tRCD 62, tRP 64, tRAS 132, tWR 118 DRAM clocks of 250 ps), and the DRAM model also checks, against figures typed into the bench, tRFC1 (294 ns) from each refresh to the next command to its rank, tXS (304.6 ns) from each self-refresh exit, tRRD_L (5.88 ns) between activates of one bank group and tFAW (23.52 ns) over four activates of a rank. Every other run keeps these checks off and the counts of DDR5-6800. Subchannel A has banks 32 to 36 and 40 of rank 1 open at the span start, replays a write with auto-precharge to bank 40 in row L, and takes a second alert, TREFI cycles long, that holds the retry in its drain until a refresh is owed; this reaches tRP, tRRD_L, tFAW, tRAS, tRFC1 and tWR + tRP. Subchannel B wakes rank 1 from self-refresh in slot 3 and sends precharge all 280 cycles and then exactly TRFC + 10 cycles after the exit row, which reaches tXS. The bench's traffic patterns A to D hold DDR5-6800 counts of their own and are not used in the test.
 
 On the patched copy the sequencer keeps 0.75 ns over tRP, 0.12 ns over tRRD_L, 0.48 ns over tFAW, 1 ns over tRAS, 2.75 ns over tRFC1, 0.9 ns over tXS and 8.75 ns over tWR + tRP. The patch also mends two checks of the bench that the test was the first to reach: the alert-bound check read the sequencer's row bits a cycle early or late depending on the order in which the simulator ran two processes, and flagged a legal precharge all at the exact tXS boundary, and the watchdog on a missing precharge all counted from the alert's fall, while a retry's drain legally waits for its rise.
 
-``make eco-bench`` and ``make eco-bench-verilator`` run every entry of the copy in both simulators. ``make eco-bench-before`` runs grade_8000 alone with the patched bench on release 2.1's RTL, where it must fail with the lines of ``tests/cases/eco_release_2_1.expect``: one for each of tRP, tRRD_L, tFAW, tRAS, tRP before the refresh, tRFC1, tWR + tRP and tXS (run r33). ``make eco-bench-selftest`` sets TRFC 295 in the patched RTL, model and bench, and the test must fail on tXS (``tests/cases/eco_trfc_295.expect``). Both run in ``make ci``.
+Two bad inputs of ``make bench-selftest`` change the reset values in ``rtl/rre_config_reset.vh`` and run grade_8000 alone at 1.000 ns. With release 2.1's values (``reset_values_2_1``) the test must fail with one line for each of tRP, tRRD_L, tFAW, tRAS, tRP before the refresh, tRFC1, tWR + tRP and tXS, as it did on release 2.1's RTL in run r33. With TRFC 295 (``reset_trfc_295``) the reopening activate comes one cycle early, 313 cycles after precharge all, and the model must flag it. The model keeps TRFC 296, so the case no longer reaches the DRAM model's tXS check, which failed by one DRAM clock when the patched copy's RTL, model and bench all took 295.
 
 Bad inputs
 ----------
@@ -144,22 +144,30 @@ Each check of the bench must fail on a design that breaks it. ``make bench-selft
      - The mode inverter of the test clock mux has its input tied to 0, so dfi_clk and hclk pass in test mode as well
      - resets
      - Engine outputs held still under test_mode with dfi_clk running
-   * - ``eco_status_take_stale``
+   * - ``status_take_stale``
      - The status word is taken only when a request starts, as in release 1.0, so a request held up by hresetn carries a word from before it
      - resets
      - Age of the first status words after a long hresetn
-   * - ``eco_window_start_late``
+   * - ``window_start_late``
      - One more flop after the running synchronizer, so the register block sees the dfi_clk reset an hclk edge late
      - resets
      - Status access on hclk edge 3 after the fall of dfi_rst_n served
-   * - ``eco_window_start_early``
+   * - ``window_start_early``
      - The held dfi_clk reset reaches the register block around the synchronizer
      - resets,short_reset
      - ERROR on edge 1 after the fall, and STATUS bit 1 too early
-   * - ``eco_release_1_0``
+   * - ``release_1_0``
      - The patch takes the RTL back to release 1.0, without the hclk reset synchronizer and with the status word taken when a request starts
      - resets,short_reset
      - STATUS bit 1 after a one-cycle dfi_rst_n pulse, and the status word read on hclk edge 5 after D2
+   * - ``reset_values_2_1``
+     - Release 2.1's reset values of GUARD, TRP, TRFC, ACT_GAP and REOPEN_WAIT (40, 13, 250, 5 and 28)
+     - grade_8000 at 1.0 ns
+     - DRAM times at DDR5-8000 (tRP, tRRD_L, tFAW, tRAS, tRFC1, tWR + tRP and tXS)
+   * - ``reset_trfc_295``
+     - TRFC resets to 295
+     - grade_8000 at 1.0 ns
+     - Reopening activates against the model's TRFC
 
 Traffic
 -------

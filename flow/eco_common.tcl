@@ -1,6 +1,6 @@
-# rre metal-only change: procedures of its steps
+# Metal-only change procedures
 
-# Technology, cells and macros, as the flow reads them
+# Read the technology, cells and macros as the flow does
 proc eco_read_lefs {} {
   set platform $::env(PLATFORM_DIR)
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -12,7 +12,7 @@ proc eco_read_lefs {} {
   }
 }
 
-# Rows of the bit table as dicts of its columns; '# key: value' lines of its header go to ::eco_header
+# Read the bit table's rows as dicts of its columns, and its '# key: value' header lines into ::eco_header
 proc eco_read_table {path} {
   set ::eco_header {}
   set rows {}
@@ -42,7 +42,7 @@ proc eco_read_table {path} {
   return $rows
 }
 
-# Names in a file, one a line
+# Read names, one a line
 proc eco_read_names {path} {
   set file [open $path]
   set names [lsearch -all -inline -not [split [string trim [read $file]] \n] {}]

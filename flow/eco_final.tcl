@@ -1,11 +1,10 @@
-# rre metal-only change, step 4: the final layout, its parasitics and reports
-# As the final stage of the base, without fill, which the base's layout already holds. Hold is read at the fast
-# corner on every pin that the change rewired.
+# Metal-only change final stage
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/eco_common.tcl
 
+# Check and write the layout, whose fill is the base's
 check_placement -verbose
 check_constrained
 check_macros
@@ -14,6 +13,7 @@ write_db $stage_dir/rre.odb
 write_def $stage_dir/rre.def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $stage_dir/rre.v
 
+# Extract and report as the final stage does
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $stage_dir/rre.spef
 read_spef $stage_dir/rre.spef
@@ -21,8 +21,9 @@ read_modes
 source $flow_dir/report.tcl
 source $flow_dir/clock_report.tcl
 
-# Hold at FF in the functional mode on each rewired pin: at a register's D pin to it, at a gate's pin through it
-# Pins on a tie's net carry a constant and have no path; in shift mode the scan enable holds every D pin off.
+# Read hold at FF in mode func on each rewired pin, to a register's D pin or through a gate's pin
+# A pin on a tie's net carries a constant and has no path. Mode shift is left out because the scan enable holds every
+# D pin off there.
 set rewired [eco_read_names [file join [file dirname $::env(LOAD_DB)] rewired.txt]]
 set block [ord::get_db_block]
 set report [open $stage_dir/eco_hold.rpt w]

@@ -1,6 +1,4 @@
-# rre metal-only change, step 3: read the spliced layout into a database
-# The DEF carries no dont_touch marks: the base's marks, listed by the first step, are set again on the same
-# instances and nets, and on the new nets of the spare gates that the change wired.
+# Spliced layout load
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -13,7 +11,7 @@ eco_read_lefs
 read_def $stage_dir/spliced.def
 set block [ord::get_db_block]
 
-# Marks of the base
+# Set the base's marks again, which a DEF does not carry
 set file [open $stage_dir/marks.tsv]
 set lines [split [string trim [read $file]] \n]
 close $file
@@ -26,7 +24,7 @@ foreach line $lines {
   incr set_marks
 }
 
-# Marks of the nets that the change made for spare gates
+# Mark the new nets of the spare gates
 set file [open $stage_dir/spares_used.tsv]
 set new_nets 0
 foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
@@ -44,7 +42,7 @@ foreach line [lrange [split [string trim [read $file]] \n] 1 end] {
 close $file
 puts "ECO: $set_marks marks of the base set again, $new_nets new nets of spare gates marked"
 
-# Every spare is back, fixed and dont_touch
+# Count the spares, fixed and dont_touch, and write the database
 report_spares
 write_db $stage_dir/routed.odb
 puts "ECO: changed layout read into $stage_dir/routed.odb"

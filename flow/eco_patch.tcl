@@ -1,7 +1,4 @@
-# rre metal-only change, step 1: rewire the base layout by the bit table
-# Reads the base's final database, lifts dont_touch only on what the table uses, moves the D pins and the revision
-# straps, wires the spare gates of rows that name them, sets the marks again and drops the wiring of every net whose
-# pins changed. Writes the patched DEF, the touched nets, the rewired pins and the base's marks.
+# Rewire by bit table
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -16,7 +13,7 @@ read_db $::env(LOAD_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Marks of the base, which the final step sets again on the same objects
+# List the base's marks, which the load step sets again on the same objects
 set marks [open $stage_dir/marks.tsv w]
 set marked_insts 0
 set marked_nets 0
@@ -46,7 +43,9 @@ proc eco_touch {args} {
   }
 }
 
-# Move a pin to another net, lifting the marks on both nets and the cell only while it moves
+# Move a pin to another net
+# Lift the marks on both nets and the cell only while the pin moves, because the database refuses to rewire a marked
+# pin.
 proc eco_move {iterm net} {
   set inst [$iterm getInst]
   set old [$iterm getNet]
@@ -64,7 +63,7 @@ proc eco_move {iterm net} {
   eco_touch $net
 }
 
-# A spare cell is free while each of its inputs is on its island's ties
+# Tell whether a spare cell is free: every input on its island's ties, every output open
 proc eco_spare_free {inst island} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -77,7 +76,7 @@ proc eco_spare_free {inst island} {
   return 1
 }
 
-# Nearest island to a point with a free cell of each kind asked, as {island {kind inst ...}}
+# Find the nearest island to a point with a free cell of each kind asked, as {island {kind inst ...} distance}
 proc eco_nearest_island {x y kinds} {
   set block [ord::get_db_block]
   set best {}
@@ -114,6 +113,7 @@ proc eco_nearest_island {x y kinds} {
 }
 set eco_spare_kinds {INV {inv0 inv1} NOR2 {nor0 nor1}}
 
+# Move the pins of each row
 foreach row $table {
   dict with row {
     if {$kind eq "register"} {
@@ -168,7 +168,7 @@ foreach row $table {
   }
 }
 
-# The marks are back where they were, and on the spare gates' new nets
+# Check that the base's marks are back where they were
 set lost 0
 foreach line [split [string trim [read [set file [open $stage_dir/marks.tsv]]]] \n] {
   lassign [split $line \t] type name
@@ -191,6 +191,7 @@ puts "ECO: [llength $touched] nets touched, $wires of them had wiring"
 puts "ECO: [llength $used] spare cells used: [join [lmap spare $used { lindex $spare 2 }] {, }]"
 report_spares
 
+# Write the touched nets, the rewired pins, the used spares and the patched DEF
 set file [open $stage_dir/touched.txt w]
 puts $file [join $touched \n]
 close $file

@@ -1,7 +1,4 @@
-# rre metal-only change, step 2: route the touched nets in a scratch session
-# Reads the patched DEF (the router can't hold wiring taken from the database), holds every other net as special
-# wiring with its shapes, routes the touched nets on the signal layers and writes the scratch DEF, whose touched nets
-# the next step splices into the patched DEF.
+# Scratch route of the touched nets
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -10,12 +7,15 @@ source $flow_dir/eco_common.tcl
 
 set stage_dir $::env(STAGE_DIR)
 set_thread_count $::env(THREADS)
+
+# Read the patched DEF in a session of its own, because the router can't hold wiring taken from the database
 eco_read_lefs
 read_def $stage_dir/patched.def
 set block [ord::get_db_block]
 set touched [eco_read_names $stage_dir/touched.txt]
 
-# Hold every other signal net: its wire becomes special wiring of the same shapes
+# Hold every other signal net as special wiring of the same shapes
+# The router would otherwise move neighbours and clock trunks of a routed layout.
 set held 0
 set shapes 0
 set shape [odb::dbShape]
@@ -61,7 +61,7 @@ global_route -congestion_report_file $stage_dir/congestion.rpt
 detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
-# Every touched net with two pins or more has wiring now
+# Check that every touched net with two pins or more has wiring
 set unrouted {}
 foreach name $touched {
   set net [$block findNet $name]
@@ -70,5 +70,7 @@ foreach name $touched {
   }
 }
 if {[llength $unrouted]} { flow_fail "touched nets left without wiring: [join $unrouted {, }]" }
+
+# Write the scratch DEF, whose touched nets the splice takes
 write_def $stage_dir/scratch.def
 puts "ECO: scratch routing written"

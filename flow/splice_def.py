@@ -1,14 +1,12 @@
 #!/usr/bin/env python3
-"""Splice the wiring of the touched nets from the scratch routing into the patched DEF.
-
-Each touched net's entry in the NETS section of the patched DEF is replaced by its entry in the scratch DEF. The
-two entries must connect the same pins. Every other line of the patched DEF is kept as it is."""
+# Splice of the routed nets
 
 import argparse
 import re
 import sys
 
-parser = argparse.ArgumentParser(description=__doc__)
+parser = argparse.ArgumentParser(description="Replace each touched net's entry of the patched DEF by its entry of "
+                                 "the scratch DEF, which must connect the same pins")
 parser.add_argument("patched", help="DEF of the patched layout, touched nets without wiring")
 parser.add_argument("scratch", help="DEF of the scratch session, touched nets routed")
 parser.add_argument("touched", help="names of the touched nets, one a line")
@@ -51,6 +49,7 @@ def pins(lines):
     return sorted(re.findall(r"\( (\S+ \S+) \)", " ".join(lines).split(" + ")[0]))
 
 
+# Read both DEFs and the touched nets
 patched = open(args.patched).read().splitlines(keepends=True)
 scratch = open(args.scratch).read().splitlines(keepends=True)
 touched = [name.strip() for name in open(args.touched) if name.strip()]
@@ -65,6 +64,7 @@ def def_name(name):
     return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
 
 
+# Pair the entries of each touched net
 replacements = {}
 for name in touched:
     key = name if name in patched_entries else def_name(name)
@@ -82,6 +82,7 @@ for name in touched:
         fail(f"touched net {name} has wiring in the patched DEF")
     replacements[start] = (end, new_lines)
 
+# Write the patched DEF with the routed entries, every other line as it is
 out = []
 number = 0
 while number < len(patched):

@@ -145,9 +145,9 @@ if {[llength $spares]} {
      [llength $wrong_masters] of another master[some $wrong_masters])"
 }
 
-# Spares that a metal-only change used, from its bit table (ECO_TABLE): each row that takes spare gates makes its
-# register's D pin the output of an inverter whose input is a NOR2 of the row's old D net and the reset r, both of
-# one island. Those two cells leave the checks of ties and open outputs below; every other spare stays in them.
+# Follow the spare gates of a bit table (ECO_TABLE)
+# A row that takes spares drives its D pin from an inverter behind a NOR2 of the old D net and the reset r, both of
+# one island. Those two cells leave the tie and open-output checks below.
 set used_spares {}
 if {[info exists ::env(ECO_TABLE)]} {
   if {![file readable $::env(ECO_TABLE)]} { check_abort "cannot read the bit table $::env(ECO_TABLE)" }
@@ -480,17 +480,12 @@ for {set bit 0} {$bit < 8} {incr bit} {
 puts "Revision straps, bit 7 to 0: [join $bits {}]"
 if {!$known} {
   check_result 0 "the revision byte can be read from the straps (bit 7 to 0: [join $bits {}])"
-} elseif {[info exists ::env(REVISION)]} {
-  # A metal-only change gives the revision of its own layout
-  check_result [expr {[string is integer -strict $::env(REVISION)] && $revision == $::env(REVISION)}] \
-    [format "revision byte 0x%02X is %s (the change's revision)" $revision $::env(REVISION)]
-} elseif {![info exists ::env(SPARE_REVISION)]} {
-  check_result 0 [format "revision byte 0x%02X, but the flow settings hold no SPARE_REVISION to compare it with" $revision]
-} elseif {![string is integer -strict $::env(SPARE_REVISION)]} {
-  check_result 0 "setting SPARE_REVISION is no byte ($::env(SPARE_REVISION))"
+} elseif {![info exists ::env(REVISION)] || ![string is integer -strict $::env(REVISION)]} {
+  check_result 0 [format "revision byte 0x%02X, but no revision to compare it with (REVISION=%s)" $revision \
+    [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : ""}]]
 } else {
-  check_result [expr {$revision == $::env(SPARE_REVISION)}] \
-    [format "revision byte 0x%02X is 0x%02X (SPARE_REVISION)" $revision $::env(SPARE_REVISION)]
+  check_result [expr {$revision == $::env(REVISION)}] \
+    [format "revision byte 0x%02X is 0x%02X (REVISION)" $revision $::env(REVISION)]
 }
 
 # Measure the reach from every standard cell to the nearest island

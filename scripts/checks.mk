@@ -186,12 +186,24 @@ define expect_failure
 	@echo "$(1): the check failed on the bad input, as it must"
 endef
 
+# Require a check to pass an allowed change with the lines that the case expects: $(1) case, $(2) command
+define expect_success
+	@mkdir -p $(SELFTEST_DIR)
+	@echo "$(1): running on the allowed change, log in $(SELFTEST_DIR)/$(1).log"
+	@{ $(2); } > $(SELFTEST_DIR)/$(1).log 2>&1 || \
+	  { tail -20 $(SELFTEST_DIR)/$(1).log; echo "$(1): the check failed an allowed change"; exit 1; }
+	@while read -r expected; do \
+	  grep -E -- "$$expected" $(SELFTEST_DIR)/$(1).log || { echo "$(1): no line $$expected"; exit 1; }; \
+	done < tests/cases/$(1).expect
+	@echo "$(1): the check passed the allowed change and named it, as it must"
+endef
+
 .PHONY: own-checks-selftest check-hold-share-selftest check-slvt-share-selftest check-clock-tree-selftest \
   report-tt-hold-selftest check-scan-shift-selftest check-reset-x-selftest check-scan-data-selftest
 
 own-checks-selftest: check-hold-share-selftest check-slvt-share-selftest check-clock-tree-selftest \
   report-tt-hold-selftest check-scan-shift-selftest check-reset-x-selftest check-scan-data-selftest liberty-check-selftest \
-  check-spares-selftest check-revision-strap-selftest
+  check-spares-selftest check-spares-table-selftest check-revision-strap-selftest
 
 check-hold-share-selftest: $(LAYOUT_DEF)
 	$(call need_stage,$@,$(LAYOUT_DEF),placed layout)

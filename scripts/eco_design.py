@@ -1,18 +1,18 @@
 #!/usr/bin/env python3
-"""Write the design description of the patched copy, with its files taken from the copy where it holds them."""
+# Design description of a patched copy
 
 import argparse
 import json
 import os
 
-parser = argparse.ArgumentParser()
+parser = argparse.ArgumentParser(description="Write the design description of the patched copy, with its files and "
+                                 "include folders taken from the copy where it holds them")
 parser.add_argument("source", help="design description of the patched copy")
 parser.add_argument("copy", help="folder of the patched copy, relative to the project root")
 parser.add_argument("output", help="design description to write")
 parser.add_argument("--test", nargs=2, metavar=("RUN", "NAME"),
                     help="add the bench's test NAME to the run RUN (its plusargs), which the bench runs after a reset;"
                     " sign-off allows twelve runs, which the description already has")
-parser.add_argument("--only", help="keep this bench run alone, as its plusargs")
 args = parser.parse_args()
 
 design = json.load(open(args.source))
@@ -23,10 +23,13 @@ def relocate(name):
     return local if os.path.exists(local) else name
 
 
-# Point every file list into the copy
+# Point every file list and include folder into the copy
 design["files"] = [relocate(name) for name in design["files"]]
 design["bench"]["files"] = [relocate(name) for name in design["bench"]["files"]]
 design["model"] = relocate(design["model"])
+for part in (design, design["bench"]):
+    if part.get("inc"):
+        part["inc"] = [relocate(name) for name in part["inc"]]
 
 # Add the test of the patched bench to a run at the same period
 runs = design["bench"]["plusargs"]
@@ -39,8 +42,6 @@ if args.test:
     if len(tests) != 1:
         raise SystemExit(f"eco_design: run {run} names no single +test=")
     runs[runs.index(run)] = " ".join(f"{word},{name}" if word == tests[0] else word for word in words)
-if args.only:
-    design["bench"]["plusargs"] = [args.only]
 
 with open(args.output, "w") as out:
     json.dump(design, out, indent=2)

@@ -1,11 +1,12 @@
-# rre mask comparison
+# Mask comparison
 
-# The self-test takes expect_failure from scripts/checks.mk, so this file must be read after it.
-$(if $(value expect_failure),,$(error scripts/masks.mk needs expect_failure of scripts/checks.mk))
+# The self-test takes expect_failure and expect_success from scripts/checks.mk, so this file must be read after it.
+$(if $(value expect_success),,$(error scripts/masks.mk needs expect_success of scripts/checks.mk))
 
+# GDS of the base and of the changed layout; the self-test plants its changes in the base
 MASK_DIR ?= $(BUILD)/masks
 MASK_BASE_GDS ?= $(BUILD)/final/$(TOP).gds
-MASK_ECO_GDS ?= $(BUILD)_metal/final/$(TOP).gds
+MASK_ECO_GDS ?=
 MASK_REPORT ?= $(MASK_DIR)/masks.rpt
 # Router layers of flow/settings.tcl and the vias that reach them from M1
 MASK_ALLOWED ?= V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
@@ -21,28 +22,18 @@ compare_masks = $(MASK_PYTHON) scripts/compare_masks.py $(MASK_LAYER_MAP) --base
 plant_mask = $(MASK_PYTHON) scripts/compare_masks.py $(MASK_LAYER_MAP) --base $(MASK_BASE_GDS) $(2) \
   --output $(SELFTEST_DIR)/$(1).gds
 
-# Require a check to pass with the lines that the case expects: $(1) case, $(2) command
-define expect_success
-	@mkdir -p $(SELFTEST_DIR)
-	@echo "$(1): running on the allowed change, log in $(SELFTEST_DIR)/$(1).log"
-	@{ $(2); } > $(SELFTEST_DIR)/$(1).log 2>&1 || \
-	  { tail -20 $(SELFTEST_DIR)/$(1).log; echo "$(1): the check failed an allowed change"; exit 1; }
-	@while read -r expected; do \
-	  grep -E -- "$$expected" $(SELFTEST_DIR)/$(1).log || { echo "$(1): no line $$expected"; exit 1; }; \
-	done < tests/cases/$(1).expect
-	@echo "$(1): the check passed the allowed change and named it, as it must"
-endef
-
 .PHONY: check-masks check-masks-selftest
 
 check-masks:
+	@test -n "$(MASK_ECO_GDS)" || { echo "check-masks: no changed GDS to compare (MASK_ECO_GDS=...)"; exit 1; }
 	@mkdir -p $(MASK_DIR)
 	$(call compare_masks,$(MASK_ECO_GDS),$(MASK_REPORT))
 
-# Bad inputs: a moved M8 shape, a moved macro, whose empty cell leaves the flat shapes alone, and a missing GDS;
-# and an allowed change, a moved M4 shape
+# Bad inputs: a moved M8 shape, a moved macro, whose empty cell leaves the flat shapes alone, and a missing GDS
+# Allowed change: a moved M4 shape, which the comparison must name
 check-masks-selftest: SELFTEST_DIR = $(MASK_DIR)/selftest
 check-masks-selftest:
+	@test -f $(MASK_BASE_GDS) || { echo "FAIL check-masks-selftest: no GDS $(MASK_BASE_GDS) to plant changes in"; exit 1; }
 	@mkdir -p $(SELFTEST_DIR)
 	$(call plant_mask,masks_m8_moved,--plant-shape M8)
 	$(call expect_failure,masks_m8_moved,\

@@ -1,7 +1,7 @@
 # rre revision strap check
 
 REVISION_DIR = $(CHECK_DIR)/revision
-REVISION_ID := 52524501
+REVISION_ID := 52524510
 REVISION_BITS := 0 1 2 3 4 5 6 7
 REVISION_SELFTEST_BIT := 1
 
