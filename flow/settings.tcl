@@ -73,4 +73,3 @@ set ::env(SPARE_CONTROL_REGISTERS) 120
 set ::env(SPARE_ISLANDS) 141
 set ::env(SPARE_FILL_REACH) 10.7
 set ::env(SPARE_REACH) 11.0
-set ::env(SPARE_REVISION) 0x01
