@@ -278,6 +278,10 @@ bench-selftest:
 	$(call bench_bad_patch,release_1_0,+test=resets$(comma)short_reset)
 	$(call bench_bad_input,reset_values_2_1,rtl/rre_config_reset.vh,+test=grade_8000 +period_ns=1.0)
 	$(call bench_bad_input,reset_trfc_295,rtl/rre_config_reset.vh,+test=grade_8000 +period_ns=1.0)
+	$(call bench_bad_input,status_copy_kept_dfi_reset,rtl/rre_cdc.v,+test=dfi_reset_reads)
+	$(call bench_bad_input,status_copy_kept_hreset,rtl/rre_cdc.v,+test=hreset_reads)
+	$(call bench_bad_input,config_copy_stale_after_reset,rtl/rre_cdc.v,+test=reset_config)
+	$(call bench_bad_input,checkpoint_wake_late,rtl/rre_sram_64x28.v,+test=long_idle)
 
 # Checks of every landing: lock, design, bench, mutants and coverage of both grades where they apply, the bench on
 # its bad inputs, then the flow through placement with the floorplan, spare and revision strap checks and their bad

@@ -69,13 +69,13 @@
       "+test=workload",
       "+test=latencies,registers,grade_8000 +period_ns=1.0",
       "+test=parity",
-      "+test=crc",
+      "+test=crc,reset_config",
       "+test=retry",
-      "+test=straddle",
+      "+test=straddle,long_idle",
       "+test=limits",
-      "+test=resets,short_reset",
-      "+test=resets,short_reset +period_ns=2.6",
-      "+test=resets,short_reset +hclk_ns=9.408",
+      "+test=resets,short_reset,dfi_reset_reads,hreset_reads",
+      "+test=resets,short_reset,dfi_reset_reads,hreset_reads +period_ns=2.6",
+      "+test=resets,short_reset,dfi_reset_reads,hreset_reads +hclk_ns=9.408",
       "+test=tables",
       "+test=drain,short_reset +period_ns=2.0"
     ]
