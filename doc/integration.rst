@@ -482,5 +482,5 @@ These remain open after the closing run r30.
 - The status copies and the reset synchronizers were simulated with dfi_clk periods of 1.176, 2.0 and 2.6 ns against hclk at 2.5 ns, and at 1.176 ns against hclk at 9.408 ns. At the DDR5-8000 period of 1.000 ns only the latencies and registers runs and the power workload ran, not the resets runs.
 - The testbench checks tXS after a self-refresh exit, but not the DRAM timing after a power-down exit. It counts tXS in rows as TRFC + 9 cycles, so it cannot see the TRFC rule of DDR5-8000, and its DRAM model counts every DRAM time in DRAM clocks, the same at both grades.
 - Where the specification leaves a choice, expect either outcome. A read whose burst was partly delivered before an alert may be delivered again in full from its reissue, and the data of a read that found no free scoreboard entry may or may not be delivered.
-- The pipeline model of the protocol still applies the discard rule and the write-after-read distance from before the read reaches. The reaches and the shorter distance are checked by the message model and the testbench only.
+- The pipeline model of the protocol carries the read reaches and the write-after-read distance, but with its one write it cannot show that the distance is needed. The message model and the testbench show it.
 - No metal-only change has yet been made on this base. The spare cells were checked for their wiring, ties and places, and the revision straps by moving them in a copy of the netlist, not by routing the layout again.

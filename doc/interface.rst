@@ -333,7 +333,7 @@ Reads in flight are delivered whole unless the alert can have corrupted their da
 - The parity reach holds the reads in row I - PAR_LAT_MAX - 1 or later. The DRAM can have dropped such a read, or a write before it, after a parity error.
 - The write reach holds the reads whose latest earlier write to their address lies in row s or later and in row I - CRC_LAT_MAX - 1 or later. That write can have failed CRC, and no later write has replaced its data before the read.
 
-Every other read at or after s is delivered whole from its returned data. Such a read can reach the scheduler before an earlier read that waits for its reissue, so the order of delivery follows the order of acceptance only among the reads delivered whole and, separately, among the reissues. The row of a read or write is the row of its first half, and a write is earlier than a read when its row is earlier. Each reach starts one row early, because a command that starts in slot 3 has its second half in the next row, and the latency of its alert can count from there. The engine looks for the latest earlier write among the writes of the 52 rows before the read. In a recovery that is not fatal, these rows hold the whole write reach of every read outside the parity reach, because L - s of at most 54 keeps CRC_LAT_MAX within PAR_LAT_MAX + 53. A read that lies 53 or more rows after the start of the write reach counts as in the write reach whether or not a write was found. Only a recovery whose span is longer than 54 rows, which is fatal, has such a read outside the parity reach, and the rule keeps data that it may have read from a failed write from being delivered before cycle F. The class of an alert is not known when the first data can arrive, and overlapping pulses form one, so both reaches apply to every alert. Reads discarded by the write reach are always right when reissued, because the replay sends their write again before them. Reads discarded by the parity reach need the scheduler rule on writes after reads (see Rules for the scheduler and PHY).
+Every other read at or after s is delivered whole from its returned data. Such a read can reach the scheduler before an earlier read that waits for its reissue, so the order of delivery follows the order of acceptance only among the reads delivered whole and, separately, among the reissues. The row of a read or write is the row of its first half, and a write is earlier than a read when its row is earlier. Each reach starts one row early, because a command that starts in slot 3 has its second half in the next row, and the latency of its alert can count from there. The engine looks for the latest earlier write among the writes of the 52 rows before the read. In a recovery that is not fatal, these rows hold the whole write reach of every read outside the parity reach, because L - s of at most 54 keeps CRC_LAT_MAX within PAR_LAT_MAX + 53. A read that lies 53 or more rows after the start of the write reach counts as in the write reach whether or not a write was found. Only a recovery whose span is longer than 54 rows, which is fatal, has such a read outside the parity reach, and the rule keeps data that it may have read from a failed write from being delivered before cycle F. The class of an alert is not known when the first data can arrive, and overlapping pulses form one, so both reaches apply to every alert. Reads discarded by the write reach are always right when reissued, because the replay sends their write again before them. Reads discarded by the parity reach need the scheduler rule on writes after reads (see Rules for the scheduler and PHY). Both models of *Protocol models* check this rule at the first alert and at retries, and each of them fails with a counterexample when either reach is left out or starts one row later. The message model also fails with the scheduler's distance one row shorter.
 
 This keeps data that was read after a failed write, or that a PHY returned for a read the DRAM dropped, from reaching the scheduler. It relies on such data arriving no earlier than cycle A+2. The latencies must therefore be programmed so that the first data slot of a read reaches dfi_x_rddata at least PAR_LAT_MAX + 2 cycles after the row in which the read's second half leaves, and so that a read after a write to the same address has its data arrive at least 2 cycles after that write's latest CRC alert. Both rules compare counts of cycles, so they hold at either grade once the latencies of the DRAM and the PHY are programmed in cycles of the grade in use. A read whose data was delivered, before the alert or whole after it, is squashed when it is reissued.
 

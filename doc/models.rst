@@ -14,7 +14,7 @@ A message that its receiver does not expect in its state fails the check. The DR
 Running the models
 ------------------
 
-``make model`` runs both models. It is not part of CI. For each model, rumur (Debian package ``rumur``) generates a verifier with ``MODEL_THREADS`` threads (4 unless you set it), ``cc -O2 -mcx16`` compiles it, and the verifier explores every reachable state. Generated code, binaries and logs go to ``build/model``. The message model takes about 4 minutes on 2 threads and the pipeline model about 3 minutes on 4 threads, and the pipeline model needs about 12 GB of memory. The run fails when a model finds a violation, when a cover property is never reached, when a verifier runs longer than 300 s, or when rumur is missing. On a failure the end of the log shows the trace, and ``build/model/NAME.log`` has the whole of it.
+``make model`` runs both models. It is not part of CI. For each model, rumur (Debian package ``rumur``) generates a verifier with ``MODEL_THREADS`` threads (4 unless you set it), ``cc -O2 -mcx16`` compiles it, and the verifier explores every reachable state. Generated code, binaries and logs go to ``build/model``. Each model takes about 2 minutes on 4 threads, and the pipeline model needs about 10 GB of memory. The run fails when a model finds a violation, when a cover property is never reached, when a verifier runs longer than 300 s, or when rumur is missing. On a failure the end of the log shows the trace, and ``build/model/NAME.log`` has the whole of it.
 
 .. list-table::
    :header-rows: 1
@@ -28,17 +28,17 @@ Running the models
    * - message
      - 51,484,460
      - 59,748,943
-     - 229 s on 2 threads
+     - 124 s on 4 threads
      - 7.1 GB
    * - pipeline
-     - 59,092,014
-     - 67,149,980
-     - 163 s on 4 threads
-     - 11.7 GB
+     - 49,505,690
+     - 53,965,759
+     - 133 s on 4 threads
+     - 9.8 GB
 
-Each model also reports how often each cover property was reached, so that you can see that these cases occur at all: both alert classes, overlapping alerts, a span start moved back over a straddle, a gated read, a squashed reissue, a read after a CRC-failed write, a stale reopen, a refresh owed, a retry that resumes, the retry limit and the span limit. The message model adds a read in the span delivered whole (with an earlier write to its address, and at a retry), a read that overtakes an earlier one waiting for its reissue, a recovery with rank 1 in self-refresh and one in power-down, a power state entry in the span and an entry dropped after a parity error.
+Each model also reports how often each cover property was reached, so that you can see that these cases occur at all: both alert classes, overlapping alerts, a span start moved back over a straddle, a gated read, a squashed reissue, a read after a CRC-failed write, a stale reopen, a refresh owed, a retry that resumes, the retry limit, the span limit, and a read in the span delivered whole, also at a retry. The pipeline model adds a read discarded by the parity reach, a read outside it discarded by the write reach and a write after a read of its address. The message model adds a read delivered whole with an earlier write to its address, a read that overtakes an earlier one waiting for its reissue, a recovery with rank 1 in self-refresh and one in power-down, a power state entry in the span and an entry dropped after a parity error.
 
-The constants at the top of each model name the rules that failed as first written. Set ``TABLE_UPDATED_TO_L`` or ``DRAIN_WAITS_FOR_DATA`` to false in the pipeline model, or in the message model ``WAR_ROWS`` below ``PAR_SPAN`` or ``TRACK_POWER`` or ``POWER_SPAN_FATAL`` to false, and ``make model`` fails with the counterexample described below.
+The constants at the top of each model name rules whose removal gives a counterexample, most of them rules that failed as first written. Set ``TABLE_UPDATED_TO_L``, ``DRAIN_WAITS_FOR_DATA``, ``WRITE_REACH`` or ``PARITY_REACH_EARLY`` to false in the pipeline model, or in the message model ``WAR_ROWS`` below ``PAR_SPAN`` or ``TRACK_POWER`` or ``POWER_SPAN_FATAL`` to false, and ``make model`` fails with the counterexample described below.
 
 Message model
 -------------
@@ -54,13 +54,51 @@ The model leaves out the pipeline stages and the alert register, so its gate clo
 Pipeline model
 --------------
 
-The model has the command path from C1 to C3 with the gate on C3's output, the alert register, sch_x_ready with the extra row that carries a second half, the write-data path W1 to W3 with the write-data window written at W2, and the read return path. C2 writes the command window and the scoreboard entry, and the open-row table and the checkpoint are updated one cycle after C2. The sequencer rebuilds each bank's state at s from the live table, the checkpoint and rows s to L as the specification's Sequence section states, and the model compares the result with the state the bank really had at s. The cycles follow the specification. The gate acts from cycle A+2, L is the row accepted in A+1 (or A+2), and a read whose data reached the pins by A+1 is delivered whole.
+The model has the command path from C1 to C3 with the gate on C3's output, the alert register, sch_x_ready with the extra row that carries a second half, the write-data path W1 to W3 with the write-data window written at W2, the write tracker and the read return path. C2 writes the command window, the scoreboard entry and the tracker, and the open-row table and the checkpoint are updated one cycle after C2. The sequencer rebuilds each bank's state at s from the live table, the checkpoint and rows s to L as the specification's Sequence section states, and the model compares the result with the state the bank really had at s. The cycles follow the specification. The gate acts from cycle A+2, L is the row accepted in A+1 (or A+2), and a read whose data reached the pins by A+1 is delivered whole.
 
-It explores two traffic shapes from reset. In the first, the scheduler sends six commands back to back and one error occurs. In the second, it sends five rows, one of which may be idle, and a second error may occur while the sequencer runs, so that retries are covered. Both have one rank with two banks of two rows each, two reads, one write and a 32-row window. The write latency is 2 cycles, read data reaches R2 5 cycles after the read leaves, parity alerts come after 1 or 2 cycles with a 2-cycle pulse, CRC alerts come 1 cycle after the data with a 1-cycle pulse, SPAN_LIMIT is 8 rows and GUARD is 2 cycles. The scheduler keeps two activates to a bank at least SPAN_LIMIT rows after the precharge before the first of them, which is what tRP + tRC guarantees, and keeps tWTR before a read.
+It explores three traffic shapes from reset. In the first, the scheduler sends six commands back to back and one error occurs. In the second, it sends five rows, one of which may be idle, and a second error may occur while the sequencer runs, so that retries are covered. In the third, one bank has been open since before the first row, and the scheduler sends four commands with one error. The spans reach back further than the traffic of the first two shapes, so only the third has a bank that is open at s and activated again before the freeze, which the checkpoint must follow. All three have one rank with two banks of two rows each, two reads, one write and a 32-row window.
 
-The model leaves out the second rank, so two activates never share a row and the checkpoint's holding register is not exercised. It also leaves out auto-precharge, PRE all from the scheduler, the idle cycles of TRP, TRFC, ACT_GAP and REOPEN_WAIT, DRAM timing in the replay, read time-outs, credits and SB_DEPTH, per-slot tags, the window wrapping, self-refresh and dfi_rst_n. With one straddling command per run, s never moves back onto a row that itself begins with a second half (design review case 22), and neither model covers the deselected slot 0 of row s.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-The pipeline model still has the discard rule from before design review case 23. It discards every read at or after s whose data has not started to return, and its scheduler keeps a write ``WAR_ROWS`` (SPAN_BACK) rows after a read of its address. It has no write tracker, no parity or write reach and no cap on the span limit, so it checks none of design review cases 23 and 29 to 32. The message model carries the reach rule. The pipeline model was left as it is because it already takes 283 s on 2 threads (59,092,014 states), and the reach rule with the shorter write-after-read distance would add states past the limit of 300 s.
+   * - Setting
+     - Value in the model
+   * - Write latency
+     - 2 cycles
+   * - Read data at R2
+     - 6 cycles after the read leaves
+   * - Parity alert
+     - 1 cycle after the failed command, 2-cycle pulse
+   * - CRC alert
+     - 1 to 4 cycles after the data, 1-cycle pulse
+   * - Parity reach, write reach
+     - from row I - 2, and from row I - 7 or s, whichever is later
+   * - Tracker
+     - the writes of the 8 rows before the read
+   * - SPAN_LIMIT
+     - 10 rows, which is also the cap of the tracker's rows plus 2
+   * - GUARD
+     - 5 cycles
+   * - Write after a read of its address
+     - at least 4 rows (PAR_LAT_MAX + 3)
+
+With these latencies a read outside the parity reach can still be in flight after A+1, so the write reach alone decides for a read 3 rows after a write to its address whose data fails CRC at the longest latency. The read latency is the least that the specification's rule on CRC alerts allows for such a read, and 2 cycles more than its rule on parity errors needs.
+
+The scheduler keeps two activates to a bank at least SPAN_LIMIT rows after the precharge before the first of them, which is what tRP + tRC guarantees, and keeps tWTR before a read. It keeps a write at least 4 rows after a read of its address, and a read more than 8 rows after a write to its bank that came before the bank's last activate, as tWR, tRP and tRCD do for the engine's 52 rows.
+
+The tracker finds each read's latest earlier write when the read is in C2, and forgets a bank's writes at each activate to it, as the engine does. In the cycle after the alert register first shows the alert, the scoreboard discards the reads in flight from the span that lie in the parity reach or whose latest earlier write lies in the write reach, and the others are delivered whole. It does the same at every retry. A read more than 8 rows after the start of the write reach counts as in it. The reaches are counted from the pin index of cycle A, which at the first alert is the index in C2 less 2 rows, and at a retry is the replayed row on the pins in cycle A, or D + 1 while none is. The locator compares L - s with SPAN_LIMIT and with the cap.
+
+The model leaves out the second rank, so two activates never share a row and the checkpoint's holding register is not exercised. It also leaves out auto-precharge, PRE all from the scheduler, the idle cycles of TRP, TRFC, ACT_GAP and REOPEN_WAIT, DRAM timing in the replay, read time-outs, credits and SB_DEPTH, per-slot tags, the window wrapping, self-refresh and dfi_rst_n. With one straddling command per run, s never moves back onto a row that itself begins with a second half (design review case 22), and neither model covers the deselected slot 0 of row s. An alert whose span would start before the first row replays from row 0, where the engine would be fatal with cause 3, as if idle rows had come before the traffic.
+
+Of the reach rule the model leaves out the following.
+
+- The scheduler's distance is kept but not shown to be needed. A read in the first row of the parity reach goes wrong only when a write to its address 3 rows later leaves before the gate, and after a parity alert the DRAM drops that write. A CRC alert from another write needs a second write and eight rows. The model passes with the distance one row shorter, and also with the earlier rule that discards every read in the span. The message model shows both.
+- Design review case 31 (a later write to the address of a read in the write reach) and the limit of the write reach at s also need a second write.
+- No read in a span within the cap lies more than 8 rows after the start of the write reach, so the count of such a read as in the reach (case 30) is never decisive.
+- No alert comes in cycles R to R+2 (case 32), because the guard outlasts every alert of the replay and no error occurs after the resume.
+- With two reads, no read that is delivered whole overtakes one that waits for its reissue. The model checks that each tag is delivered once with the right data, not the order.
+- Parity alerts have one latency, so the parity span is one row, and the rule that read data arrive no earlier than A+2 after a parity error is not at its limit here (see What the models found).
 
 What the models found
 ---------------------
@@ -71,15 +109,34 @@ An engine that does not follow rank 1's power state fails in two ways. With rank
 
 A power state entry in rows s to L must be fatal. A parity error on the SRE itself makes the DRAM drop it, while the engine, which sent it, holds rank 1's chip select low for self-refresh from the gate on, and the precharge all of the recovery reaches the awake rank. Set ``POWER_SPAN_FATAL`` to false to see it. With the rule, the model stops checking rank 1 at the fatal state, because the DRAM must be initialized again.
 
-A read at or after s whose return is discarded is read again in the replay, after a later write to the same address in the span has already reached the DRAM. The reissued read then returns the newer data, or the garbage of that write when its data failed CRC (design review case 23). The message model now discards only the reads in the two reaches. It passes with ``WAR_ROWS`` equal to ``PAR_SPAN`` and fails one row closer, where a read in the first row of the parity reach is discarded while a write to its address one row later still leaves before the gate. Discarding every read in the span, as before, fails at that distance on a read three rows before a write to its address, with a CRC alert on another write. The pipeline model still discards every read in the span that has not started to return, and applies the earlier distance, SPAN_BACK. It was not changed for the reaches.
+A read at or after s whose return is discarded is read again in the replay, after a later write to the same address in the span has already reached the DRAM. The reissued read then returns the newer data, or the garbage of that write when its data failed CRC (design review case 23). The message model now discards only the reads in the two reaches. It passes with ``WAR_ROWS`` equal to ``PAR_SPAN`` and fails one row closer, where a read in the first row of the parity reach is discarded while a write to its address one row later still leaves before the gate. Discarding every read in the span, as before, fails at that distance on a read three rows before a write to its address, with a CRC alert on another write. The pipeline model carries the reaches and the distance too, but its one write cannot show either of these two counterexamples (section Pipeline model).
 
-The live table and the checkpoint must take every accepted row up to L. Holding them from the freeze fails, because rows accepted up to A+2 pass C2 and the update stage after the freeze. An activate still in C2 or in the update stage when the gate closes is then missing from the checkpoint, and the rebuild reopens the bank with an older row. The specification's Sequence section says the table holds the state as of L, but its section Alerts during recovery still says that the table does not change from the freeze to the resume. That sentence should say that no row after L, no reopening activate and no replayed row changes them.
+The live table and the checkpoint must take every accepted row up to L. Holding them from the freeze fails, because rows accepted up to A+2 pass C2 and the update stage after the freeze. An activate still in C2 or in the update stage when the gate closes is then missing from the checkpoint, and the rebuild reopens the bank with an older row. The pipeline model shows this in its third traffic shape, whose bank was opened before the first row. The specification's Sequence section says the table holds the state as of L, but its section Alerts during recovery still says that the table does not change from the freeze to the resume. That sentence should say that no row after L, no reopening activate and no replayed row changes them.
 
 The drain must last until the write data of every accepted write has been recorded, not only until the data of the writes that left has been sent. A write in the last accepted row never leaves, and with no read in flight and a short alert pulse the drain otherwise ends before its data reaches W2. The replay then sends whatever that window row held. The specification's Drain section has the fix.
 
-A read that the DRAM dropped after a parity error must have its data reach the pins no earlier than cycle A+2, because data that arrives by A+1 is delivered whole. With read data one cycle earlier, the pipeline model delivers the PHY's garbage. The specification asks for RDLAT larger than PAR_LAT_MAX, which allows data in cycle A+1. The rule should ask that the first data slot of a read reach dfi_x_rddata at least PAR_LAT_MAX + 2 cycles after the read leaves, and that a read after a write to the same address have its data arrive at least 2 cycles after the write's latest CRC alert.
+A read that the DRAM dropped after a parity error must have its data reach the pins no earlier than cycle A+2, because data that arrives by A+1 is delivered whole. With read data one cycle earlier, the pipeline model delivered the PHY's garbage when its parity alerts came up to 2 cycles after the command. Its read latency is now at the limit of the rule on CRC alerts instead. One cycle shorter, a read 3 rows after a write to its address whose data failed CRC at the longest latency has its data in A+1, and is delivered with the write's garbage. The specification asks for RDLAT larger than PAR_LAT_MAX, which allows data in cycle A+1. The rule should ask that the first data slot of a read reach dfi_x_rddata at least PAR_LAT_MAX + 2 cycles after the read leaves, and that a read after a write to the same address have its data arrive at least 2 cycles after the write's latest CRC alert.
 
 Each part of the discard rule was removed in turn from a copy of the message model, and each removal gave a counterexample: the parity reach (a read dropped after a parity error on itself), the write reach (a read of a write whose data failed CRC at the longest latency, outside the parity reach), the row of margin on the parity reach (a read from the last slot whose second half failed parity), the row of margin on the write reach (a write from the last slot whose data failed CRC at the longest latency), the limit of the write reach at s (a write just before s, a read of its address in the span, and a later write to the address whose data failed CRC), and the discard at a retry (a parity error on a reissued read). Discarding by the parity reach alone passes with the earlier latencies and fails with the present ones.
+
+The same was done in copies of the pipeline model, with these results. Each counterexample fails with a read delivered with wrong data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Removed
+     - Counterexample
+   * - The parity reach
+     - A read has a parity error, and the PHY's data for the dropped read is delivered.
+   * - The write reach (``WRITE_REACH`` false)
+     - A write fails CRC 4 cycles after its data reaches the DRAM, and a read of its address 3 rows after it, in row I - 3, is delivered whole with the write's garbage.
+   * - The row of margin on the parity reach (``PARITY_REACH_EARLY`` false)
+     - A read from slot 3 of row I - 2 has its second half fail parity, and the PHY's data for the dropped read is delivered.
+   * - The row of margin on the write reach
+     - A write from slot 3 of row I - 7, which moves s back onto it, fails CRC at the longest latency, and a read of its address in row I - 3 is delivered with the garbage.
+   * - The discard at a retry
+     - A parity error on a reissued read in the replay, and the PHY's data for it is delivered.
 
 Each of the following rules of the specification was also removed in turn from a copy of a model, and each removal gave a counterexample: the older of the two span starts, moving s back over a straddle, discarding the returns of reads in flight, discarding a read whose second half leaves under the gate, waiting for ALERT_n high before the precharge all, and running the drain and the precharge all again on a retry. In an earlier version of the pipeline model, whose replay ended at L plus the write latency, the guard failed when GUARD equalled the longest CRC latency, because the alert reaches the alert register one cycle after the latency has run out. Since the replay runs to D, the model passes with that GUARD.
 
@@ -89,6 +146,7 @@ Decisions
 Where the rules leave a choice, the models take these readings.
 
 - The locator computes s from the index in C2 in cycle A+1, the first cycle in which the alert register shows ALERT_n low, less the larger span and 2 rows (one for C2 to the pins and one for the register). This equals the specification's pin index I less the larger span.
+- The pipeline model's locator compares L - s with the span limit for L the row accepted in A+1 (or A+2), also when the scheduler has no command to offer in that cycle.
 - Every cycle that advances the index writes a command row, an idle one when no row was accepted, so a span never replays a stale row.
 - The open-row table and the checkpoint take every row through L, one cycle after C2, and nothing else writes them until the resume. The reopening activates and the replay never do.
 - A retry runs the drain again, waiting for ALERT_n high and for the reads and writes of the interrupted replay, and then the whole sequence from the precharge all. The write-data window keeps feeding the data of replayed writes that left before the retry gate.

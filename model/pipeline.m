@@ -8,14 +8,17 @@ const
   DRAM_ROWS: 2;
   WINDOW: 32;
 
-  -- latencies in cycles at the DFI pins, except RL, which runs to R2
+  -- Latencies in cycles at the DFI pins, except RL, which runs to R2. RL
+  -- is two cycles above the least that PAR_MAX allows, so that a read
+  -- outside the parity reach can still be in flight, and is the least that
+  -- CRC_MAX allows for a read that follows its write at tWTR.
   WL: 2;
-  RL: 5;
+  RL: 6;
   PAR_MIN: 1;
-  PAR_MAX: 2;
+  PAR_MAX: 1;
   PAR_WIDTH: 2;
   CRC_MIN: 1;
-  CRC_MAX: 1;
+  CRC_MAX: 4;
   CRC_WIDTH: 1;
 
   -- rows from the pins back to the index in C2 when the gate closes:
@@ -25,23 +28,31 @@ const
   -- programmed bounds
   PAR_SPAN: PAR_MAX;
   CRC_SPAN: WL + CRC_MAX;
-  SPAN_LIMIT: 8;
+  SPAN_LIMIT: 10;
   GUARD: CRC_MAX + 1;
   RETRY_LIMIT: 1;
 
-  -- model bounds: six rows and one error, or five rows, one idle
-  -- row and a second error during the recovery from the first
+  -- The write tracker forgets a write after TRACK_ROWS rows, and the span
+  -- limit is capped two rows above that, as 52 and 54 in the engine.
+  TRACK_ROWS: 8;
+
+  -- Model bounds: six rows and one error, five rows, one idle row and a
+  -- second error during the recovery from the first, or four rows and one
+  -- error after a bank that was opened before the first row.
   ERRORS: 2;
   STRADDLES: 1;
   IDLES: 1;
+  OPEN_ROWS: 4;
   RECOVERY_CYCLES: 48;
 
   -- set false to see the counterexamples
   TABLE_UPDATED_TO_L: true;
   DRAIN_WAITS_FOR_DATA: true;
+  WRITE_REACH: true;
+  PARITY_REACH_EARLY: true;
 
   -- a write must trail a read of its address by more than this
-  WAR_ROWS: CRC_SPAN + 4;
+  WAR_ROWS: PAR_SPAN + 2;
 
   GARBAGE: WRITES + 1;
 
@@ -51,12 +62,12 @@ type
   Tag: 0..TAGS-1;
   Data: 0..GARBAGE;
   Index: 0..WINDOW-1;
-  Latency: 0..2;
+  Latency: 0..CRC_MAX;
 
   Op: enum { IDLE, ACT, RD, WR, PRE, PREA, REF };
   Fault: enum { NONE, PAR_SLOT0, PAR_COMMAND, CRC };
   Phase: enum { RUN, DRAIN, REFRESH, REOPEN, REPLAY, GUARD_TIME, FATAL };
-  Scenario: enum { LONG_TRAFFIC, SECOND_ERROR };
+  Scenario: enum { LONG_TRAFFIC, SECOND_ERROR, OPEN_BANK };
 
   BankState: record
     open: boolean;
@@ -131,6 +142,8 @@ var
   write_data: array [1..WL] of Data;
   write_recovery: 0..WL;
   last_precharge: array [Bank] of Index;
+  last_write: array [Bank] of Index;
+  write_before_act: array [Bank] of Index;
   precharge_before_activate: array [Bank] of Index;
   last_read: array [Bank] of array [RowId] of Index;
 
@@ -165,8 +178,13 @@ var
   checkpoint: array [Bank] of RowId;
   rebuilt: array [Bank] of BankState;
 
+  -- write tracker: the row of each bank's latest write since its ACT
+  tracker: array [Bank] of Index;
+
   -- scoreboard
   tag_row: array [Tag] of Index;
+  write_row: array [Tag] of Index;
+  alert_pin: Index;
   delivered: array [Tag] of boolean;
   flights: array [0..RL-1] of Flight;
   flight_count: 0..RL;
@@ -175,6 +193,7 @@ var
   phase: Phase;
   retry_limit: 0..RETRY_LIMIT;
   span_start: Index;
+  span_too_long: boolean;
   replay_at: Index;
   reopened: array [Bank] of boolean;
   guard_left: 0..GUARD;
@@ -267,6 +286,14 @@ begin
     end;
     return !view[b].open;
   case RD:
+    -- The tracker forgets a bank's writes at its ACT, and tWR, tRP and
+    -- tRCD keep a read after that ACT beyond the tracker's rows.
+    if !isundefined(write_before_act[b]) then
+      if index <= write_before_act[b] + TRACK_ROWS then
+        return false;
+      end;
+    end;
+
     -- tWTR: write data lands before a read
     return view[b].open & next_tag < TAGS & write_recovery = 0;
   case WR:
@@ -323,6 +350,15 @@ begin
 end;
 
 procedure CopyRow(var target: RowId; var source: RowId);
+begin
+  if isundefined(source) then
+    undefine target;
+  else
+    target := source;
+  end;
+end;
+
+procedure CopyIndex(var target: Index; var source: Index);
 begin
   if isundefined(source) then
     undefine target;
@@ -525,6 +561,8 @@ begin
     command.row := choice.row;
     view[b].open := true;
     view[b].row := choice.row;
+    CopyIndex(write_before_act[b], last_write[b]);
+    undefine last_write[b];
     if isundefined(last_precharge[b]) then
       undefine precharge_before_activate[b];
     else
@@ -540,7 +578,9 @@ begin
     last_read[b][view[b].row] := index;
     next_tag := next_tag + 1;
   case WR:
+    cover !isundefined(last_read[b][view[b].row]) "a write follows a read of its address";
     command.row := view[b].row;
+    last_write[b] := index;
     next_write := next_write + 1;
     command.data := next_write;
     golden[b][view[b].row] := next_write;
@@ -561,9 +601,11 @@ end;
 
 -- engine
 
+-- A read delivered whole can overtake an earlier one that waits for its
+-- reissue, so tags are checked once each, not in order.
 procedure Deliver(tag: Tag; data: Data);
 begin
-  assert tag = next_delivery "read tag delivered twice or out of order";
+  assert !delivered[tag] "read tag delivered twice";
   assert data = expected[tag] "read delivered with wrong data";
   delivered[tag] := true;
   next_delivery := next_delivery + 1;
@@ -627,6 +669,16 @@ procedure RecordRow();
 begin
   if recording then
     assert index < WINDOW "window overflow";
+
+    -- age out the tracker
+    for b: Bank do
+      if !isundefined(tracker[b]) then
+        if index > tracker[b] + TRACK_ROWS then
+          undefine tracker[b];
+        end;
+      end;
+    end;
+
     window[index].before := recorded_view;
     if c2.valid then
       window[index].command := c2.command;
@@ -638,10 +690,14 @@ begin
       case ACT:
         recorded_view[command.bank].open := true;
         recorded_view[command.bank].row := command.row;
+        undefine tracker[command.bank];
       case PRE:
         recorded_view[command.bank].open := false;
       case RD:
         tag_row[command.tag] := index;
+        CopyIndex(write_row[command.tag], tracker[command.bank]);
+      case WR:
+        tracker[command.bank] := index;
       else
       endswitch;
       end;
@@ -675,16 +731,61 @@ begin
   end;
 end;
 
--- mark reads in flight from the span as discarded
-procedure Discard();
+-- A read beyond the tracker may have its write unseen, so it counts as in
+-- the write reach.
+function InWriteReach(tag: Tag; row: Index; write_from: Index): boolean;
 begin
+  if !WRITE_REACH then
+    return false;
+  end;
+  if row > write_from + TRACK_ROWS then
+    return true;
+  end;
+  if isundefined(write_row[tag]) then
+    return false;
+  end;
+  return write_row[tag] >= write_from;
+end;
+
+-- Discard the reads in flight from the span that lie in the parity reach
+-- or whose latest earlier write lies in the write reach. Both reaches start
+-- one row early for a command that straddles into the next row.
+procedure Discard();
+var
+  parity_from: -PAR_SPAN-1..WINDOW;
+  write_from: -CRC_SPAN-1..WINDOW;
+  row: Index;
+begin
+  if PARITY_REACH_EARLY then
+    parity_from := alert_pin - PAR_SPAN - 1;
+  else
+    parity_from := alert_pin - PAR_SPAN;
+  end;
+  write_from := alert_pin - CRC_SPAN - 1;
+  if write_from < span_start then
+    write_from := span_start;
+  end;
+
   for i := 0 to RL-1 do
     if i < flight_count then
-      if tag_row[flights[i].tag] >= span_start then
-        flights[i].deliver := false;
+      alias flight: flights[i] do
+      row := tag_row[flight.tag];
+      if flight.deliver & row >= span_start then
+        if row >= parity_from then
+          cover true "a read is discarded by the parity reach";
+          flight.deliver := false;
+        elsif InWriteReach(flight.tag, row, write_from) then
+          cover true "a read outside the parity reach is discarded by the write reach";
+          flight.deliver := false;
+        else
+          cover true "a read in the span is delivered whole";
+          cover retries > 0 "a read is delivered whole at a retry";
+        end;
+      end;
       end;
     end;
   end;
+  undefine alert_pin;
 end;
 
 procedure Freeze();
@@ -700,6 +801,7 @@ begin
   else
     span_start := 0;
   end;
+  alert_pin := index - PIPE;
 
   -- keep a straddling command whole
   if span_start > 0 then
@@ -714,7 +816,7 @@ begin
   discard_pending := true;
 end;
 
-procedure Retry();
+procedure Retry(pin: Index);
 begin
   retries := retries + 1;
   if retries > retry_limit then
@@ -726,6 +828,7 @@ begin
     recording := false;
     phase := DRAIN;
     discard_pending := true;
+    alert_pin := pin;
   end;
 end;
 
@@ -841,8 +944,26 @@ var
   has_return: boolean;
   activated: boolean;
   start_phase: Phase;
+  prior_pin: Index;
+  last: 0..WINDOW+3;
 begin
   start_phase := phase;
+
+  -- Take the pin index of the cycle before for a retry: the replayed row,
+  -- or D + 1 while no recorded row is on the pins.
+  switch phase
+  case REPLAY:
+    prior_pin := replay_at - 1;
+  case GUARD_TIME:
+    if guard_left = GUARD then
+      prior_pin := last_data;
+    else
+      prior_pin := index;
+    end;
+  case REFRESH, REOPEN:
+    prior_pin := index;
+  else
+  endswitch;
 
   -- ALERT_n at the pins, and the alert register's first low cycle
   low := AlertLow();
@@ -926,7 +1047,7 @@ begin
     if Drained(low) then
       recording := false;
       last_data := index - 1;
-      if last_row >= span_start + SPAN_LIMIT then
+      if span_too_long then
         cover true "a span longer than the limit ends in the fatal error";
         phase := FATAL;
       else
@@ -993,6 +1114,7 @@ begin
       ready := true;
       recording := true;
       undefine span_start;
+      span_too_long := false;
       undefine last_data;
     end;
   end;
@@ -1010,7 +1132,7 @@ begin
     case RUN:
       Freeze();
     case REFRESH, REOPEN, REPLAY, GUARD_TIME:
-      Retry();
+      Retry(prior_pin);
     else
     endswitch;
   end;
@@ -1051,6 +1173,13 @@ begin
     else
       ready := false;
     end;
+
+    -- take L as the row accepted now, two indexes on, or the extra row after it
+    last := index + 2;
+    if one_more then
+      last := last + 1;
+    end;
+    span_too_long := last > span_start + SPAN_LIMIT | last > span_start + TRACK_ROWS + 2;
   end;
 
   if recording then
@@ -1062,11 +1191,13 @@ begin
     recovery_cycles := 0;
   elsif phase = FATAL then
     undefine span_start;
+    span_too_long := false;
     undefine replay_at;
     undefine reopened;
     undefine guard_left;
     undefine rebuilt;
     undefine last_data;
+    undefine alert_pin;
     discard_pending := false;
     recovery_cycles := 0;
   else
@@ -1076,20 +1207,26 @@ begin
 end;
 
 
-ruleset scenario: Scenario; limit: 0..RETRY_LIMIT do
+ruleset scenario: Scenario; limit: 0..RETRY_LIMIT; opened: Bank; opened_row: RowId do
 startstate "reset"
 begin
-  if scenario = LONG_TRAFFIC then
+  switch scenario
+  case LONG_TRAFFIC:
     rows := ROWS;
     error_limit := 1;
     idle_limit := 0;
     retry_limit := RETRY_LIMIT;
-  else
+  case SECOND_ERROR:
     rows := ROWS - 1;
     error_limit := ERRORS;
     idle_limit := IDLES;
     retry_limit := limit;
-  end;
+  case OPEN_BANK:
+    rows := OPEN_ROWS;
+    error_limit := 1;
+    idle_limit := 0;
+    retry_limit := RETRY_LIMIT;
+  endswitch;
 
   offered := 0;
   straddles := 0;
@@ -1109,6 +1246,17 @@ begin
       memory[b][r] := 0;
     end;
   end;
+
+  -- Open one bank as if activated before the first row. Spans reach back
+  -- further than the other scenarios' traffic, so only here is a bank open
+  -- at s with a row that the checkpoint must keep.
+  if scenario = OPEN_BANK then
+    view[opened].open := true;
+    view[opened].row := opened_row;
+    recorded_view[opened] := view[opened];
+    live[opened] := view[opened];
+    dram[opened] := view[opened];
+  end;
   next_tag := 0;
   next_write := 0;
   undefine expected;
@@ -1118,6 +1266,8 @@ begin
   undefine write_data;
   write_recovery := 0;
   undefine last_precharge;
+  undefine last_write;
+  undefine write_before_act;
   undefine precharge_before_activate;
   undefine last_read;
 
@@ -1148,7 +1298,10 @@ begin
   undefine last_data;
   undefine rebuilt;
 
+  undefine tracker;
   undefine tag_row;
+  undefine write_row;
+  undefine alert_pin;
   for t: Tag do
     delivered[t] := false;
   end;
@@ -1157,6 +1310,7 @@ begin
 
   phase := RUN;
   undefine span_start;
+  span_too_long := false;
   undefine replay_at;
   undefine reopened;
   undefine guard_left;
