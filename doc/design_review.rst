@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Release 2.0, the DDR5-8000 speed grade, added cases 43 to 47 from the review of the plan for that grade, and cases 48 to 50, which were found when every rule of the specification that counts cycles against a DRAM time was checked at 1.000 ns. Release 2.1, which adds spare cells and a revision byte that a metal-only change can alter, added cases 51 to 53 from the review of the plan for it, and case 54 from a review of the revision change by a reviewer who had no part in it. Release 2.2, the first metal-only change on release 2.1, added cases 55 to 59 from the review of the plan for it, and case 60, the reason for the change: case 50's finding and the bench run that shows it. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
+The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Release 2.0, the DDR5-8000 speed grade, added cases 43 to 47 from the review of the plan for that grade, and cases 48 to 50, which were found when every rule of the specification that counts cycles against a DRAM time was checked at 1.000 ns. Release 2.1, which adds spare cells and a revision byte that a metal-only change can alter, added cases 51 to 53 from the review of the plan for it, and case 54 from a review of the revision change by a reviewer who had no part in it. Release 2.2, the first metal-only change on release 2.1, added cases 55 to 59 from the review of the plan for it, and case 60, the reason for the change: case 50's finding and the bench run that shows it. Release 3.0, the second base, added cases 61 to 65 from the review of its plan. Its first part (the folded sources, the bench that the second part is held to, and a baseline layout) covers cases 61 and 65 and gives the baseline that cases 62 to 64 are judged against; the second part, the clock gates and the drop fixes, covers those three. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +126,7 @@ The plan was reviewed before any design work by reading concrete cases through i
      - A read at or after s that is discarded and replayed returns newer data when a later write to the same address in the span had already reached the DRAM.
      - serious
      - Only reads that the alert can have corrupted are discarded, at the first alert and at every retry. These are the reads in the parity reach (row I - PAR_LAT_MAX - 1 or later) and the reads whose latest earlier write to their address lies in the write reach (row s or later and I - CRC_LAT_MAX - 1 or later). Every other read is delivered whole, which can put it ahead of an earlier read that waits for its reissue, so the scheduler takes read data by tag. A write tracker per subchannel finds each read's latest earlier write when the read is accepted. A read in the write reach is reissued after its own write, so it is always right. For the parity reach the scheduler keeps a write at least PAR_LAT_MAX + 3 rows after a read of its address, in place of SPAN_BACK. The message model fails one row closer and passes at that distance, with retries.
-     - Bench runs crc (a write, a read of its address and a CRC failure on the write, and a read with a later write to its address outside the parity reach), parity (reads at the edge of the parity reach, and a write exactly PAR_LAT_MAX + 3 rows after a read) and retry (an alert during the replay with reissued reads in flight, one of them with a later write in the span). Message model.
+     - Bench runs crc (a write, a read of its address and a CRC failure on the write, and a read with a later write to its address outside the parity reach), parity (reads at the edge of the parity reach, and a write exactly PAR_LAT_MAX + 3 rows after a read) and retry (an alert during the replay with reissued reads in flight, one of them with a later write in the span). Message model, and the pipeline model, which fails with either reach left out (*Protocol models*).
    * - 24
      - Rank 1 leaves self-refresh (chip select high from slot 0 of row I-31) and gets only NOPs and deselects while tXS runs. A CRC error on a rank 0 write at row I-25 starts a recovery whose precharge all, refresh and activates reach rank 1 well inside tXS (about 260 cycles).
      - serious
@@ -296,7 +296,7 @@ The plan was reviewed before any design work by reading concrete cases through i
      - The DRAM model had no tRFC1, tRRD_L or tFAW, and its tXS check followed the programmed TRFC + 9, so the TRFC and ACT_GAP changes went untested. The planned TRFC of 295 also failed the plan's own rule: 250 + 9 cycles cover 304.6 ns at DDR5-6800, and 295 cycles + 9.25 ns are 304.25 ns.
      - serious
      - TRFC becomes 296 (5 flipped bits in place of 7). The run checks tRFC1 after each refresh, tXS after a self-refresh exit, and tRRD_L and tFAW between activates against figures typed into the bench (294, 304.6, 5.88 and 23.52 ns).
-     - The test grade_8000, with a case for each time: on release 2.1's RTL it reports tRP, tRRD_L, tFAW, tRAS, tRFC1, tWR + tRP and tXS (run r33). ``make eco-bench-selftest`` sets TRFC 295 in the patched copy, and the test fails on tXS by one DRAM clock (1,218 against 1,219).
+     - The test grade_8000, with a case for each time: on release 2.1's RTL it reports tRP, tRRD_L, tFAW, tRAS, tRFC1, tWR + tRP and tXS (run r33). ``make eco-bench-selftest`` at commit 745f39c set TRFC 295 in the patched copy, and the test fails on tXS by one DRAM clock (1,218 against 1,219).
    * - 58
      - Every spare, the islands' tie nets, the revision ties and the bit nets are dont_touch in release 2.1, and the database refuses to connect or disconnect their pins, so the script would stop at its first reconnect. Holding the other nets as special wiring crashes when done from the database rather than from the DEF.
      - serious
@@ -306,9 +306,34 @@ The plan was reviewed before any design work by reading concrete cases through i
      - The plan said the old values break tRCD, which REOPEN_WAIT 28 covers at DDR5-8000 against the bench's 15.3 ns, and left out tRRD_L, tFAW and tWR + tRP, which ACT_GAP 5 and GUARD 40 do break.
      - minor
      - The list reads tRP, tRAS, tRRD_L, tFAW, tWR + tRP and tRFC.
-     - The specification (section Reset values of release 2.2) and this table. Run r33 reports each of them on release 2.1's RTL and none for tRCD.
+     - The specification (section History of the reset values) and this table. Run r33 reports each of them on release 2.1's RTL and none for tRCD.
    * - 60
      - Case 50 left the reset values of the sequence as chosen at DDR5-6800 and fixed the finding in the specification alone. A system at DDR5-8000 that programs only the latencies then gets a recovery that breaks tRP, tRAS, tRRD_L, tFAW, tWR + tRP, tRFC1 and tXS.
      - serious
      - Release 2.2 gives TRP, TRFC, ACT_GAP, REOPEN_WAIT and GUARD reset values that cover at DDR5-8000 what the old ones cover at DDR5-6800, and the revision 0x02, by a metal-only change of release 2.1. The dfi_clk side's copy of the configuration keeps its reset constant, because it is loaded only with cfg_valid by a complete transfer.
      - Run r33: the test grade_8000 fails on release 2.1's RTL with 56 mismatches, and passes on the patched copy. Sign-off of ``rre_metal`` and ``rre_metal_8000`` (run r35), whose bench, gate-level, equivalence and RTL checks run the patched copy.
+   * - 61
+     - The status copy is cleared on an hclk reset and while its subchannel is not running, and the configuration copy loads its reset constant in reset. A clock gate opened by the load alone stays closed through both, so after dfi_rst_n alone the recovery count still reads its old value for at least 16 dfi_clk cycles plus a handshake, and after hresetn alone an access on hclk edge 6 returns the old count against the specification's cleared copy. The status words are refreshed in about half the cycles by design, not once per transfer.
+     - serious
+     - Each register gate's enable is the OR of every condition that changes the register: its load, its clears and its resets. The saving is about 0.5 mW at DDR5-8000.
+     - Bench runs dfi_reset_reads and hreset_reads (each reset alone in mid-traffic after counted recoveries, every status word read from the first hclk edge that the specification serves, cleared values checked), reset_config (a configuration written while dfi_rst_n holds the dfi_clk domain and one applied after it, each used by a recovery) and long_idle (recoveries that reopen banks from the checkpoint after 3,000 rows without an activate). Each fails on its bad input in ``make bench-selftest``: a status copy kept over a dfi_clk reset, one that ignores its hclk clear, a configuration copy that keeps a stale word, and a checkpoint macro woken a cycle late. They run on the RTL in both simulators and on the final netlist in sign-off's gate-level check (run r37).
+   * - 62
+     - A clock gate in series in the macro wrapper leaves the clock tree stage with no sink under the macro's clock net, and if kept in series adds about 35 ps at SS to the latest sink: insertion about 327 ps against the 330 ps ceiling, skew about 73 ps against 80 ps. 122 of 946 macro input pins have less than 25 ps of hold at FF.
+     - serious
+     - The gate takes the place of the leaf buffer in front of the macro, so the macro's arrival, insertion and skew stay as in release 2.1, and the tree stage finds the gate's output as the macro's net.
+     - Second part of release 3.0: the clock tree check (insertion, skew, macro clock arrival against the baseline's) and hold at FF on the macro pins. The baseline run r37 gives the figures to compare with.
+   * - 63
+     - The drop peaks are single rows at large clock buffers on row ends beside halos, not whole channels: 10.5 mV on one row with about 5 mV 0.54 um above and below, and a BUFx24 at (75.5, 68.6) um reading 7.8 mV on both rails outside any channel. Channel straps and the checkpoint gate do not reach them.
+     - serious
+     - Every large clock buffer and leaf-driving gate stands within a few um of a via stack to M5 and up, or off row ends beside halos. The whole map is judged, with channel straps only if still needed.
+     - Second part of release 3.0: static drop at both grades in sign-off, with the peak list and tile map of ``scripts/drop_peaks.py``, whose output for release 2.1 and for the baseline run r37 is in ``runs/``.
+   * - 64
+     - The savings were overstated. The configuration and status flops save about 0.5 mW at DDR5-8000, smaller tree drivers at most about 0.65 mW because most of the tree's power switches its loads, and BUFx8f is not a kit cell. The sum is at most about 5.1 mW, and the 90.39 mW of release 2.1 moves when the bench's traffic changes.
+     - serious
+     - The power goal is at least 4.0 mW below the baseline of the folded sources at DDR5-8000, set from that baseline's breakdown.
+     - The baseline sign-off r37 with the power breakdown by class and unit at both grades (``scripts/power_breakdown.py``); the goal in sign-off in the second part.
+   * - 65
+     - ``make signoff`` still ended with release 2.2's change: its patch no longer applies to the folded sources, its table check rebuilds a different table, and its configurations freeze against release 2.1's layout, so release 3.0 could never pass.
+     - serious
+     - Release 2.2's patch, table and configurations leave the main line and stay at its commit. The change's steps stay, driven by a base, a patch and a table, and the strap check reads 0x10.
+     - ``make signoff`` from a clean clone (run r37). ``make eco`` with release 2.1's layout, release 2.2's patch and table from commit 745f39c rebuilt release 2.2's table and its 26 rewired nets with hold +27.0 ps on the rewired pins. The mask comparison and the spare check with a table keep their bad inputs in ``make signoff`` on the new layout.

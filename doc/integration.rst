@@ -9,6 +9,8 @@ Release 2.2 is release 2.1 changed in its metal layers alone (runs r34 to r36, r
 
 Release 2.0 added the DDR5-8000 grade in a new layout with release 1.1's function, outline, pins and macros (runs r26 and r28), and release 1.1 was release 1.0 with an ECO of eight cells in the place of fillers (run r24).
 
+This page describes release 2.2 and its base, release 2.1, which you rebuild from their commits (*Releases*). The head of the main line holds the sources of release 3.0 with a signed-off baseline layout (run r37) that is not a release, and its figures are not those of this page.
+
 Hand-off folder
 ---------------
 
@@ -51,7 +53,7 @@ Hand-off folder
 
 The build fails, and writes no manifest, when the hold share, the TT hold, the clock tree or the Liberty read-back fails, or when the spare report finds no spare cell or a revision bit that is not strapped to exactly one of its ties.
 
-Release 2.2's folder (``make eco-handoff RUN=NAME``, in ``build/rre_metal/handoff``) holds the same files from the changed layout and three more: ``eco.rpt``, the report of the change for the mask shop and for the next change (each changed bit with the net it left and the net it took, the 26 nets rerouted with their layers, the two spares used with their island and place, the masks that changed, the spares left by master, and whether the abstract equals release 2.1's), ``masks.rpt``, the per-layer comparison of the GDS with release 2.1's, and ``eco_hold.rpt``, the hold at FF on every pin that the change rewired.
+Release 2.2's folder (``make eco-handoff RUN=NAME`` at its commit, in ``build/rre_metal/handoff``) holds the same files from the changed layout and three more: ``eco.rpt``, the report of the change for the mask shop and for the next change (each changed bit with the net it left and the net it took, the 26 nets rerouted with their layers, the two spares used with their island and place, the masks that changed, the spares left by master, and whether the abstract equals release 2.1's), ``masks.rpt``, the per-layer comparison of the GDS with release 2.1's, and ``eco_hold.rpt``, the hold at FF on every pin that the change rewired.
 
 Outline and pins
 ----------------

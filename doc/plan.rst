@@ -506,7 +506,7 @@ The first look at placement with the spares (run r29) gave the figures below. Th
 Revision ties
 ~~~~~~~~~~~~~
 
-Each of the eight bits of the revision byte comes from its own pair of tie cells in the register block (``u_csr/u_revision_<b>/u_tie_high`` and ``u_tie_low``), of which the bit's strap selects one. Synthesis keeps both ties of every pair and keeps their wrapper, ``rre_metal_const``, as a module of its own, so that no constant passes its ports (design review 51). The flow places the 16 ties FIXED, each pair abutting in one row at the centre of the read logic that its bit reaches, and sets the ties and the bit nets dont_touch. To change a bit after masks, you move its strap in metal to the other tie of the pair. The *Interface* specification, section Registers, gives the byte of each release.
+Each of the eight bits of the revision byte comes from its own pair of tie cells in the register block (``u_csr/u_revision_<b>/u_tie_high`` and ``u_tie_low``), of which the bit's strap selects one. Synthesis keeps both ties of every pair and keeps their wrapper, ``rre_metal_const``, as a module of its own, so that no constant passes its ports (design review 51). The flow places the 16 ties FIXED, each pair abutting in one row at the centre of the read logic that its bit reaches, and sets the ties and the bit nets dont_touch. To change a bit after masks, you move its strap in metal to the other tie of the pair. The *Interface* specification, section Revision, gives the byte of each release.
 
 Metal-only change of release 2.2
 --------------------------------
@@ -633,6 +633,55 @@ You make a change in this order:
 The ID of the change is the block identifier with the new revision byte. A run of the new test on the base's RTL must fail, and it joins the bench's bad inputs as a case that puts the base's values back (*Verification*, section Bad inputs).
 
 Write the change's sign-off configuration when you make the change. Copy ``signoff/rre.toml``, and ``signoff/rre_8000.toml`` for DDR5-8000, and point ``design`` at the patched copy's description, ``$build/design.json``. Declare ``build`` and ``base`` under ``[vars]``, which ``make eco-signoff`` sets to ``ECO_BUILD`` and ``ECO_BASE``. The ``[frozen]`` table holds the layout to the base. It starts from ``$base/final/rre.def``, keeps ``ports``, ``placement``, ``base_layers``, ``clock_tree``, ``pins``, ``pin_order`` and ``outline``, and keeps the layers V7, M8, V8 and M9, with the reason. Release 2.2's configurations also set goals of no cell added, removed, moved or resized and no more nets rerouted than its table touched.
+
+Release 3.0, the second base
+----------------------------
+
+Release 3.0 is the next full mask set. It keeps the function, outline, pins, macros, modes, grades and limits of release 2.2, takes release 2.2's change into its sources, and gives the chip back static drop and workload power at DDR5-8000. It is made in two parts. The first holds the sources, the testbench that the second part is held to, and a baseline layout of those sources. The second adds clock gates to the macros and the configuration and status registers, moves the large clock buffers off the drop peaks, and closes and releases the block.
+
+Sources
+~~~~~~~
+
+The reset values of release 2.2 (TRP 16, TRFC 296, ACT_GAP 6, REOPEN_WAIT 33, GUARD 49, with TREFI 3316) stand in one header, ``rtl/rre_config_reset.vh``. The register block takes each field's reset value from it, and each subchannel's dfi_clk side takes its configuration constant from the same header, so the RTL holds one set of values. The revision byte is 0x10 (ID 0x52524510), from the same strap ties as in release 2.1 (*Interface*, section Revision). The testbench and the reference model expect these values and this ID.
+
+The testbench runs every run at 1.000 ns at DDR5-8000 counts: the traffic generator, the responder, the directed rows and the rules take every DDR5-6800 count times 1.176, rounded up, and the DRAM model checks tRFC1, tXS, tRRD_L and tFAW there (*Verification*, section Runs at DDR5-8000). Four new runs hold what the second part's clock gates must not break: each reset alone in mid-traffic with the status words read from the first cycle that the specification serves them, a configuration written across a dfi_clk reset and used by a recovery, and recoveries that reopen banks from the checkpoint after long stretches without a write (*Verification*, section Resets alone and long idles, and design review 61). The pipeline model carries the read reaches of the discard rule (*Protocol models*).
+
+Release 2.2's patch, bit table and sign-off configurations stay at its commit, because the patch no longer applies to these sources and their frozen check names release 2.1's layout (design review 65). The steps of a metal-only change stay for the next change on this base (section Making a metal-only change).
+
+Baseline
+~~~~~~~~
+
+The baseline layout of the folded sources is built with release 2.1's flow, floorplan and clock tree settings unchanged: release 1.0's outline and pins, the spare islands placed again for the new placement, and the tree built by the same stage. It is signed off at both grades with every own check (run r37). The change of the reset values changes the register block's netlist, so placement, islands and trees differ from release 2.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1 (r30)
+     - Baseline (r37)
+   * - Setup, func, SS, DDR5-6800 / DDR5-8000
+     - +142.3 / +47.5 ps
+     - +130.2 / +52.7 ps
+   * - Hold, func, FF
+     - +11.7 ps
+     - +12.7 ps
+   * - dfi_clk insertion and skew, SS
+     - 292.6 and 39.2 ps
+     - 286.5 and 31.8 ps
+   * - Clock tree buffers
+     - 463
+     - 359
+   * - Static drop, DDR5-8000, VDD / VSS
+     - 1.64 / 1.76%
+     - 1.19 / 1.05%
+   * - Workload power, DDR5-6800 / DDR5-8000
+     - 77.07 / 90.39 mW (older workload)
+     - 76.72 / 90.25 mW
+
+At DDR5-8000 the workload's 90.25 mW splits into the macros' Liberty power (39.49 mW) and the sign-off's power per macro (18.0 mW), flip-flops 15.87 mW, clock tree buffers 7.30 mW, other logic 7.52 mW, hold buffers 1.14 mW, clock gates 0.61 mW and spares 0.33 mW (``scripts/power_breakdown.py``, run r37). The two subchannels take 43% each and the top level, mostly the clock tree, 13%. The second part's goal of at least 4.0 mW less at DDR5-8000 counts from 90.25 mW.
+
+The baseline's drop at DDR5-8000 already lies within the second part's 1.2% per rail, on VDD by 0.06 mV, because the new placement left no large clock buffer at the south end of a channel beside a halo. The cause of release 2.1's peak remains: a BUFx16f of the tree stands at the west end of a row beside a macro's halo in subchannel B's channel with 1.10%, and the channels between the macro columns carry the highest tiles of the map, 6 to 8.3 mV, with the pins of the checkpoint macros at 8.3 mV (``scripts/drop_peaks.py``, run r37). The second part must therefore still place the large clock buffers and any leaf-driving gate near via stacks and off the row ends beside halos, and judge the whole map, since a clock gate in front of a macro moves current onto the rows beside it.
 
 Targets
 -------

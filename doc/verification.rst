@@ -30,9 +30,9 @@ The scheduler, the PHY, both models and the dfi_clk pin checks run on the clock 
 Running
 -------
 
-You run the bench with the targets in ``tools/sim.mk``. ``make bench`` compiles and runs every plusargs entry of ``design.json`` in the four-state simulator, and ``make bench-verilator`` does the same in the two-state simulator that sign-off uses. Both print ``N passed, N failed`` and fail when any run fails. Build products and one log per run go to ``build/tb``. To look at a failure, rerun that entry with ``+trace_from`` and ``+trace_to`` around the cycle of the first ``MISMATCH`` line. The twelve runs take about 22 s together in the two-state simulator and 9 s in the four-state one, a quarter of it in the limits run.
+You run the bench with the targets in ``tools/sim.mk``. ``make bench`` compiles and runs every plusargs entry of ``design.json`` in the four-state simulator, and ``make bench-verilator`` does the same in the two-state simulator that sign-off uses. Both print ``N passed, N failed`` and fail when any run fails. Build products and one log per run go to ``build/tb``. To look at a failure, rerun that entry with ``+trace_from`` and ``+trace_to`` around the cycle of the first ``MISMATCH`` line. The twelve runs took 31.6 s together in sign-off's two-state simulator in run r37, against its limit of 40 s, and about 16 s in the four-state one. The time in the two-state simulator grows with the machine's load, and the limits run takes the largest share.
 
-Other DDR5 speed grades run dfi_clk at another period against the same 400 MHz hclk, so the status copies and the reset synchronizers must hold at every clock ratio. The runner appends the period of ``design.json`` (1.176 ns, DDR5-6800) to every entry, and the first ``+period_ns`` on the command line counts. Three entries therefore set their own: the latencies and registers entry runs at 1.000 ns, the period of DDR5-8000, the resets run runs a second time at 2.6 ns, slower than hclk, and the drain run runs at 2.0 ns. The sign-off configuration of DDR5-8000 takes its power workload from the workload run at 1.000 ns.
+Other DDR5 speed grades run dfi_clk at another period against the same 400 MHz hclk, so the status copies and the reset synchronizers must hold at every clock ratio. The runner appends the period of ``design.json`` (1.176 ns, DDR5-6800) to every entry, and the first ``+period_ns`` on the command line counts. Three entries therefore set their own: the latencies, registers and grade_8000 entry runs at 1.000 ns, the period of DDR5-8000 (section Runs at DDR5-8000), the resets run runs a second time at 2.6 ns, slower than hclk, and the drain run runs at 2.0 ns. The sign-off configuration of DDR5-8000 takes its power workload from the workload run at 1.000 ns.
 
 .. list-table::
    :header-rows: 1
@@ -60,16 +60,38 @@ Release 1.1 added to the testbench what its reset change needs, and these parts 
 
 The run short_reset pulses dfi_rst_n low across exactly one rising edge of dfi_clk in mid-traffic on both subchannels, at several phases of hclk against dfi_clk. It reads a status word of each subchannel with its address phase on hclk edge 5 after D2, the first edge on which the specification serves it, and requires the cleared copy or a copy taken after the pulse, never the word from before it, which is non-zero by then. It requires that STATUS bit 1 read 1 in the window, that the configured bits fall and the automatic configuration follow, and that traffic restarts. The resets run expects a status access to end with ERROR from hclk edge 3 after the fall of dfi_rst_n up to edge 4 after D2 and to be served from edge 5, at four phases, with dfi_rst_n held across one dfi_clk edge and across about eight hclk periods. It also holds hresetn for 3,000 dfi_clk cycles in mid-traffic, once with a parity alert every 600 cycles and once with a dfi_rst_n inside it, and requires the first status words read afterwards to lie within the age bound. The check that three cycles pass from an accepted row to the pins also needs dfi_rst_n high on the three edges before it.
 
-The patched bench of release 2.2
---------------------------------
+Runs at DDR5-8000
+-----------------
 
-Release 2.2 changed release 2.1 by its metal layers, so its RTL, model and testbench changes were one patch, which ``make eco-src`` applied to a copy (``eco/release_2_2.patch`` at commit 745f39c). The main line's bench has since taken the patched bench over with the ID 0x52524510. It expects the new reset values (TRP 16, TRFC 296, ACT_GAP 6, REOPEN_WAIT 33, GUARD 49) wherever it reads or restores them, and holds the test grade_8000. Sign-off allows twelve plusargs entries, which the bench already has, so the test joins the entry at 1.000 ns after a reset of its own: ``+test=latencies,registers,grade_8000 +period_ns=1.0``.
+A run at 1.000 ns takes the DDR5-8000 grade for its whole length. The bench decides this from the period, prints the DRAM clocks it uses, and keeps the DRAM's DDR5-6800 times in ns: the responder, the traffic generator and its patterns, the directed rows and the programming rules take every DRAM-clock count times 1.176, rounded up (tRCD 62, tRP 64, tRAS 132, tWR 118 DRAM clocks of 250 ps). Each pattern pair of the generator is stretched by whole rows of NOPs to at least 1.176 times its length, so that every command keeps its slot and the straddles of patterns B and C stay as they are. A stretch by slots alone breaks tFAW on pattern A (the fifth activate 80 DRAM clocks after the first, against 95), and the stretch by rows gives 96. Before each run the bench programs the grade's latencies (WRLAT 57, RDLAT 62, PAR_LAT 0x0C04 and CRC_LAT 0x1E10); the registers run does so after it has read the reset values. The DRAM model then also checks, against figures typed into the bench, tRFC1 (294 ns) from each refresh to the next command to its rank, tXS (304.6 ns) from each self-refresh exit, tRRD_L (5.88 ns) between activates of one bank group and tFAW (23.52 ns) over four activates of a rank. At every other period the runs keep the counts of DDR5-6800 and these four checks are off.
 
-grade_8000 programs only the latencies (WRLAT 57 and RDLAT 62, which are 48 and 52 times 1.176, and PAR_LAT and CRC_LAT at their reset values) and leaves every field of the sequence at reset. It gives the DRAM the bench's DDR5-6800 times in ns: the responder, the directed rows of the test and the programming rules take every DRAM-clock count times 1.176, rounded up (tRCD 62, tRP 64, tRAS 132, tWR 118 DRAM clocks of 250 ps), and the DRAM model also checks, against figures typed into the bench, tRFC1 (294 ns) from each refresh to the next command to its rank, tXS (304.6 ns) from each self-refresh exit, tRRD_L (5.88 ns) between activates of one bank group and tFAW (23.52 ns) over four activates of a rank. Every other run keeps these checks off and the counts of DDR5-6800. Subchannel A has banks 32 to 36 and 40 of rank 1 open at the span start, replays a write with auto-precharge to bank 40 in row L, and takes a second alert, TREFI cycles long, that holds the retry in its drain until a refresh is owed; this reaches tRP, tRRD_L, tFAW, tRAS, tRFC1 and tWR + tRP. Subchannel B wakes rank 1 from self-refresh in slot 3 and sends precharge all 280 cycles and then exactly TRFC + 10 cycles after the exit row, which reaches tXS. The bench's traffic patterns A to D hold DDR5-6800 counts of their own and are not used in the test.
+The runs at 1.000 ns are latencies, registers and grade_8000 in one entry, and the power workload of ``signoff/rre_8000.toml``, which is not one of the twelve entries. The workload passes at 100% throughput in both simulators, in 4,780 cycles against 3,248 with DDR5-6800 counts, because the stretched patterns offer about two thirds as many commands per cycle.
 
-On the patched copy the sequencer keeps 0.75 ns over tRP, 0.12 ns over tRRD_L, 0.48 ns over tFAW, 1 ns over tRAS, 2.75 ns over tRFC1, 0.9 ns over tXS and 8.75 ns over tWR + tRP. The patch also mends two checks of the bench that the test was the first to reach: the alert-bound check read the sequencer's row bits a cycle early or late depending on the order in which the simulator ran two processes, and flagged a legal precharge all at the exact tXS boundary, and the watchdog on a missing precharge all counted from the alert's fall, while a retry's drain legally waits for its rise.
+grade_8000 programs only the latencies and leaves every field of the sequence at reset. Subchannel A has banks 32 to 36 and 40 of rank 1 open at the span start, replays a write with auto-precharge to bank 40 in row L, and takes a second alert, TREFI cycles long, that holds the retry in its drain until a refresh is owed; this reaches tRP, tRRD_L, tFAW, tRAS, tRFC1 and tWR + tRP. Subchannel B wakes rank 1 from self-refresh in slot 3 and sends precharge all 280 cycles and then exactly TRFC + 10 cycles after the exit row, which reaches tXS. With the reset values the sequencer keeps 0.75 ns over tRP, 0.12 ns over tRRD_L, 0.48 ns over tFAW, 1 ns over tRAS, 2.75 ns over tRFC1, 0.9 ns over tXS and 8.75 ns over tWR + tRP. The test fails when it runs at any other period.
 
-Two bad inputs of ``make bench-selftest`` change the reset values in ``rtl/rre_config_reset.vh`` and run grade_8000 alone at 1.000 ns. With release 2.1's values (``reset_values_2_1``) the test must fail with one line for each of tRP, tRRD_L, tFAW, tRAS, tRP before the refresh, tRFC1, tWR + tRP and tXS, as it did on release 2.1's RTL in run r33. With TRFC 295 (``reset_trfc_295``) the reopening activate comes one cycle early, 313 cycles after precharge all, and the model must flag it. The model keeps TRFC 296, so the case no longer reaches the DRAM model's tXS check, which failed by one DRAM clock when the patched copy's RTL, model and bench all took 295.
+Two bad inputs of ``make bench-selftest`` change the reset values in ``rtl/rre_config_reset.vh`` and run grade_8000 alone at 1.000 ns. With release 2.1's values (``reset_values_2_1``) the test must fail with one line for each of tRP, tRRD_L, tFAW, tRAS, tRP before the refresh, tRFC1, tWR + tRP and tXS, as it did on release 2.1's RTL in run r33. With TRFC 295 (``reset_trfc_295``) the reopening activate comes one cycle early, 313 cycles after precharge all, and the model must flag it. The model keeps TRFC 296, so this case does not reach the DRAM model's tXS check, which failed by one DRAM clock when release 2.2's patched RTL, model and bench all took 295.
+
+Resets alone and long idles
+---------------------------
+
+Four runs hold what later clock gates on the registers and macros must keep. Each joins an existing entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Cases and what they check
+   * - dfi_reset_reads
+     - Eight rounds. Each counts a parity alert and a retry on both subchannels, so that ALERTS, RETRIES and LAST_ALERT are not zero, and then asserts dfi_rst_n alone in mid-traffic for 1 to 15 dfi_clk edges at eight hclk phases. The eight status words are read back to back from hclk edge 5 after D2, the first edge on which the specification serves them, with the first word rotating so that each is read on edge 5 once. Every word read before 21 dfi_clk plus 5 hclk cycles after the release must be the cleared copy (0), and later reads the cleared copy or one taken after the reset, never the old word. The ID and all 14 configuration registers must keep their values.
+   * - hreset_reads
+     - Sixteen rounds of hresetn alone in mid-traffic after the same counted recoveries. Each status word is read with its address phase on hclk edge 1 after the release and again on edges 2 to 4. The read waits, ends on edge 6 and returns the cleared copy (0). 24 hclk and 24 dfi_clk cycles later the word must be current again, and the traffic keeps the last configuration.
+   * - reset_config
+     - Three configurations, each field different from the others and from its reset value. The first is applied and used by a recovery, the second is written while dfi_rst_n holds the dfi_clk domain, so that the automatic transfer carries it, and the third is written and applied after a second dfi_rst_n. Each recovery (refreshes owed, about 29 banks reopened) must follow its own configuration to the cycle, and LAST_ALERT's class must follow CRC_PULSE_MAX.
+   * - long_idle
+     - Two rounds on both subchannels. Eight banks are opened and written, 3,000 rows pass without an activate, and then four banks are closed and activated again inside a parity span, with TRFC 700 and TREFI 16, which owe five refreshes. The first reopen comes 3,595 cycles after the freeze, and four banks are reopened from the checkpoint in each round, one from a word read before the refresh step and three after it. The data is checked after the resume.
+
+Each fails on its bad input (section Bad inputs). On the bench before these runs, the two status copy cases were already caught by the resets and drain runs and the configuration case by the limits run, but the checkpoint woken late passed every run.
 
 Bad inputs
 ----------
@@ -168,6 +190,22 @@ Each check of the bench must fail on a design that breaks it. ``make bench-selft
      - TRFC resets to 295
      - grade_8000 at 1.0 ns
      - Reopening activates against the model's TRFC
+   * - ``status_copy_kept_dfi_reset``
+     - The status copy keeps its words over a dfi_clk reset, and only hresetn clears it
+     - dfi_reset_reads
+     - STATUS_A on hclk edge 5 after D2 gives the old word, not the cleared copy
+   * - ``status_copy_kept_hreset``
+     - The status copy ignores its hclk clear
+     - hreset_reads
+     - STATUS_A on hclk edge 1 after hresetn gives the old word, not the cleared copy
+   * - ``config_copy_stale_after_reset``
+     - The dfi_clk side's sequence fields keep their word over a dfi_clk reset and skip the first transfer after it
+     - reset_config
+     - A command 14 cycles after precharge all, refreshes owed but not sent, a reopen missing
+   * - ``checkpoint_wake_late``
+     - The checkpoint macro wakes a cycle late after 2,048 idle cycles, as a late clock gate would
+     - long_idle
+     - Reopened rows read as 0 for the banks written before the idle and read after the refresh step
 
 Traffic
 -------
@@ -504,11 +542,11 @@ Limitations
 
 - The bench releases hresetn in the middle of an hclk cycle. A release inside the synchronizer's recovery window before edge 1, where the specification lets a transfer on edge 1 be dropped, is not simulated.
 - Release 1.0's bench kept dfi_rst_n asserted for at least 6 dfi_clk cycles. The bench now adds pulses of one dfi_clk cycle, which release 1.0 can miss (section Reset changes of release 1.1). A glitch that does not span a rising edge of dfi_clk is not simulated, because zero-delay models cannot show the setup miss that makes it reset part of the domain.
-- The bench runs dfi_clk at 1.000, 1.176, 2.0 and 2.6 ns with hclk at 2.5 ns, and at 1.176 ns with hclk at 9.408 ns. Only the latencies and registers entry and the power workload of DDR5-8000 run at 1.000 ns; the other runs count cycles and rows, which do not change with the grade. A sweep of the drain run from 1.0 to 4.0 ns passed when the status check was fixed, but it is not part of the bench.
+- The bench runs dfi_clk at 1.000, 1.176, 2.0 and 2.6 ns with hclk at 2.5 ns, and at 1.176 ns with hclk at 9.408 ns. Only the latencies, registers and grade_8000 entry and the power workload of DDR5-8000 run at 1.000 ns. The other runs count cycles and rows with DDR5-6800 settings, and 8 of 9 of them fail at 1.000 ns on their own rows and settings (for example a short TRFC that breaks tRFC1), so they would need the same scaling to run there. The new reset runs do not run at 1.000 ns. A sweep of the drain run from 1.0 to 4.0 ns passed when the status check was fixed, but it is not part of the bench.
 - Patterns A, B and D start a read 6 slots after a write, closer than the 8 slots that the specification takes from DDR5 timing. The engine relies on that spacing only to keep a write out of the row of a later read of its address, which no traffic does, because every such pair is rows apart.
-- The DRAM model times only tXS after a self-refresh exit, taking tRFC1 as the programmed TRFC, and not the exit from power-down. After a dropped self-refresh entry it leaves that rank unchecked until dfi_rst_n, because the specification expects the DRAM to be initialized again.
+- Below 1.000 ns the DRAM model times tXS after a self-refresh exit with tRFC1 taken as the programmed TRFC, and times no power-down exit. Pattern A breaks the bench's tFAW of 23.52 ns at DDR5-6800 counts, where that check is off. After a dropped self-refresh entry it leaves that rank unchecked until dfi_rst_n, because the specification expects the DRAM to be initialized again.
 - The reach edges at an alert in cycles R to R+2 depend on D, which the drain sets, so the retry run does not place reads exactly in rows D - PAR_LAT_MAX and D - PAR_LAT_MAX - 1 or a write at the start of the write reach. The model checks the reach of every reissue in flight there.
 - The first fatal cycle is checked from the discard side. Read data arrives two cycles before it in the limits run, but no case has read data that must still be delivered in the cycle before that.
 - Where the specification leaves a choice, the model takes the reading given here. A retry is counted for each alert from precharge all to the end of the guard, and the subchannel goes fatal at the alert that makes the count pass RETRY_LIMIT (RETRIES may or may not count that alert). Data of a read that had no free scoreboard entry may be delivered or not, and may set the unexpected-read-data bit. A read whose burst was partly delivered before the alert may be delivered again in full from its reissue.
 - The status word STATUS_x is compared for its sequencer state only against groups of states (drain and rebuild, the sequence steps), because the model does not follow the engine's internal step changes to the cycle.
-- The DRAM model counts its times in DRAM clocks, which are the same at both grades, so no run can see whether a cycle count covers a DRAM time in ns at DDR5-8000. The rules of the specification that count cycles against DRAM times (tXS, tRP, GUARD and the others) are therefore covered by the specification's arithmetic alone. Some directed runs program values that break those rules on purpose (TRFC 20, TRP 0, GUARD 0 and 2), to reach the short and zero settings of the sequence. The bench checks the register rules of the specification, not the rules against DRAM times.
+- Outside the runs at 1.000 ns the DRAM model counts its times in DRAM clocks, which are the same at both grades. The rules of the specification that count cycles against DRAM times are checked at DDR5-8000 by those runs alone, and otherwise by the specification's arithmetic. Some directed runs program values that break those rules on purpose (TRFC 20, TRP 0, GUARD 0 and 2), to reach the short and zero settings of the sequence. The bench checks the register rules of the specification, not the rules against DRAM times.

@@ -414,5 +414,14 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 0
      - 10,695
+   * - :doc:`r37_baseline`
+     - 1509c8a
+     - sign-off of release 3.0's sources at both grades, baseline
+     - +52.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 10,607
 
 The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept.
