@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop map of one supply net from the sign-off command's pin voltages."""
+"""Static drop map of one supply net"""
 
 import argparse
 import csv

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write a copy of a DEF whose NETS section holds only the named nets, for a picture of a metal-only change."""
+"""DEF with only the named nets"""
 
 import argparse
 import re

@@ -1,5 +1,7 @@
-# Picture of a metal-only change: the macros and the wires of the touched nets around the change
-# DEF holds the changed layout with only the touched nets (scripts/eco_def.py); AREA is the box in um.
+# Picture of a metal-only change
+
+# Read the kit and the changed layout
+# DEF holds the layout with only the touched nets (scripts/eco_def.py), and AREA is the box to draw, in um.
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef

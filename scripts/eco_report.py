@@ -1,7 +1,5 @@
 #!/usr/bin/env python3
-"""Write the report of a metal-only change for the mask shop and for the next change: the changed bits, the nets
-rerouted, the spares used with their islands and places, the masks that changed, the spares left, and how the
-abstract compares with the base's."""
+"""Report of a metal-only change"""
 
 import argparse
 import collections
@@ -9,6 +7,9 @@ import filecmp
 import re
 import sys
 
+# Read the arguments
+# The report serves the mask shop and the next change: changed bits, nets rerouted, spares used with their islands
+# and places, masks changed, spares left, and the abstract against the base's.
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--table", required=True, help="bit table of the change")
 parser.add_argument("--touched", required=True, help="nets that the change touched, one a line")

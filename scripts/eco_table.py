@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Write the bit table of the metal-only change: for each register bit whose reset value changes, the D net that
-its flip-flop leaves and the net that it takes, and for each revision bit the tie that its loads move to.
+"""Bit table of a metal-only change"""
 
-The D pin of a configuration register takes an AND2 of the hclk reset and its hwdata bit (reset value 0) or an OR2
-of that bit and the active-high reset r (reset value 1). A flip moves the pin to the other gate's net of the same
-hwdata bit. Where the netlist has no such net, the row names spare gates: a NOR2 of the old D net and r, and an
-inverter behind it."""
+# The D pin of a configuration register takes an AND2 of the hclk reset and its hwdata bit (reset value 0) or an OR2
+# of that bit and the active-high reset r (reset value 1). A flip moves the pin to the other gate's net of the same
+# hwdata bit. Where the netlist has no such net, the row names spare gates: a NOR2 of the old D net and r, and an
+# inverter behind it. Each revision bit's row names the tie that its loads move to.
 
 import argparse
 import collections

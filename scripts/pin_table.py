@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pin table of a floorplan: each port's layer and rectangle, read from the PINS section of its DEF."""
+"""Pin table of a floorplan"""
 
 import argparse
 import re

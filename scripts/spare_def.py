@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of a layout's DEF with only its macros, spare cells and revision ties, for a picture of the islands."""
+"""DEF of the spare islands"""
 
 import re
 import sys
