@@ -336,4 +336,4 @@ The plan was reviewed before any design work by reading concrete cases through i
      - ``make signoff`` still ended with release 2.2's change: its patch no longer applies to the folded sources, its table check rebuilds a different table, and its configurations freeze against release 2.1's layout, so release 3.0 could never pass.
      - serious
      - Release 2.2's patch, table and configurations leave the main line and stay at its commit. The change's steps stay, driven by a base, a patch and a table, and the strap check reads 0x10.
-     - ``make signoff`` from a clean clone (run r37). ``make eco`` with release 2.1's layout, release 2.2's patch and table from commit 745f39c rebuilt release 2.2's table and its 26 rewired nets with hold +27.0 ps on the rewired pins. The mask comparison and the spare check with a table keep their bad inputs in ``make signoff`` on the new layout.
+     - ``make signoff`` in the working folder (run r37) and from a fresh clone (run r38), each with SIGNOFF PASS at both grades and the own checks. The change's steps with release 2.1's layout rebuilt from its commit and release 2.2's patch and table from commit 745f39c (run r39) rebuilt release 2.2's table row for row, its 26 rewired nets and spares, hold +27.0 ps on the rewired pins, and the own checks and mask comparison of the change. The mask comparison and the spare check with a table keep their bad inputs in ``make signoff`` on the new layout.

@@ -423,5 +423,23 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 0
      - 10,607
+   * - :doc:`r38_clean_clone`
+     - 42b1b9e
+     - sign-off of release 3.0's sources from a fresh clone
+     - +52.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 10,607
+   * - :doc:`r39_change_steps_release_2_2`
+     - 42b1b9e
+     - the change's steps with release 2.2's inputs on release 2.1, final stage's report
+     - +36.2
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 10,695
 
-The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept.
+The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept. The scratch session of r39 logged no overflow figure, so its cell is empty.
