@@ -46,8 +46,10 @@ design or the testbench above 2%. The entries with the resets runs at three cloc
 CI
 --
 
-``.ci/run`` from a fresh clone of 42b1b9e, with an empty home folder and only ``PATH`` and ``HOME`` set, while no other
-run was going: see the README for its time and commit.
+``.ci/run`` from a fresh clone of 42b1b9e, with an empty home folder and only ``PATH`` and ``HOME`` set, on the same
+machine after the sign-off, exited 0 in 851 s (14.2 minutes), within the 20 minutes that CI is held to. Two short
+jobs ran beside it for about a minute: the breakdowns above and the lock check. The same command took 532 s at
+commit a12ea81 on r37's machine.
 
 What this run did not check
 ---------------------------
