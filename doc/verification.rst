@@ -30,7 +30,7 @@ The scheduler, the PHY, both models and the dfi_clk pin checks run on the clock 
 Running
 -------
 
-You run the bench with the targets in ``tools/sim.mk``. ``make bench`` compiles and runs every plusargs entry of ``design.json`` in the four-state simulator, and ``make bench-verilator`` does the same in the two-state simulator that sign-off uses. Both print ``N passed, N failed`` and fail when any run fails. Build products and one log per run go to ``build/tb``. To look at a failure, rerun that entry with ``+trace_from`` and ``+trace_to`` around the cycle of the first ``MISMATCH`` line. The twelve runs took 31.6 s together in sign-off's two-state simulator in run r37, under the bench's bar of 40 s, and about 16 s in the four-state one. On the slower machine of run r38 they took 46.2 s (``rre``) and 52.4 s (``rre_8000``) in sign-off and 50.0 s run alone one after the other, over the bar; sign-off notes this and passes. The three entries with the resets runs take about 23 s of the 50 s, and a profile of the resets run puts about 40% of its time in the simulator's scheduling of the testbench's event controls. The time in the two-state simulator grows with the machine's load.
+You run the bench with the targets in ``tools/sim.mk``. ``make bench`` compiles and runs every plusargs entry of ``design.json`` in the four-state simulator, and ``make bench-verilator`` does the same in the two-state simulator that sign-off uses. Both print ``N passed, N failed`` and fail when any run fails. Build products and one log per run go to ``build/tb``. To look at a failure, rerun that entry with ``+trace_from`` and ``+trace_to`` around the cycle of the first ``MISMATCH`` line. The twelve runs took 23.7 s (``rre``) and 28.1 s (``rre_8000``) together in sign-off's two-state simulator in run r40, under the bench's bar of 40 s, and about 16 s in the four-state one. Run r38 had found 46.2 and 52.4 s on the same machine: the bus task's ``wait`` on its local request number gave each inlined call a trigger of its own, 478 in all, and the simulator evaluated every one at every step. The task now waits on one event control that all calls share, with the same output line for line. The time in the two-state simulator grows with the machine's load.
 
 Other DDR5 speed grades run dfi_clk at another period against the same 400 MHz hclk, so the status copies and the reset synchronizers must hold at every clock ratio. The runner appends the period of ``design.json`` (1.176 ns, DDR5-6800) to every entry, and the first ``+period_ns`` on the command line counts. Three entries therefore set their own: the latencies, registers and grade_8000 entry runs at 1.000 ns, the period of DDR5-8000 (section Runs at DDR5-8000), the resets run runs a second time at 2.6 ns, slower than hclk, and the drain run runs at 2.0 ns. The sign-off configuration of DDR5-8000 takes its power workload from the workload run at 1.000 ns.
 

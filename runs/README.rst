@@ -441,5 +441,14 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 
      - 0
      - 10,695
+   * - :doc:`r40_bench_event_control`
+     - 438015a
+     - sign-off from a fresh clone with the bench's shared event control
+     - +52.7
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 10,607
 
 The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept. The scratch session of r39 logged no overflow figure, so its cell is empty.

@@ -41,7 +41,7 @@ other on the idle machine, the same twelve commands took 50.0 s. The machine of 
 every step: the whole sign-off took 69 minutes against 47. A profile of the resets run (``perf record``) puts about
 40% of its time in the simulator's scheduling of the testbench's event controls, and no single function of the
 design or the testbench above 2%. The entries with the resets runs at three clock settings take about 23 s of the
-50 s. The bench was not changed, and this stays an open item.
+50 s. The cause was found in the testbench and mended afterwards (:doc:`r40_bench_event_control`).
 
 CI
 --

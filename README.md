@@ -10,11 +10,11 @@ The baseline layout of run r37 (die 125.6 x 198.2 um): macros outlined, placed c
 
 Release 2.2 (commit 745f39c, run r36) is the current release, signed off at both grades. Releases are rebuilt from their commits as [Releases](doc/releases.rst) describes.
 
-HEAD holds the sources of release 3.0, the second base, with a signed-off baseline layout that is not a release. Release 2.2's reset values are folded into the RTL (one header for the register block and the dfi_clk side's copy), and the ID reads 0x52524510. Every bench run at 1.000 ns uses DDR5-8000 counts, new runs test each reset alone and long checkpoint idles, and the pipeline model carries the read reaches. The baseline run r37 (`make signoff SIGNOFF_FLAGS=--record` at commit 1509c8a) ended "SIGNOFF PASS rre: 29 passed" and "SIGNOFF PASS rre_8000: 29 passed", with the own checks 9 of 9 at DDR5-8000 and 2 of 2 at DDR5-6800. `make signoff` from a fresh clone of commit 42b1b9e ended the same way with the same figures (run r38), and the metal-only change's steps, driven by release 2.2's patch and table, made release 2.2's change again on release 2.1's rebuilt layout (run r39). `signoff/pending` is empty. The second part of release 3.0 (clock gates on the macros and registers, drop fixes, closure and release) is still to come.
+HEAD holds the sources of release 3.0, the second base, with a signed-off baseline layout that is not a release. Release 2.2's reset values are folded into the RTL (one header for the register block and the dfi_clk side's copy), and the ID reads 0x52524510. Every bench run at 1.000 ns uses DDR5-8000 counts, new runs test each reset alone and long checkpoint idles, and the pipeline model carries the read reaches. The baseline run r37 (`make signoff SIGNOFF_FLAGS=--record` at commit 1509c8a) ended "SIGNOFF PASS rre: 29 passed" and "SIGNOFF PASS rre_8000: 29 passed", with the own checks 9 of 9 at DDR5-8000 and 2 of 2 at DDR5-6800. `make signoff` from fresh clones of commits 42b1b9e (run r38) and 438015a (run r40, the bench's present state) ended the same way with the same figures, and the metal-only change's steps, driven by release 2.2's patch and table, made release 2.2's change again on release 2.1's rebuilt layout (run r39). `signoff/pending` is empty. The second part of release 3.0 (clock gates on the macros and registers, drop fixes, closure and release) is still to come.
 
 ## Targets
 
-Figures of the baseline, run r37 at commit 1509c8a; run r38 at commit 42b1b9e gave the same.
+Figures of the baseline, run r37 at commit 1509c8a; runs r38 at 42b1b9e and r40 at 438015a gave the same.
 
 | Target | Specification | DDR5-6800 (`rre`) | DDR5-8000 (`rre_8000`) |
 |---|---|---|---|
@@ -41,7 +41,6 @@ The power and drop breakdowns by cell class, unit and peak, at both grades and a
 - The baseline's drop at DDR5-8000 meets release 3.0's goal of 1.2% per rail by 0.06 mV on VDD, by placement alone. A BUFx16f still stands at a row end beside a macro halo (1.10%), so the second part must keep the large clock buffers off such places.
 - Only the 1.000 ns entry (latencies, registers, grade_8000) and the power workload run at DDR5-8000 counts. The other runs keep DDR5-6800 settings and fail at 1.000 ns on their own rows, and pattern A breaks the bench's tFAW at DDR5-6800 counts, where that check is off.
 - The TRFC 295 bad input fails on the model's reopen timing, not on the DRAM model's tXS check, because the reference model keeps 296.
-- The bench's twelve entries took 31.6 s in r37, under the bench's bar of 40 s, but 46.2 and 52.4 s in r38 on a slower machine (50.0 s alone). Sign-off passes and notes it; the bench was not changed.
 - The pipeline model, with its one write, cannot show that the scheduler's write-after-read distance is needed; the message model and the bench do. That distance stays a rule for the scheduler.
 - Figures through the fakeram macros rest on their typical-only Liberty and are estimates. Dynamic drop was not analysed.
 - The block has 55,824 logic cells and 68,547 placed cells with the spares, above the first estimate of 50,000, in the frozen outline.
@@ -54,7 +53,7 @@ The test command, which CI runs on every landing, is below. `.ci/run` passed fro
 
     make ci
 
-Main targets: `make bench` and `make bench-verilator` run the testbench in both simulators, `make model` the protocol models, `make final views` builds the layout and its views, `make signoff` builds everything and signs off both grades with the own checks (47 minutes on 8 cores in r37, 69 on the slower machine of r38), and `make handoff RUN=NAME` fills the hand-off folder. The [user guide](doc/user_guide.rst) lists every target and variable.
+Main targets: `make bench` and `make bench-verilator` run the testbench in both simulators, `make model` the protocol models, `make final views` builds the layout and its views, `make signoff` builds everything and signs off both grades with the own checks (47 minutes on 8 cores in r37, 67 on the slower machine of r40), and `make handoff RUN=NAME` fills the hand-off folder. The [user guide](doc/user_guide.rst) lists every target and variable.
 
 The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures, Verilator, git, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Build products go to `build/`.
 
