@@ -34,3 +34,7 @@ lines, 99.06% of branches) gave r37's results. The gate-level and mutant checks 
 check passed 17 of 17 items in both configurations with every figure equal, and the own checks gave r37's clock,
 port and TT hold figures. The lock check was not applicable in the clone's folder, as in r38; at commit 438015a it
 passed 2 of 2 items in the working folder for both configurations.
+
+``.ci/run`` from a fresh clone of commit 60b86e1 (this record's first commit, whose other changes are documents), with
+an empty home folder and only ``PATH`` and ``HOME`` set, exited 0 in 797 s (13.3 minutes) on the same machine, with
+no other run going.

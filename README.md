@@ -49,7 +49,7 @@ The power and drop breakdowns by cell class, unit and peak, at both grades and a
 
 ## Building and testing
 
-The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit 42b1b9e with an empty home folder in 14.2 minutes (851 s) on the machine of run r38, and in 8.9 minutes at commit a12ea81 on r37's.
+The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit 60b86e1 with an empty home folder in 13.3 minutes (797 s) on the machine of runs r38 and r40 (851 s at 42b1b9e), and in 8.9 minutes at commit a12ea81 on r37's.
 
     make ci
 
