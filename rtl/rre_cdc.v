@@ -15,6 +15,7 @@ module rre_cdc (
 
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     output reg          cfg_valid,
     output wire [6:0]   cfg_wrlat,
     output wire [6:0]   cfg_rdlat,
@@ -117,19 +118,36 @@ module rre_cdc (
     // Load when the request falls after the acknowledge, so that only a
     // complete handshake changes the configuration.
     wire       config_load = config_ack && !config_req_seen;
-    reg  [116:0] config_q;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             config_ack <= 1'b0;
             cfg_valid <= 1'b0;
-            config_q <= CONFIG_RESET;
         end else if (config_load) begin
             config_ack <= 1'b0;
             cfg_valid <= 1'b1;
-            config_q <= cfg_hold;
         end else if (config_req_seen) begin
             config_ack <= 1'b1;
+        end
+    end
+
+    // Clock the copy only when it changes: in reset, when it takes its reset constant, and at a load
+    // A gate opened by the load alone would keep the copy's word over dfi_rst_n.
+    wire         config_clk;
+    reg  [116:0] config_q;
+
+    rre_clock_gate u_config_gate (
+        .clk       (clk),
+        .enable    (!rst_n || config_load),
+        .scan_en   (scan_en),
+        .gated_clk (config_clk)
+    );
+
+    always @(posedge config_clk) begin
+        if (!rst_n) begin
+            config_q <= CONFIG_RESET;
+        end else begin
+            config_q <= cfg_hold;
         end
     end
 
@@ -203,11 +221,18 @@ module rre_cdc (
     // Take the status again in every cycle until the request is acknowledged,
     // so that a request that waits out hresetn still carries a current word.
     wire status_refresh = !status_state[1] && !status_ack_seen;
+    wire status_held_clk;
 
-    always @(posedge clk) begin
-        if (status_refresh)
-            status_held <= status;
-    end
+    // Clock the held words only in the cycles that take them
+    rre_clock_gate u_status_held_gate (
+        .clk       (clk),
+        .enable    (status_refresh),
+        .scan_en   (scan_en),
+        .gated_clk (status_held_clk)
+    );
+
+    always @(posedge status_held_clk)
+        status_held <= status;
 
     // Acknowledge and copy the status on hclk
     rre_sync u_status_req_sync (
@@ -224,12 +249,29 @@ module rre_cdc (
     always @(posedge hclk) begin
         if (!hrst_n || !dfi_running) begin
             status_ack <= 1'b0;
-            status_copy <= 128'b0;
         end else if (status_load) begin
             status_ack <= 1'b0;
-            status_copy <= status_held;
         end else if (status_req_seen) begin
             status_ack <= 1'b1;
+        end
+    end
+
+    // Clock the copy only when it changes: while it is cleared by either reset, and at a load
+    // A gate opened by the load alone would keep the copy's words over hresetn and over dfi_rst_n.
+    wire status_copy_clk;
+
+    rre_clock_gate u_status_copy_gate (
+        .clk       (hclk),
+        .enable    (!hrst_n || !dfi_running || status_load),
+        .scan_en   (scan_en),
+        .gated_clk (status_copy_clk)
+    );
+
+    always @(posedge status_copy_clk) begin
+        if (!hrst_n || !dfi_running) begin
+            status_copy <= 128'b0;
+        end else begin
+            status_copy <= status_held;
         end
     end
 

@@ -3,6 +3,7 @@
 module rre_cmd_window (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        wr_en,
     input  wire [6:0]  wr_index,
     input  wire [63:0] wr_row,
@@ -34,6 +35,7 @@ module rre_cmd_window (
 
     rre_sram_128x64 u_sram (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (ram_ce),
         .we_in   (ram_we),
         .addr_in (ram_addr),

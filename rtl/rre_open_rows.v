@@ -347,6 +347,7 @@ module rre_open_rows (
 
     rre_sram_64x28 u_checkpoint (
         .clk     (clk),
+        .scan_en (scan_en),
         .ce_in   (port_ce),
         .we_in   (port_we),
         .addr_in (port_address),

@@ -2,6 +2,7 @@
 
 module rre_sram_128x64 (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        ce_in,
     input  wire        we_in,
     input  wire [6:0]  addr_in,
@@ -9,8 +10,21 @@ module rre_sram_128x64 (
     output wire [63:0] rd_out
 );
 
+    // Clock the macro only in the cycles in which it is read or written
+    // The macro samples ce_in at the edge that the gate passes, so an enable of ce_in itself drops only edges at
+    // which the macro would do nothing, and its read data holds until its next read as before. The scan enable
+    // holds the gate open in shift.
+    wire macro_clk;
+
+    rre_clock_gate u_clock_gate (
+        .clk       (clk),
+        .enable    (ce_in),
+        .scan_en   (scan_en),
+        .gated_clk (macro_clk)
+    );
+
     fakeram7_128x64 u_macro (
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce_in),
         .we_in   (we_in),
         .addr_in (addr_in),

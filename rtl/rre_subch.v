@@ -186,6 +186,7 @@ module rre_subch #(
     rre_cmd_window u_cmd_window (
         .clk      (clk),
         .rst_n    (rst_n),
+        .scan_en  (scan_en),
         .wr_en    (cmd_wr_en),
         .wr_index (index[6:0]),
         .wr_row   (c2_row),

@@ -75,6 +75,7 @@ module rre_wdata_window (
             // Drive the macro data pins from W2
             rre_sram_128x64 u_sram (
                 .clk     (clk),
+                .scan_en (scan_en),
                 .ce_in   (ram_ce),
                 .we_in   (ram_we),
                 .addr_in (ram_addr),
