@@ -31,7 +31,7 @@ SS_LIBS := $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
   $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/spares.tcl flow/clock_drivers.tcl
 FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) MACROS="$(MACROS)" SDC_FILE=$(SDC) \
   RRE_GRADE=$(RRE_GRADE)
 # Stages from the clock tree on time every mode at the slow and fast corners
@@ -185,17 +185,22 @@ early: place
 check-floorplan: place
 	$(FLOW_ENV) DEF=$(BUILD)/place/$(TOP).def $(PNR_RUN) scripts/check_floorplan.tcl
 
+# Bad inputs of the floorplan check: each sed script breaks the placed DEF, and the check must fail with the case's lines
+FLOORPLAN_CASES := floorplan_misplaced clock_driver_misplaced
 check-floorplan-selftest: place
 	@mkdir -p $(BUILD)/selftest
-	sed -f tests/cases/floorplan_misplaced.sed $(BUILD)/place/$(TOP).def > $(BUILD)/selftest/misplaced.def
-	@if $(FLOW_ENV) DEF=$(BUILD)/selftest/misplaced.def $(PNR_RUN) scripts/check_floorplan.tcl \
-	    > $(BUILD)/selftest/check_floorplan.log 2>&1; then \
-	  cat $(BUILD)/selftest/check_floorplan.log; echo "check-floorplan-selftest: the check passed a bad floorplan"; exit 1; \
-	fi
-	@while read -r expected; do \
-	  grep -E "$$expected" $(BUILD)/selftest/check_floorplan.log || { echo "check-floorplan-selftest: no line $$expected"; exit 1; }; \
-	done < tests/cases/floorplan_misplaced.expect
-	@echo "check-floorplan-selftest: the check failed on the bad floorplan, as it must"
+	@for case in $(FLOORPLAN_CASES); do \
+	  sed -f tests/cases/$$case.sed $(BUILD)/place/$(TOP).def > $(BUILD)/selftest/$$case.def; \
+	  ! cmp -s $(BUILD)/place/$(TOP).def $(BUILD)/selftest/$$case.def || { echo "$$case: the sed script changed nothing"; exit 1; }; \
+	  if $(FLOW_ENV) DEF=$(BUILD)/selftest/$$case.def $(PNR_RUN) scripts/check_floorplan.tcl \
+	      > $(BUILD)/selftest/$$case.log 2>&1; then \
+	    cat $(BUILD)/selftest/$$case.log; echo "check-floorplan-selftest: the check passed the bad input $$case"; exit 1; \
+	  fi; \
+	  while read -r expected; do \
+	    grep -E "$$expected" $(BUILD)/selftest/$$case.log || { echo "check-floorplan-selftest: $$case: no line $$expected"; exit 1; }; \
+	  done < tests/cases/$$case.expect; \
+	  echo "check-floorplan-selftest: the check failed on the bad input $$case, as it must"; \
+	done
 
 flow-ci: synth floorplan place equiv early check-floorplan
 

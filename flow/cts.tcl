@@ -12,23 +12,36 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHLx* DLLx* ICG*}
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 
-# Take the macros' clock pins off the root while the tree is built
-# The tree builder would put them on a macro tree of their own, clocked well before the registers around them.
-set macro_clocks {}
+# Take the macros' clock gates off the root while the tree is built
+# Each macro takes its clock through a clock gate of its own, whose output net is the macro's clock net. Left on the
+# root, the gates would put the macros on a macro tree of their own, clocked well before the registers around them;
+# each gate takes the place of a leaf buffer of the register tree instead, once that is built.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
-  dict set macro_clocks $inst [$pin getNet]
-  $pin disconnect
+  set net [[$inst findITerm $::env(MACRO_CLOCK_PIN)] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    flow_fail "the clock net of [$inst getName] has no clock gate for a driver"
+  }
+  set gate [$driver getInst]
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} { flow_fail "the clock gate [$gate getName] drives [llength $loads] pins, not its macro alone" }
+  set clock_pin [$gate findITerm CLK]
+  dict set macro_gates $gate [list $inst [$clock_pin getNet]]
+  $clock_pin disconnect
 }
-puts "Clock tree: [dict size $macro_clocks] macro clock pins taken off the root"
+puts "Clock tree: [dict size $macro_gates] macro clock gates taken off the root"
 
 # Size up the clock gates so that each one drives its own leaf buffers
 # The ICGx1 of the RTL needs a buffer of the tree behind it, one level more on every gated branch.
+# The gates come from placement FIRM on their via stacks; they are placed by the rule again after the tree.
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
 set gates 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getMaster] eq $gate_master} continue
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  $inst setPlacementStatus PLACED
+  if {[$inst getMaster] eq $gate_master} continue
   $inst swapMaster $gate_master
   incr gates
 }
@@ -102,11 +115,12 @@ proc ungated_leaves {root} {
   return $leaves
 }
 
-# Hang each macro on a buffer of its own beside the nearest leaf buffer of its register tree
-# The new buffer shares the leaf buffer's input, so that the macro sees the latency of the registers around it
-# without loading their leaf net.
+# Hang each macro's clock gate beside the nearest leaf buffer of its register tree, in the place of a leaf buffer
+# The gate shares the leaf buffer's input, so that the macro sees the latency of the registers around it without
+# loading their leaf net, and the gate adds no level to the macro's clock path.
 set dbu [$block getDbUnitsPerMicron]
-foreach {inst root} $macro_clocks {
+foreach {gate macro_root} $macro_gates {
+  lassign $macro_root inst root
   set pin [$inst findITerm $::env(MACRO_CLOCK_PIN)]
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -121,19 +135,18 @@ foreach {inst root} $macro_clocks {
     }
   }
   if {$best eq ""} { flow_fail "no register leaf below [$root getName] for [$inst getName]" }
-  set name "[$inst getName]_clock"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] "${name}_buffer"]
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
+  [$gate findITerm CLK] connect [[$best findITerm A] getNet]
+  [[$gate findITerm GCLK] getNet] setSigType CLOCK
   set offset [expr {round(2 * $dbu)}]
-  $buffer setLocation [expr {$x - $offset}] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s beside %s, %.1f um from it" [$inst getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}]]
+  $gate setLocation [expr {$x - $offset}] $y
+  $gate setPlacementStatus PLACED
+  puts [format "Clock tree: %s gated by %s beside %s, %.1f um from it" [$inst getName] [$gate getName] \
+    [$best getName] [expr {double($best_distance) / $dbu}]]
 }
+detailed_placement
+
+# Put the large tree buffers and the clock gates that drive leaves on their rails' via stacks
+place_clock_drivers
 detailed_placement
 global_connect
 
@@ -173,6 +186,7 @@ set_dont_use $::env(HOLD_CELLS)
 # Legalize
 detailed_placement
 check_placement -verbose
+check_clock_drivers
 estimate_parasitics -placement
 
 # Check and save

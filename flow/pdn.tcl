@@ -29,6 +29,38 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offs
 # M8 and M9 carry no signals, so their straps are as wide as the kit allows (2 um) at the spacing that width needs.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
+# Give the channels between the macro columns M5 straps of their own near each row end
+# A row in a channel ends at a macro halo on both sides, and the core straps leave it one via stack to M5 a rail, up to
+# 5.2 um from the row end, where the rails are fed from one side alone. A pair of straps about CHANNEL_STRAP_INSET um
+# inside each channel edge feeds those ends, and the core grid's connections take them down to the rails and up to M6.
+set macro_spans {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_spans [list [expr {double([$box xMin]) / $dbu - $::env(MACRO_ROWS_HALO_X)}] \
+    [expr {double([$box xMax]) / $dbu + $::env(MACRO_ROWS_HALO_X)}]]
+}
+set columns {}
+foreach span [lsort -real -index 0 $macro_spans] {
+  lassign $span x0 x1
+  if {[llength $columns] && $x0 <= [lindex $columns end 1]} {
+    lset columns end 1 [expr {max([lindex $columns end 1], $x1)}]
+  } else {
+    lappend columns [list $x0 $x1]
+  }
+}
+set strap_pair [expr {0.12 + 0.072}]
+set channel_straps {}
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+  foreach x [list [expr {[lindex $west 1] + $::env(CHANNEL_STRAP_INSET)}] \
+              [expr {[lindex $east 0] - $::env(CHANNEL_STRAP_INSET)}]] {
+    lappend channel_straps $x
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $die_width -number_of_straps 1 \
+      -offset [expr {$x - $core_x0 - $strap_pair / 2.0}]
+  }
+}
+puts "Grid: channel straps on M5 at x [join [lmap x $channel_straps { format %.2f $x }] {, }] um"
+
 # Put seven M9 straps of one rail under each bump column
 # Each rail's group is one stripe command that names its net once a strap, because pdngen drops a strap that stands
 # this close to a strap of the same net from another command. The offset places the centre of the first strap.

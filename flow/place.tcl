@@ -39,9 +39,12 @@ buffer_ports
 repair_design
 read_constraints $::env(SDC_FILE)
 
-# Legalize
+# Legalize, then put the clock gates that drive leaves on their rails' via stacks and legalize around them
+detailed_placement
+place_clock_drivers
 detailed_placement
 check_placement -verbose
+check_clock_drivers
 estimate_parasitics -placement
 
 # Check and save

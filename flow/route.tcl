@@ -26,6 +26,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent $::env(
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
+check_clock_drivers
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 global_connect
 estimate_parasitics -global_routing

@@ -34,6 +34,8 @@ proc swap_scan_flops {} {
 }
 
 # Find the flops that capture from the other clock with no scan flop of their own domain in their input cone
+# A flop behind a clock gate counts the cone of the gate's enable too: a register that loads the other clock's word
+# only when a gate enabled from its own domain passes an edge is qualified, not a synchronizer.
 proc scan_first_stages {from_clock to_clock own_domain} {
   set found {}
   set ends [find_timing_paths -from [get_clocks $from_clock] -to [get_clocks $to_clock] -path_delay max \
@@ -42,8 +44,13 @@ proc scan_first_stages {from_clock to_clock own_domain} {
     set pin [get_property $end endpoint]
     set flop [sta::sta_to_db_inst [$pin instance]]
     if {![dict exists $own_domain $flop]} continue
+    set cone [list $pin]
+    set gate [[[$flop findITerm CLK] getNet] getFirstOutput]
+    if {$gate ne "NULL" && [string match ICG* [[[$gate getInst] getMaster] getName]]} {
+      lappend cone [sta::db_to_sta_pin [[$gate getInst] findITerm ENA]]
+    }
     set own_sources 0
-    foreach source [get_fanin -to $pin -flat -startpoints_only] {
+    foreach source [get_fanin -to $cone -flat -startpoints_only] {
       if {[dict exists $own_domain [sta::sta_to_db_inst [$source instance]]]} { incr own_sources }
     }
     if {!$own_sources} { dict set found $flop 1 }

@@ -15,6 +15,8 @@ set ::env(MACRO_ROWS_HALO_Y) 2.0
 set ::env(DFI_BAND_DEPTH) 15.0
 set ::env(MACRO_CHANNEL) 8.0
 set ::env(MACRO_STACK_GAP) 1.08
+# Inset of the channels' own supply straps from each channel edge (flow/pdn.tcl)
+set ::env(CHANNEL_STRAP_INSET) 1.0
 set ::env(TAPCELL_DISTANCE) 25
 set ::env(PIN_TABLE) [file join [file dirname [file normalize [info script]]] rre_pins.tsv]
 
@@ -40,11 +42,15 @@ set ::env(MIN_CLOCK_LAYER) M4
 set ::env(CLOCK_WIRE_LAYER) M5
 set ::env(MACRO_CLOCK_PIN) clk
 set ::env(CLOCK_GATE_CELL) ICGx8DC_ASAP7_75t_L
-set ::env(CTS_BUFFERS) {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set ::env(CTS_BUFFERS) {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set ::env(CTS_ROOT_BUFFER) BUFx16f_ASAP7_75t_L
 set ::env(CTS_MAX_SKEW) 40
-set ::env(MACRO_CLOCK_BUFFER) BUFx12_ASAP7_75t_L
 set ::env(BALANCED_CLOCKS) {dfi_clk hclk}
+# Placement rule of the large clock buffers and of the clock gates that drive leaves (flow/clock_drivers.tcl), in um
+set ::env(CLOCK_DRIVER_CELLS) {BUFx12_ASAP7_75t_* BUFx12f_ASAP7_75t_* BUFx16f_ASAP7_75t_* BUFx24_ASAP7_75t_*}
+set ::env(CLOCK_DRIVER_REACH) 1.0
+set ::env(CLOCK_DRIVER_END_GAP) 1.0
+set ::env(CLOCK_DRIVER_SEARCH) 10.0
 set ::env(BALANCE_BUFFER) BUFx4_ASAP7_75t_L
 set ::env(BALANCE_BUFFERS) 12
 set ::env(BALANCE_TOLERANCE) 10

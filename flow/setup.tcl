@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/checks.tcl
 source $flow_dir/spares.tcl
+source $flow_dir/clock_drivers.tcl
 
 set platform $::env(PLATFORM_DIR)
 set stage_dir $::env(STAGE_DIR)

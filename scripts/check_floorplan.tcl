@@ -324,6 +324,16 @@ foreach inst [$block getInsts] {
 check_item [expr {$on_chains == $scan_flops}] \
   "$on_chains of $scan_flops scan flops lie on the chains ($spare_flops spare flops left off: tied spares for a metal-only change)"
 
+# Clock drivers: every large clock buffer and every clock gate that drives a leaf stands within reach of a via stack
+# to M5 on each rail of its row and away from row ends beside macro halos (flow/clock_drivers.tcl)
+source $flow_dir/clock_drivers.tcl
+set drivers [clock_driver_cells $block]
+set faults [clock_driver_faults $block]
+foreach fault $faults { check_item 0 "clock driver [[lindex $fault 0] getName]: [lindex $fault 1]" }
+check_item [expr {[llength $drivers] > 0 && ![llength $faults]}] \
+  [format "%d clock drivers stand within %.1f um of a via stack on each rail and %.1f um from row ends beside halos (%d do not)" \
+    [llength $drivers] $::env(CLOCK_DRIVER_REACH) $::env(CLOCK_DRIVER_END_GAP) [llength $faults]]
+
 if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1

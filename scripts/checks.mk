@@ -108,7 +108,7 @@ report-paths-selftest: $(LAYOUT_DEF)
   check-scan-data
 
 OWN_CHECKS := check-hold-share check-slvt-share check-clock-tree report-tt-hold check-scan-shift check-reset-x \
-  check-scan-data check-spares check-revision-strap
+  check-scan-data check-spares check-revision-strap check-clock-drivers report-macro-hold
 
 own-checks:
 	@passed=0; failed=0; missed=""; \
@@ -203,7 +203,8 @@ endef
 
 own-checks-selftest: check-hold-share-selftest check-slvt-share-selftest check-clock-tree-selftest \
   report-tt-hold-selftest check-scan-shift-selftest check-reset-x-selftest check-scan-data-selftest liberty-check-selftest \
-  check-spares-selftest check-spares-table-selftest check-revision-strap-selftest
+  check-spares-selftest check-spares-table-selftest check-revision-strap-selftest check-clock-drivers-selftest \
+  report-macro-hold-selftest
 
 check-hold-share-selftest: $(LAYOUT_DEF)
 	$(call need_stage,$@,$(LAYOUT_DEF),placed layout)
@@ -261,3 +262,34 @@ check-scan-data-selftest: $(CHECK_NETLIST)
 # Spare cells, revision ties and the revision straps
 include scripts/spares.mk
 include scripts/revision.mk
+
+# Hold at FF on the macros' address, data and enable pins, which the macro clock gates move with the macros' clock
+# The report counts the pins within MACRO_HOLD_WATCH ps of a miss; the check fails on a negative slack.
+MACRO_HOLD_WATCH ?= 25
+.PHONY: report-macro-hold report-macro-hold-selftest
+report-macro-hold: $(LAYOUT_DEF)
+	$(call need_stage,$@,$(LAYOUT_DEF),placed layout)
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) DEF=$(LAYOUT_DEF) SPEF=$(call stage_spef,$(LAYOUT_STAGE)) CORNER=FF SDC=constraints/$(TOP)_func.sdc \
+	  MACRO_HOLD_WATCH=$(MACRO_HOLD_WATCH) REPORT=$(CHECK_DIR)/macro_hold.rpt $(CHECK_PNR_RUN) scripts/report_macro_hold.tcl
+	@cat $(CHECK_DIR)/macro_hold.rpt
+
+report-macro-hold-selftest: $(LAYOUT_DEF)
+	$(call need_stage,$@,$(LAYOUT_DEF),placed layout)
+	$(call expect_failure,macro_hold_margin,\
+	  $(CHECK_ENV) DEF=$(LAYOUT_DEF) SPEF=$(call stage_spef,$(LAYOUT_STAGE)) CORNER=FF SDC=tests/cases/tt_hold_margin.sdc \
+	  MACRO_HOLD_WATCH=$(MACRO_HOLD_WATCH) REPORT=$(SELFTEST_DIR)/macro_hold_margin.rpt $(CHECK_PNR_RUN) \
+	  scripts/report_macro_hold.tcl)
+
+# Large clock buffers and leaf clock gates of the layout against the placement rule of flow/clock_drivers.tcl
+.PHONY: check-clock-drivers check-clock-drivers-selftest
+check-clock-drivers: $(LAYOUT_DEF)
+	$(call need_stage,$@,$(LAYOUT_DEF),placed layout)
+	$(CHECK_ENV) DEF=$(LAYOUT_DEF) $(CHECK_PNR_RUN) scripts/check_clock_drivers.tcl
+
+check-clock-drivers-selftest: $(LAYOUT_DEF)
+	$(call need_stage,$@,$(LAYOUT_DEF),placed layout)
+	@mkdir -p $(SELFTEST_DIR)
+	sed -f tests/cases/clock_driver_misplaced.sed $(LAYOUT_DEF) > $(SELFTEST_DIR)/clock_driver_misplaced.def
+	$(call expect_failure,clock_driver_misplaced,\
+	  $(CHECK_ENV) DEF=$(SELFTEST_DIR)/clock_driver_misplaced.def $(CHECK_PNR_RUN) scripts/check_clock_drivers.tcl)
