@@ -19,6 +19,16 @@ reason = "the outline, the pins and their order are release 1.0's, whose floorpl
 [power]
 workload = "test=workload +period_ns=1.0"
 
+# Release 3.0's goals at DDR5-8000: the workload power at least 4.0 mW below the baseline layout of its sources
+# (90.25 mW), and a static drop of at most 1.2% per rail, which leaves the chip 0.8% of its 2%
+[[goal]]
+figure = "power_mw"
+max = 86.24
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.2
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rre_func.sdc"]
