@@ -27,6 +27,7 @@ set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 check_clock_drivers
+retie_spare_clocks
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 global_connect
 estimate_parasitics -global_routing

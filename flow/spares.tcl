@@ -509,3 +509,50 @@ proc report_spares {} {
   if {$unkept || $moved} { flow_fail "$unkept spares not dont_touch and $moved not fixed" }
   return $area
 }
+
+# Tie each spare flop to the clock that the five registers nearest to its island's centre mostly take, as placed now
+# The islands take their clock at placement, from the registers nearest to the place asked for. Registers move a
+# little in later legalization, so an island at the edge of a clock's region can end up among the other clock's
+# registers; its flops then move to the leaf net of the nearest register of that clock. Run after the last placement
+# change.
+proc retie_spare_clocks {} {
+  set block [ord::get_db_block]
+  set registers {}
+  set islands {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set centre [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> island]} {
+      dict lappend islands $island [list $inst $centre]
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    set clock [spare_clock_port [$clock_pin getNet]]
+    if {$clock eq ""} continue
+    lappend registers [list {*}$centre $clock [$clock_pin getNet]]
+  }
+  set moved {}
+  dict for {island cells} $islands {
+    set x [expr {[tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 1 0 }]] / [llength $cells]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 1 1 }]] / [llength $cells]}]
+    set nearest [lsort -real -index 0 [lmap register $registers {
+      list [expr {hypot([lindex $register 0] - $x, [lindex $register 1] - $y)}] {*}[lrange $register 2 3]
+    }]]
+    set votes {}
+    foreach entry [lrange $nearest 0 4] { dict incr votes [lindex $entry 1] }
+    set clock [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+    set leaf [lindex [lsearch -inline -index 1 $nearest $clock] 2]
+    foreach cell $cells {
+      set pin [[lindex $cell 0] findITerm CLK]
+      if {$pin eq "NULL" || [spare_clock_port [$pin getNet]] eq $clock} continue
+      set inst [lindex $cell 0]
+      $inst setDoNotTouch 0
+      $pin disconnect
+      $pin connect $leaf
+      $inst setDoNotTouch 1
+      lappend moved "[$inst getName] to $clock"
+    }
+  }
+  puts "Spares: [llength $moved] spare flops tied again to their island's clock[expr {[llength $moved] ? ": [join $moved {, }]" : ""}]"
+}
