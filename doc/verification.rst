@@ -537,6 +537,43 @@ Mutant 95 cannot change any port or status value. Let F be the edge at which the
 
 The bench cannot kill such a mutant, and it is left as a survivor that the bar allows for.
 
+Clock gates of release 3.0
+--------------------------
+
+Release 3.0 passes each macro's clock through a clock gate of its wrapper, enabled by the macro's chip enable, and
+clocks the configuration copy, the held status words and the status copy of each subchannel's crossings through gates
+whose enable is every condition that changes the register (*Implementation plan*, section Release 3.0, the second
+base). The bench was locked before these changes, and it passes them unchanged: the twelve entries in both simulators
+on the RTL, and the gate-level check of the sign-off on the final netlist.
+
+The macro gates change no function, and the bench cannot show it otherwise. A macro takes its inputs at a rising edge
+and changes its read data only at an edge where ``ce_in`` is 1 and ``we_in`` 0; at an edge where ``ce_in`` is 0 it
+does nothing. The gate's enable is ``ce_in`` itself, the registered chip enable of the macro's inputs, so it drops
+exactly the edges at which the macro would do nothing, and the read data holds until the next read whether the clock
+is gated or not. The RTL reads the macros' outputs in these places (read in the sources, not traced cycle by cycle
+in simulation):
+
+- The write-data window's W3 register takes the macro's word when ``replay_sel`` is high at its next enabled edge,
+  and its gate follows ``data_enable``, so a replayed word can be taken in a later cycle than the one after its read.
+- The open-row table keeps the command window's row in ``walk_buffer`` when ``walk_valid`` is high, and takes the
+  checkpoint's word into the reopen queue when ``fetch_b_valid`` is high, two stages after the fetch; the queue then
+  holds it as a register.
+- The command path selects the command window's row for a replayed row (``c3_source`` 1) combinationally.
+
+In each, the word comes from the macro's output, which no write and no idle cycle changes, so a word taken in any
+later cycle is the word of the last read, as it was with the free clock. The macro model of the bench (``models/``) holds its
+read data in the same way, and the gated RTL passed every entry with it. Whether a macro of silicon holds its output
+over cycles without a clock is the macro's own property, which its Liberty view does not state.
+
+The register gates change function only if their enables miss a change. The runs dfi_reset_reads, hreset_reads and
+reset_config (section Resets alone and long idles), written before the gates, read the status words from the first
+hclk edge after each reset and use a configuration written across dfi_rst_n, and their bad inputs are the registers
+that a gate opened by the load alone would give.
+
+A mutant that holds a gate open, or passes one more edge, changes the power alone and no port or status value, so the
+bench cannot catch it. Such a mutant is listed here with the run that would see it: the sign-off's power check on the
+final netlist, whose instance table shows each gated macro's and register's power falling with its enable.
+
 Limitations
 -----------
 
