@@ -683,6 +683,117 @@ At DDR5-8000 the workload's 90.25 mW splits into the macros' Liberty power (39.4
 
 The baseline's drop at DDR5-8000 already lies within the second part's 1.2% per rail, on VDD by 0.06 mV, because the new placement left no large clock buffer at the south end of a channel beside a halo. The cause of release 2.1's peak remains: a BUFx16f of the tree stands at the west end of a row beside a macro's halo in subchannel B's channel with 1.10%, and the channels between the macro columns carry the highest tiles of the map, 6 to 8.3 mV, with the pins of the checkpoint macros at 8.3 mV (``scripts/drop_peaks.py``, run r37). The second part must therefore still place the large clock buffers and any leaf-driving gate near via stacks and off the row ends beside halos, and judge the whole map, since a clock gate in front of a macro moves current onto the rows beside it.
 
+Clock gates
+~~~~~~~~~~~
+
+Each macro takes its clock through a clock gate of its own in its wrapper (``rtl/rre_sram_128x64.v``,
+``rtl/rre_sram_64x28.v``), enabled by the macro's chip enable ``ce_in``, which the window and checkpoint logic
+register in the cycle before the access. The gate passes every edge at which the macro reads or writes and drops only
+edges at which it would do nothing, so the macro's read data holds until its next read as before (*Verification*,
+section Clock gates of release 3.0). The scan enable holds each gate open.
+
+The crossings of each subchannel (``rtl/rre_cdc.v``) gate three register banks, each with the OR of every condition
+that changes it (design review 61):
+
+- the dfi_clk configuration copy (117 flops): in dfi_clk reset, when it takes its reset constant, and at a load;
+- the held status words on dfi_clk (128 flops): in the cycles that take them (``status_refresh``);
+- the status copy on hclk (128 flops): in hclk reset, while the dfi_clk domain is held in reset, and at a load.
+
+The registers have no hold multiplexer of their own; the gate is their enable. Every gate is the wrapper's
+(``rtl/rre_clock_gate.v``), and the flow finds them by query. Scan ordering counts a gate's enable cone, so that a
+gated register loaded from the other clock under a qualifier of its own clock is not taken for a synchronizer. No
+other register bank was gated: the banks that the breakdown shows idle in most cycles (the open-row table's change and
+pending flags, the alert locator's straddle words, the queue) each have several clears, and the goal was met without
+them.
+
+Clock tree and placement rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree stage takes the macro gates' clock pins off the root while it builds the register tree, then hangs
+each gate on the input net of the nearest leaf buffer of that tree, in the place of a leaf buffer rather than behind
+one (design review 62). The gate's output net is the macro's clock net. The tree's buffers are BUFx12f, BUFx16f and
+BUFx24; with BUFx12f the tree builder used 434 buffers, most of them BUFx12f leaves, against 359 BUFx16f and BUFx24
+before.
+
+A placement rule holds the cells that draw the largest currents (design review 63). Every clock-network buffer of
+BUFx12 and up, and every clock gate whose output reaches a register or macro clock pin, stands with its centre within
+1.0 um of a via stack from M2 to M5 on each rail of its row, and 1.0 um or more from a row end beside a macro halo
+(``flow/clock_drivers.tcl``, settings ``CLOCK_DRIVER_*``). The flow finds the cells by tracing the clock network from
+its sinks and the via stacks from the supply nets' special wiring, moves each cell that breaks the rule to the
+nearest free place that keeps it, fixes them all and legalizes the rest around them: at placement for the clock gates
+(439 held, 267 moved), and after the tree for the tree's buffers and the gates that still drive leaves (819 held, 482
+moved, none more than 5 um). The floorplan check in CI and the own check ``check-clock-drivers`` on the final layout
+fail when such a cell stands elsewhere, each seen on a gate moved to a row end beside a halo.
+
+The first layout with the rule (run r41) still had its drop peaks at the west row ends of the channel between the
+first two macro columns, among flip-flops and logic rather than at a clock buffer, with the rows above and below
+within 1.7 mV: the channel's rows had one via stack a rail, 5.2 um from their west end. The channels between the
+macro columns therefore got M5 strap pairs of their own, 1.0 um inside each channel edge (``CHANNEL_STRAP_INSET``),
+which the core grid's connections take down to the rails and up to M6. The drop estimate before routing (``make
+estimate-drop``, which writes the sign-off's power and voltage files from a placed stage with the last sign-off's pin
+activity, and reads the peaks and tiles with ``scripts/drop_peaks.py``) then read the channel rows below 5.5 mV and a
+VDD map of 1 to 5.7 mV, and the layout was routed.
+
+Measured savings
+~~~~~~~~~~~~~~~~
+
+At DDR5-8000 in the workload (runs r42 and r43; r43's figures are in ``runs/r43_release/``), against the baseline
+r37:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - r37, mW
+     - Release 3.0, mW
+     - Change
+   * - Macros, Liberty
+     - 39.49
+     - 35.09
+     - -4.41
+   * - Flip-flops
+     - 15.87
+     - 15.43
+     - -0.44
+   * - Clock tree buffers
+     - 7.30 (359)
+     - 7.06 (434)
+     - -0.24
+   * - Clock gates
+     - 0.61 (419)
+     - 0.86 (439)
+     - +0.25
+   * - Hold buffers
+     - 1.14
+     - 1.05
+     - -0.09
+   * - Other logic
+     - 7.52
+     - 7.19
+     - -0.34
+   * - Spares
+     - 0.33
+     - 0.33
+     - 0.00
+   * - Macros, per-macro figure
+     - 18.00
+     - 18.00
+     - 0.00
+   * - Total
+     - 90.25
+     - 85.01
+     - -5.24
+
+Each checkpoint macro fell from 2.83 to 0.91 mW, since its gate passes 28.5% of the workload's edges; each window
+macro, whose gate passes 98.3%, from 2.82 to 2.77 mW. The gated configuration copies, held status words and status
+copies fell from 1.21 uW a flop to 0.01, 0.54 and 0.07 uW. The gates cost 0.25 mW more, most of it the fourteen macro
+gates, each about as much as the leaf buffer that it replaces. At DDR5-6800 the total is 72.67 mW (76.72 in r37).
+
+The static drop at DDR5-8000 is 0.814% on VDD (5.70 mV at the BUFx16f ``clkbuf_5_7__f`` at (17.87, 171.45) um, which
+stands on a via stack by the rule) and 0.837% on VSS (5.86 mV at the pin of a window macro of subchannel A), against
+1.192% and 1.053% in r37. At DDR5-6800 it is 0.708% and 0.713%.
+
 Targets
 -------
 

@@ -61,7 +61,9 @@ Layout
    * - ``make equiv``, ``make equiv-final``
      - Equivalence of the placed and the routed netlist with the RTL
    * - ``make early``, ``make flow-ci``, ``make check-floorplan``
-     - The sign-off command's early checks on the placed design, the flow through placement with its checks, and the floorplan and scan check
+     - The sign-off command's early checks on the placed design, the flow through placement with its checks, and the floorplan and scan check, which holds the large clock drivers to their via stacks too; ``make check-floorplan-selftest`` runs it on its bad inputs
+   * - ``make estimate-drop``
+     - Power of each cell and the static drop of each rail before routing, on a placed stage (``ESTIMATE_STAGE``, default ``cts``) with the pin activity of the last DDR5-8000 sign-off (``ESTIMATE_ACTIVITY``), in the sign-off's formats, with the peaks, tile maps and breakdown in ``build/rre/estimate_STAGE``
    * - ``make footprint``, ``make pin-table``
      - Release 1.0's floorplan, built from its commit, which the frozen check compares with, and the pin table taken from it
    * - ``make power-sources``
@@ -79,11 +81,11 @@ Sign-off
    * - ``make signoff``
      - Builds the layout, the views and the footprint, runs the whole sign-off of ``rre`` (DDR5-6800) and ``rre_8000`` (DDR5-8000), the own checks at DDR5-8000 and those whose figures depend on the grade again at DDR5-6800, and the bad inputs of the mask comparison and of the spare check with a bit table. All parts always run, and the target fails when one fails.
    * - ``make own-checks``, ``make own-checks-6800``
-     - The own checks: hold share, SLVT share, clock tree, TT hold, scan shift, reset to known values, spare cells and revision straps (*Implementation plan*, section Targets)
+     - The own checks: hold share, SLVT share, clock tree, TT hold, scan shift, reset to known values, spare cells, revision straps, the placement of the large clock drivers and hold at FF on the macros' input pins (*Implementation plan*, sections Targets and Release 3.0, the second base)
    * - ``make check-NAME``
      - One own check, for example ``check-clock-tree`` or ``check-revision-strap``, and ``check-NAME-selftest`` its bad inputs
-   * - ``make report-paths``, ``make report-tt-hold``, ``make report-clock-path``
-     - The worst setup and hold path of each class of paths in both modes, hold at TT, and the latest dfi_clk clock path stage by stage
+   * - ``make report-paths``, ``make report-tt-hold``, ``make report-clock-path``, ``make report-macro-hold``
+     - The worst setup and hold path of each class of paths in both modes, hold at TT, the latest dfi_clk clock path stage by stage, and hold at FF on each macro input pin by kind
    * - ``make power-breakdown``, ``make drop-peaks``
      - Power by cell class and by unit, and the drop peaks of each rail with a tile map, from the last sign-off of each grade (``BREAKDOWN_DIR``, default ``build/breakdown``)
 

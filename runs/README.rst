@@ -450,5 +450,23 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 0
      - 10,607
+   * - :doc:`r41_first_look_gates`
+     - 79668a5+
+     - power and drop at DDR5-8000 on the first layout with the clock gates, flow's final stage
+     - +39.2
+     - 0
+     - +11.5
+     - 0
+     - 
+     - 
+   * - :doc:`r42_closing_signoff_gates`
+     - 775a933
+     - sign-off of release 3.0 at both grades, spare check failed
+     - +62.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 10,728
 
-The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept. The scratch session of r39 logged no overflow figure, so its cell is empty.
+The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept. The scratch session of r39 logged no overflow figure, so its cell is empty. r41 ran only the power and drop groups of the sign-off, so its slack figures are the flow's final stage's and its DRC and area cells are empty.

@@ -100,6 +100,11 @@ dict for {pin entry} $sinks {
 }
 if {$registers == 0} { check_abort "dfi_clk reaches no register" }
 puts "dfi_clk sinks at $corner: $registers registers, $macros macros"
+set macro_times [lmap {pin entry} $sinks { expr {[lindex $entry 0] eq "macro" ? [lindex $entry 1] : [continue]} }]
+if {[llength $macro_times]} {
+  puts [format "  macros from %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$macro_times] \
+    [tcl::mathfunc::max {*}$macro_times] [expr {[tcl::mathop::+ {*}$macro_times] / [llength $macro_times]}]]
+}
 puts [format "  earliest %.1f ps at %s" [lindex $earliest 1] [get_full_name [lindex $earliest 0]]]
 puts [format "  latest   %.1f ps at %s" [lindex $latest 1] [get_full_name [lindex $latest 0]]]
 set insertion [lindex $latest 1]
