@@ -45,6 +45,9 @@ place_clock_drivers
 detailed_placement
 check_placement -verbose
 check_clock_drivers
+
+# Tie each spare flop to its island's clock among the registers as they now stand
+retie_spare_clocks
 estimate_parasitics -placement
 
 # Check and save
