@@ -32,7 +32,7 @@ Each release of ``rre`` is a commit of this repository, signed off by a release 
      - r20
      - First release.
 
-The head of the main line is not a release. It holds the sources of release 3.0, the second base, with release 2.2's change folded into the RTL and a signed-off baseline layout of those sources (see the README for its run and commit).
+The head of the main line is not a release. It holds release 3.0, the second base: release 2.2's change folded into the RTL, clock gates on the macros and idle register banks, and a layout signed off at both grades with the goals of release 3.0 (see the README for its run and commit). Its release run from a fresh clone, which fills the hand-off folder, has not been made.
 
 Release 2.2
 -----------

@@ -468,5 +468,23 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 0
      - 10,728
+   * - :doc:`r43_release_refused`
+     - 0ff164b
+     - release run with the record, refused by the sign-off before any check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - :doc:`r44_record_before_place_retie`
+     - 98b0f51
+     - sign-off with the record at both grades; CI's spare check failed on the placed design
+     - +62.5
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 10,728
 
-The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept. The scratch session of r39 logged no overflow figure, so its cell is empty. r41 ran only the power and drop groups of the sign-off, so its slack figures are the flow's final stage's and its DRC and area cells are empty.
+The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept. The scratch session of r39 logged no overflow figure, so its cell is empty. r41 ran only the power and drop groups of the sign-off, so its slack figures are the flow's final stage's and its DRC and area cells are empty. r43 stopped before any check, so its cells are empty.

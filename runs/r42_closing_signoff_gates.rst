@@ -60,4 +60,4 @@ The hold of mode func at FF fell to +9.1 ps, from ``hwdata[6]`` to a register of
 input pins had 16.6 ps at worst at FF in the own report (57 data, 7 address and no enable pin below 25 ps).
 
 This run decided that the layout meets both goals with the changes of the plan, and that the spare islands' clocks
-needed the retie of commit 9ca7cac. The release run r43 rebuilt the layout with it.
+needed the retie of commit 9ca7cac. The refused release run r43 and the record run r44 rebuilt the layout with it, and r45 with the same retie at placement too.
