@@ -321,17 +321,17 @@ The plan was reviewed before any design work by reading concrete cases through i
      - A clock gate in series in the macro wrapper leaves the clock tree stage with no sink under the macro's clock net, and if kept in series adds about 35 ps at SS to the latest sink: insertion about 327 ps against the 330 ps ceiling, skew about 73 ps against 80 ps. 122 of 946 macro input pins have less than 25 ps of hold at FF.
      - serious
      - The gate takes the place of the leaf buffer in front of the macro, so the macro's arrival, insertion and skew stay as in release 2.1, and the tree stage finds the gate's output as the macro's net.
-     - Runs r42 and r43: the clock tree own check gives dfi_clk insertion 287.0 ps and skew 35.3 ps at SS (r37: 286.5 and 31.8 ps), 176.5 and 25.3 ps at FF, and the macros' clock arrival from 266.9 to 285.4 ps at SS, mean 276.9 ps (274.4 ps on r37's layout, read by the same check). The own report of hold at FF on the macro pins (``make report-macro-hold``, in the own checks) reads 16.6 ps at worst, with 64 of 946 pins below 25 ps (51 on r37's layout by the same report). The tree stage fails when a macro's clock net has no gate for a driver or the gate drives more than its macro.
+     - Runs r42 and r45: the clock tree own check gives dfi_clk insertion 287.0 ps and skew 35.3 ps at SS in r42 (290.6 and 33.2 ps in r45, 181.8 and 29.0 ps at FF) (r37: 286.5 and 31.8 ps), 176.5 and 25.3 ps at FF, and the macros' clock arrival from 266.9 to 285.4 ps at SS, mean 276.9 ps (274.4 ps on r37's layout, read by the same check). The own report of hold at FF on the macro pins (``make report-macro-hold``, in the own checks) reads 16.6 ps at worst, with 64 of 946 pins below 25 ps (51 on r37's layout by the same report). The tree stage fails when a macro's clock net has no gate for a driver or the gate drives more than its macro.
    * - 63
      - The drop peaks are single rows at large clock buffers on row ends beside halos, not whole channels: 10.5 mV on one row with about 5 mV 0.54 um above and below, and a BUFx24 at (75.5, 68.6) um reading 7.8 mV on both rails outside any channel. Channel straps and the checkpoint gate do not reach them.
      - serious
      - Every large clock buffer and leaf-driving gate stands within a few um of a via stack to M5 and up, or off row ends beside halos. The whole map is judged, with channel straps only if still needed.
-     - Runs r41, r42 and r43: with the placement rule of ``flow/clock_drivers.tcl`` alone the peaks moved to the channel rows' west ends (r41: 1.03% VDD, 0.94% VSS at DDR5-8000, none at a large clock buffer), and with the channel straps the sign-off reads 0.814% on VDD and 0.837% on VSS at DDR5-8000 and 0.708% and 0.713% at DDR5-6800 (r42), with peak lists and tile maps of ``scripts/drop_peaks.py`` in ``runs/r43_release/``. The floorplan check in CI and the own check ``check-clock-drivers`` fail on a gate moved to a row end beside a halo (bad input ``clock_driver_misplaced``).
+     - Runs r41, r42 and r45: with the placement rule of ``flow/clock_drivers.tcl`` alone the peaks moved to the channel rows' west ends (r41: 1.03% VDD, 0.94% VSS at DDR5-8000, none at a large clock buffer), and with the channel straps the sign-off reads 0.814% on VDD and 0.837% on VSS at DDR5-8000 and 0.708% and 0.713% at DDR5-6800 (r42), and 0.844% and 0.884% at DDR5-8000 in r45, with peak lists and tile maps of ``scripts/drop_peaks.py`` in ``runs/r45_record/``. The floorplan check in CI and the own check ``check-clock-drivers`` fail on a gate moved to a row end beside a halo (bad input ``clock_driver_misplaced``).
    * - 64
      - The savings were overstated. The configuration and status flops save about 0.5 mW at DDR5-8000, smaller tree drivers at most about 0.65 mW because most of the tree's power switches its loads, and BUFx8f is not a kit cell. The sum is at most about 5.1 mW, and the 90.39 mW of release 2.1 moves when the bench's traffic changes.
      - serious
      - The power goal is at least 4.0 mW below the baseline of the folded sources at DDR5-8000, set from that baseline's breakdown.
-     - The baseline sign-off r37 with the power breakdown by class and unit at both grades (``scripts/power_breakdown.py``); the goal ``power_mw`` at most 86.24 in ``signoff/rre_8000.toml``, met with 85.01 mW in run r42 (macros -4.41, flip-flops -0.44, tree -0.24, other logic -0.34, gates +0.25 mW); the register gates saved 0.48 mW (config copy, held status words and status copy of both subchannels, 0.79 to 0.31 mW), the smaller tree drivers 0.24 mW.
+     - The baseline sign-off r37 with the power breakdown by class and unit at both grades (``scripts/power_breakdown.py``); the goal ``power_mw`` at most 86.24 in ``signoff/rre_8000.toml``, met with 85.01 mW in run r42 and 85.15 mW in run r45 (macros -4.41, flip-flops -0.44, tree -0.24, other logic -0.34, gates +0.25 mW); the register gates saved 0.48 mW (config copy, held status words and status copy of both subchannels, 0.79 to 0.31 mW), the smaller tree drivers 0.24 mW.
    * - 65
      - ``make signoff`` still ended with release 2.2's change: its patch no longer applies to the folded sources, its table check rebuilds a different table, and its configurations freeze against release 2.1's layout, so release 3.0 could never pass.
      - serious

@@ -737,7 +737,7 @@ VDD map of 1 to 5.7 mV, and the layout was routed.
 Measured savings
 ~~~~~~~~~~~~~~~~
 
-At DDR5-8000 in the workload (runs r42 and r43; r43's figures are in ``runs/r43_release/``), against the baseline
+At DDR5-8000 in the workload (runs r42 and r45; r45's figures are in ``runs/r45_record/``), against the baseline
 r37:
 
 .. list-table::
@@ -758,20 +758,20 @@ r37:
      - -0.44
    * - Clock tree buffers
      - 7.30 (359)
-     - 7.06 (434)
-     - -0.24
+     - 7.17 (491)
+     - -0.13
    * - Clock gates
      - 0.61 (419)
-     - 0.86 (439)
-     - +0.25
+     - 0.89 (439)
+     - +0.28
    * - Hold buffers
      - 1.14
-     - 1.05
-     - -0.09
+     - 1.09
+     - -0.05
    * - Other logic
      - 7.52
-     - 7.19
-     - -0.34
+     - 7.15
+     - -0.38
    * - Spares
      - 0.33
      - 0.33
@@ -782,17 +782,18 @@ r37:
      - 0.00
    * - Total
      - 90.25
-     - 85.01
-     - -5.24
+     - 85.15
+     - -5.10
 
 Each checkpoint macro fell from 2.83 to 0.91 mW, since its gate passes 28.5% of the workload's edges; each window
 macro, whose gate passes 98.3%, from 2.82 to 2.77 mW. The gated configuration copies, held status words and status
-copies fell from 1.21 uW a flop to 0.01, 0.54 and 0.07 uW. The gates cost 0.25 mW more, most of it the fourteen macro
-gates, each about as much as the leaf buffer that it replaces. At DDR5-6800 the total is 72.67 mW (76.72 in r37).
+copies fell from 1.21 uW a flop to 0.01, 0.54 and 0.07 uW. The gates cost 0.28 mW more, most of it the fourteen macro
+gates, each about as much as the leaf buffer that it replaces. At DDR5-6800 the total is 72.80 mW (76.72 in r37). Run r42's layout, before the spare retie at placement, read 85.01 mW with 434 tree buffers.
 
-The static drop at DDR5-8000 is 0.814% on VDD (5.70 mV at the BUFx16f ``clkbuf_5_7__f`` at (17.87, 171.45) um, which
-stands on a via stack by the rule) and 0.837% on VSS (5.86 mV at the pin of a window macro of subchannel A), against
-1.192% and 1.053% in r37. At DDR5-6800 it is 0.708% and 0.713%.
+The static drop at DDR5-8000 is 0.844% on VDD (5.91 mV at the BUFx16f ``clkbuf_leaf_23_`` at (23.27, 128.25) um, which
+stands on a via stack by the rule, with the rows above and below at 4.0 mV) and 0.884% on VSS (6.19 mV at the BUFx12f
+``clkbuf_leaf_196_`` at (116.86, 5.94) um, in the core's south-east corner), against 1.192% and 1.053% in r37. At
+DDR5-6800 it is 0.713% and 0.735%, at the same cells (run r45).
 
 Targets
 -------
