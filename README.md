@@ -51,7 +51,7 @@ The power and drop breakdowns by cell class, unit and peak, at both grades, are 
 
 ## Building and testing
 
-The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit 82bc4c2 with an empty home folder in 14.1 minutes (848 s), beside a sign-off run on the machine of runs r44 and r45; at commit 60b86e1 it took 13.3 minutes alone on the machine of r38 and r40.
+The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit 8908248 with an empty home folder in 12.0 minutes (719 s) alone on the machine of runs r44 and r45, and in 848 s at 82bc4c2 beside a sign-off run; at commit 60b86e1 it took 13.3 minutes alone on the machine of r38 and r40.
 
     make ci
 
