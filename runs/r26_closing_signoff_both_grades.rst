@@ -97,7 +97,8 @@ Power in the workload run                      76.3 mW                     89.5 
   of which leakage, macros                     1.82, 49.1 mW               1.82, 57.5 mW
 Static drop VDD / VSS                          1.02% / 0.93%               1.19% / 1.10%
 Clock skew, port skew (sign-off)               52.5 ps, 27.0 ps            52.5 ps, 27.0 ps
-Coverage lines / branches, mutants             99.8% / 99.1%, 30 of 30, 19 of 20
+Coverage lines / branches                      99.8% / 99.1%
+Mutants, all / control                         30 of 30, 19 of 20
 Throughput (bench)                             100%
 =============================================  ==========================  ==========================
 

@@ -39,22 +39,22 @@ Figures
 
 Against the baseline r37. Timing figures are the sign-off's, own checks as named:
 
-==============================================  ========================  ========================
-Figure                                          Baseline (r37)            This run
-==============================================  ========================  ========================
-Setup, func, SS, DDR5-6800 / DDR5-8000          +130.2 / +52.7 ps         +146.8 / +62.1 ps
-Hold, func, FF                                  +12.7 ps                  +9.1 ps
-Hold at TT (own check), func 6800 / 8000, shift +21.7 / +15.7 / +25.1 ps  +20.0 / +20.0 / +22.2 ps
-dfi_clk insertion, SS / FF (own check)          286.5 / 179.4 ps          287.0 / 176.5 ps
-dfi_clk skew, SS / FF (own check)               31.8 / 27.2 ps            35.3 / 25.3 ps
-Port registers from the mean arrival, SS        17.7 ps                   17.5 ps
-Clock tree buffers                              359                       434
-Hold buffers, share of cell area                3.53%                     3.17%
-Standard-cell area (sign-off)                   10,863.7 um2              10,728.3 um2
-Static drop, DDR5-8000, VDD / VSS               1.192 / 1.053%            0.814 / 0.837%
-Static drop, DDR5-6800, VDD / VSS               1.017 / 0.899%            0.708 / 0.713%
-Power, DDR5-6800 / DDR5-8000                    76.72 / 90.25 mW          72.67 / 85.01 mW
-==============================================  ========================  ========================
+==================================================  ========================  ========================
+Figure                                              Baseline (r37)            This run
+==================================================  ========================  ========================
+Setup, func, SS, DDR5-6800 / DDR5-8000              +130.2 / +52.7 ps         +146.8 / +62.1 ps
+Hold, func, FF                                      +12.7 ps                  +9.1 ps
+Hold at TT (own check), func 6800 / 8000, shift     +21.7 / +15.7 / +25.1 ps  +20.0 / +20.0 / +22.2 ps
+dfi_clk insertion, SS / FF (own check)              286.5 / 179.4 ps          287.0 / 176.5 ps
+dfi_clk skew, SS / FF (own check)                   31.8 / 27.2 ps            35.3 / 25.3 ps
+Port registers from the mean arrival, SS            17.7 ps                   17.5 ps
+Clock tree buffers                                  359                       434
+Hold buffers, share of cell area                    3.53%                     3.17%
+Standard-cell area (sign-off)                       10,863.7 um2              10,728.3 um2
+Static drop, DDR5-8000, VDD / VSS                   1.192 / 1.053%            0.814 / 0.837%
+Static drop, DDR5-6800, VDD / VSS                   1.017 / 0.899%            0.708 / 0.713%
+Power, DDR5-6800 / DDR5-8000                        76.72 / 90.25 mW          72.67 / 85.01 mW
+==================================================  ========================  ========================
 
 The hold of mode func at FF fell to +9.1 ps, from ``hwdata[6]`` to a register of the register block; the macros'
 input pins had 16.6 ps at worst at FF in the own report (57 data, 7 address and no enable pin below 25 ps).

@@ -23,25 +23,25 @@ Figures
 
 Against the baseline r37. Timing figures are the sign-off's, own checks as named:
 
-==============================================  ========================  ========================
-Figure                                          Baseline (r37)            This run
-==============================================  ========================  ========================
-Setup, func, SS, DDR5-6800 / DDR5-8000          +130.2 / +52.7 ps         +143.8 / +48.5 ps
-Setup, func, FF, DDR5-6800 / DDR5-8000          +266.6 / +204.6 ps        +261.5 / +199.5 ps
-Hold, func, SS / FF, DDR5-8000                  +15.3 / +12.7 ps          +11.3 / +10.7 ps
-Setup / hold, shift, SS                         +6.30 ns / +37.1 ps       +6.34 ns / +38.6 ps
-Hold at TT (own check), func 6800 / 8000, shift +21.7 / +15.7 / +25.1 ps  +15.2 / +9.2 / +23.5 ps
-dfi_clk insertion, SS / FF (own check)          286.5 / 179.4 ps          290.6 / 181.8 ps
-dfi_clk skew, SS / FF (own check)               31.8 / 27.2 ps            33.2 / 29.0 ps
-Macros' clock arrival, SS (own check)           264.3 to 286.5 ps         267.6 to 290.6 ps
-Port registers from the mean arrival, SS        17.7 ps                   16.5 ps
-Clock tree buffers                              359                       491
-Hold buffers, share of cell area                3.53%                     3.20%
-Standard-cell area (sign-off)                   10,863.7 um2              10,759.7 um2
-Static drop, DDR5-8000, VDD / VSS               1.192 / 1.053%            0.844 / 0.884%
-Static drop, DDR5-6800, VDD / VSS               1.017 / 0.899%            0.713 / 0.735%
-Power, DDR5-6800 / DDR5-8000                    76.72 / 90.25 mW          72.80 / 85.15 mW
-==============================================  ========================  ========================
+==================================================  ========================  ========================
+Figure                                              Baseline (r37)            This run
+==================================================  ========================  ========================
+Setup, func, SS, DDR5-6800 / DDR5-8000              +130.2 / +52.7 ps         +143.8 / +48.5 ps
+Setup, func, FF, DDR5-6800 / DDR5-8000              +266.6 / +204.6 ps        +261.5 / +199.5 ps
+Hold, func, SS / FF, DDR5-8000                      +15.3 / +12.7 ps          +11.3 / +10.7 ps
+Setup / hold, shift, SS                             +6.30 ns / +37.1 ps       +6.34 ns / +38.6 ps
+Hold at TT (own check), func 6800 / 8000, shift     +21.7 / +15.7 / +25.1 ps  +15.2 / +9.2 / +23.5 ps
+dfi_clk insertion, SS / FF (own check)              286.5 / 179.4 ps          290.6 / 181.8 ps
+dfi_clk skew, SS / FF (own check)                   31.8 / 27.2 ps            33.2 / 29.0 ps
+Macros' clock arrival, SS (own check)               264.3 to 286.5 ps         267.6 to 290.6 ps
+Port registers from the mean arrival, SS            17.7 ps                   16.5 ps
+Clock tree buffers                                  359                       491
+Hold buffers, share of cell area                    3.53%                     3.20%
+Standard-cell area (sign-off)                       10,863.7 um2              10,759.7 um2
+Static drop, DDR5-8000, VDD / VSS                   1.192 / 1.053%            0.844 / 0.884%
+Static drop, DDR5-6800, VDD / VSS                   1.017 / 0.899%            0.713 / 0.735%
+Power, DDR5-6800 / DDR5-8000                        76.72 / 90.25 mW          72.80 / 85.15 mW
+==================================================  ========================  ========================
 
 The worst hold at FF, +10.7 ps in both modes, is a scan path inside the scoreboard of subchannel B. The own report of
 hold at FF on the macros' input pins reads 16.2 ps at worst (data), 19.3 ps (address) and 24.0 ps (enable), with 69
@@ -67,4 +67,5 @@ VSS   7.37 mV, 1.053%                  6.19 mV, 0.884%, BUFx12f ``clkbuf_leaf_19
 At DDR5-6800 the peaks are 4.99 mV (0.713%) on VDD and 5.15 mV (0.735%) on VSS, at the same two cells. The layout
 picture ``doc/images/layout.png`` was redrawn from this run's final DEF (``make picture``).
 
-This run decided the figures of release 3.0's layout. Its release run from a fresh clone has not been made.
+This run decided the figures of release 3.0's layout. Its release run from a fresh clone is :doc:`r46_release_3_0`, at
+commit 81f8775, whose figures and breakdowns equal these.
