@@ -3,13 +3,11 @@ Integration
 
 ``rre`` is one flat hard block in the ASAP7 kit that sits between the memory scheduler and the DFI port of one DDR5 PHY with two 40-bit subchannels. The chip places twelve copies, each beside its PHY, with the DFI pins on the block's west edge facing the PHY and the scheduler pins on its east edge facing the scheduler. Its behaviour at the pins and in the registers is given in the specification *Interface*, and its structure, clocks and budgets in the *Implementation plan*.
 
-Release 2.1 is release 2.0 with 141 islands of spare cells and a revision byte in the ID register that a metal-only change can alter (section Spare cells and the revision byte). It keeps release 2.0's function, outline, pins and macros, of which the outline and pins stay frozen against release 1.0's floorplan, and is signed off at both speed grades, DDR5-6800 and DDR5-8000 (section Speed grades). The layout is new, so its clock trees, clock arrival, drop and timing models differ from release 2.0's. The figures of the layout on this page come from the closing run r30 of release 2.1 (commit aa8bc1d) and its release run r31 (commit 3d07a7c), which rebuilt the same layout from a fresh clone. They are collected in the table of section Figures, with release 2.0's beside them where a chip that placed release 2.0 must revisit something. A figure from another run or from the testbench is marked with its source.
+Release 3.0 is the current release (commit 81f8775, release run r46), a new base layout with release 2.2's function, outline, pins and macros. Its RTL holds release 2.2's reset values and revision byte 0x10, so the ID reads 0x52524510. Each of the 14 macros takes its clock through its own clock gate, enabled in the cycles in which it is read or written, and the configuration copy on the dfi_clk side, the held status words and the status copies on the hclk side have clock gates enabled by each load, clear and reset. At DDR5-8000 the block draws 85.15 mW in the workload run, against 90.4 mW in release 2.1, and its static drop peaks at 0.88%, against 1.76%. The abstract (``rre.lef``) and ``pins.rpt`` equal release 2.1's byte for byte, so the chip's floorplan and routing around the block stand. The layout is new, so its clock trees, clock arrival, drop, scan chains, spare places and timing models differ from release 2.2's: a chip that placed release 2.2 takes release 3.0 by all its masks and views, balances its trees again to the figures of section Figures and builds its scan patterns again (section Scan).
 
-Release 2.2 is release 2.1 changed in its metal layers alone (runs r34 to r36, released as commit 745f39c): the revision byte reads 0x02, and five fields of the recovery sequence reset to values that cover at DDR5-8000 the DRAM times that release 2.1's values cover at DDR5-6800 (section Programming rules). Its cells, their places, its clock trees, outline, pins, abstract and base layers are release 2.1's, and so are its timing figures within the rounding of the reports; only the signal routing of 26 nets in the register block changed, on M2 to M7 and V1 to V6. A chip that placed release 2.1 takes release 2.2 by its masks M2 to M7 and V1 to V6, and by its netlist, SPEF and timing models. The figures on this page are release 2.1's (runs r30 and r31) unless they name a run of release 2.2.
+The figures of release 3.0 on this page come from the release run r46, which rebuilt the layout of run r45 (commit 82bc4c2) from a fresh clone with the same sign-off figures and breakdowns, and are collected in the table of section Figures with release 2.1's (runs r30 and r31) beside them. Release 2.2 kept release 2.1's cells, trees and timing figures within the rounding of the reports, so release 2.1's column stands for both. A figure from another run or from the testbench is marked with its source.
 
-Release 2.0 added the DDR5-8000 grade in a new layout with release 1.1's function, outline, pins and macros (runs r26 and r28), and release 1.1 was release 1.0 with an ECO of eight cells in the place of fillers (run r24).
-
-This page describes release 2.2 and its base, release 2.1, which you rebuild from their commits (*Releases*). The head of the main line holds the sources of release 3.0 with a signed-off baseline layout (run r37) that is not a release, and its figures are not those of this page.
+Earlier releases: release 2.2 changed release 2.1 in its metal layers alone (M2 to M7 and V1 to V6; revision byte 0x02 and the reset values above; runs r34 to r36), release 2.1 added 141 islands of spare cells and the revision byte (runs r30 and r31), release 2.0 added the DDR5-8000 grade in a new layout (runs r26 and r28), and release 1.1 was release 1.0 with an ECO of eight cells in the place of fillers (run r24). Each is rebuilt from its commit (*Releases*).
 
 Hand-off folder
 ---------------
@@ -53,7 +51,7 @@ Hand-off folder
 
 The build fails, and writes no manifest, when the hold share, the TT hold, the clock tree or the Liberty read-back fails, or when the spare report finds no spare cell or a revision bit that is not strapped to exactly one of its ties.
 
-Release 2.2's folder (``make eco-handoff RUN=NAME`` at its commit, in ``build/rre_metal/handoff``) holds the same files from the changed layout and three more: ``eco.rpt``, the report of the change for the mask shop and for the next change (each changed bit with the net it left and the net it took, the 26 nets rerouted with their layers, the two spares used with their island and place, the masks that changed, the spares left by master, and whether the abstract equals release 2.1's), ``masks.rpt``, the per-layer comparison of the GDS with release 2.1's, and ``eco_hold.rpt``, the hold at FF on every pin that the change rewired.
+Release 3.0's folder is ``build/rre/handoff`` of its commit. Release 2.2's folder (``make eco-handoff RUN=NAME`` at its commit, in ``build/rre_metal/handoff``) held the same files from the changed layout and three more: ``eco.rpt``, the report of the change for the mask shop and for the next change (each changed bit with the net it left and the net it took, the 26 nets rerouted with their layers, the two spares used with their island and place, the masks that changed, the spares left by master, and whether the abstract equals release 2.1's), ``masks.rpt``, the per-layer comparison of the GDS with release 2.1's, and ``eco_hold.rpt``, the hold at FF on every pin that the change rewired.
 
 Outline and pins
 ----------------
@@ -124,7 +122,7 @@ The drop analysis fed the block at bumps 50 um apart on each rail, with VSS offs
 
 The static drop allowed on each rail, 2% of 0.7 V (14 mV), is shared between the chip and the block. The block takes the drop that it showed from its bump sites, so the chip must keep its own drop, from the supply to the bumps, within the rest. Both shares are given in the table of section Figures. Dynamic drop was not analysed.
 
-The block's drop depends on the speed grade, because at DDR5-8000 the macros draw 1.42 and 0.48 mW in place of 1.2 and 0.4 mW and the cells switch 1.176 times as often. As in release 2.0, release 2.1's drop per rail is measured at each grade, and your chip must keep its own drop within the rest at the grade that it runs. The block's limit stays 2% per rail at both grades.
+The block's drop depends on the speed grade, because at DDR5-8000 the macros draw 1.42 and 0.48 mW in place of 1.2 and 0.4 mW and the cells switch 1.176 times as often. As in releases 2.0 and 2.1, release 3.0's drop per rail is measured at each grade, and your chip must keep its own drop within the rest at the grade that it runs. The block's limit stays 2% per rail at both grades.
 
 Clocks
 ------
@@ -152,12 +150,12 @@ Clocks
 
 dfi_clk and hclk each pass a test clock mux, placed at their pin, before their own tree. In mode shift, scan_clk drives both trees through the muxes. The tree of dfi_clk also clocks the 14 macros.
 
-The port budgets of the DFI and scheduler interfaces count from the mean arrival of dfi_clk at the block's registers, not from the clock pin (*Implementation plan*, section Port budgets). Your clock tree must therefore deliver the clock to the PHY's DFI registers and to the scheduler's registers at the block's mean register arrival, measured from the block's dfi_clk pin. That arrival and the latest one are given at SS, TT and FF in the table of section Figures. Release 2.1 has new clock trees again, so its mean arrival differs from release 2.0's and is measured at each corner for that layout, with its own timing models. Balance your trees to the figures of the release that you place. The timing models also carry the early and late delays of each tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock pin, which a clock tree tool can take as the pin's insertion delay. The AHB-Lite budgets count from the mean arrival of hclk in the same way.
+The port budgets of the DFI and scheduler interfaces count from the mean arrival of dfi_clk at the block's registers, not from the clock pin (*Implementation plan*, section Port budgets). Your clock tree must therefore deliver the clock to the PHY's DFI registers and to the scheduler's registers at the block's mean register arrival, measured from the block's dfi_clk pin. That arrival and the latest one are given at SS, TT and FF in the table of section Figures. Release 3.0 has new clock trees again, with a clock gate in the place of each macro's leaf buffer, so its mean arrival differs from release 2.2's and is measured at each corner for that layout, with its own timing models. Balance your trees to the figures of the release that you place. The timing models also carry the early and late delays of each tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its clock pin, which a clock tree tool can take as the pin's insertion delay. The AHB-Lite budgets count from the mean arrival of hclk in the same way.
 
 Speed grades
 ------------
 
-Release 2.1 runs at DDR5-6800 or at DDR5-8000 as release 2.0 did, both at a 1:4 ratio, with the same function, pins and registers. Time the block with the constraints and the figures of the grade that your chip runs. The constraint files take the dfi_clk period, the DFI delays and the crossing bound from one table (``constraints/rre_grades.tcl``), and every other budget is the same at both grades. The delays count from the block's mean register arrival (*Interface*, section Port timing).
+Release 3.0 runs at DDR5-6800 or at DDR5-8000 as releases 2.0 to 2.2 did, both at a 1:4 ratio, with the same function, pins and registers. Time the block with the constraints and the figures of the grade that your chip runs. The constraint files take the dfi_clk period, the DFI delays and the crossing bound from one table (``constraints/rre_grades.tcl``), and every other budget is the same at both grades. The delays count from the block's mean register arrival (*Interface*, section Port timing).
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +225,7 @@ The same applies to the fatal state with cause 4 (a power state change in the sp
 Programming rules
 -----------------
 
-The reset values meet the rules below with the DRAM timing and PHY delay of the testbench (*Verification*, sections Traffic and Programming rules), which count DRAM clocks. With a real DRAM, take its times in ns from its data sheet at the grade that your chip runs and count them in cycles of that grade. In release 2.2 the reset values of TRP, TRFC, ACT_GAP, REOPEN_WAIT and GUARD (16, 296, 6, 33 and 49) cover at DDR5-8000 the times that release 2.1's values cover at DDR5-6800 (tRP 16.2, tRFC1 294, tXS 304.6, tRRD_L 5.88, tFAW 23.52, tRAS 32.9 and tWR + tRP 51.7 ns), and with them the testbench's DRAM times in ns, which the bench's test grade_8000 checks at 1.000 ns (run r33); program them from the data sheet where its times are longer. In release 2.1 these reset values (13, 250, 5, 28 and 40) cover those times only at DDR5-6800, so a chip with release 2.1 at DDR5-8000 must program all five. *Interface*, sections DRAM times of the sequence and Reset values of release 2.2, gives each value's time at both grades. When you change a field, keep to the rule that governs it. *Verification*, section Programming rules, also gives the numeric form of each rule that the testbench checks.
+The reset values meet the rules below with the DRAM timing and PHY delay of the testbench (*Verification*, sections Traffic and Programming rules), which count DRAM clocks. With a real DRAM, take its times in ns from its data sheet at the grade that your chip runs and count them in cycles of that grade. In releases 2.2 and 3.0 the reset values of TRP, TRFC, ACT_GAP, REOPEN_WAIT and GUARD (16, 296, 6, 33 and 49) cover at DDR5-8000 the times that release 2.1's values cover at DDR5-6800 (tRP 16.2, tRFC1 294, tXS 304.6, tRRD_L 5.88, tFAW 23.52, tRAS 32.9 and tWR + tRP 51.7 ns), and with them the testbench's DRAM times in ns, which the bench's test grade_8000 checks at 1.000 ns (run r33); program them from the data sheet where its times are longer. In release 2.1 these reset values (13, 250, 5, 28 and 40) cover those times only at DDR5-6800, so a chip with release 2.1 at DDR5-8000 must program all five. *Interface*, sections DRAM times of the sequence and Reset values of release 2.2, gives each value's time at both grades. When you change a field, keep to the rule that governs it. *Verification*, section Programming rules, also gives the numeric form of each rule that the testbench checks.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +266,7 @@ When a recovery turns fatal, sch_x_rddata_valid is low from cycle F + 1, so a re
 Scan
 ----
 
-Every flip-flop but the six of the three reset synchronizers and the 282 spare flip-flops (section Spare cells and the revision byte) is a scan flip-flop on one of eight chains, 15,201 in all. Each chain starts at scan_in[n] and ends at scan_out[n]. Chains 0, 1, 4, 5 and 7 invert, and a bit shifted into one of them leaves at its scan_out as the complement. Chains 2, 3 and 6 do not invert. Chains 2 and 3 inverted in release 2.0, so patterns built for release 2.0 must take the new polarity. Take the polarity of each chain from ``scan_chains.rpt`` when you build the patterns.
+Every flip-flop but the six of the three reset synchronizers and the 282 spare flip-flops (section Spare cells and the revision byte) is a scan flip-flop on one of eight chains, 15,201 in all. Each chain starts at scan_in[n] and ends at scan_out[n]. Chains 0 to 5 and 7 invert, and a bit shifted into one of them leaves at its scan_out as the complement. Chain 6 does not invert. Chains 2 and 3 did not invert in releases 2.1 and 2.2, and the chains' lengths and order changed with the new layout, so patterns built for release 2.2 do not serve release 3.0. Take the polarity of each chain from ``scan_chains.rpt`` when you build the patterns.
 
 .. list-table::
    :header-rows: 1
@@ -276,20 +274,16 @@ Every flip-flop but the six of the three reset synchronizers and the 282 spare f
 
    * - Chains
      - Clock domain
-     - Flip-flops (r31)
+     - Flip-flops (r46)
      - Inverting
    * - 0, 1, 4, 5
      - dfi_clk
      - 2,093 on each
      - yes
-   * - 2
+   * - 2, 3
      - dfi_clk
-     - 2,094
-     - no
-   * - 3
-     - dfi_clk
-     - 2,096
-     - no
+     - 2,095 on each
+     - yes
    * - 6
      - dfi_clk
      - 2,092
@@ -299,23 +293,23 @@ Every flip-flop but the six of the three reset synchronizers and the 282 spare f
      - 547
      - yes
 
-To shift, hold test_mode and scan_en at 1, hold dfi_clk, hclk, dfi_rst_n and hresetn inactive (clocks low, resets high), and clock scan_clk at up to 100 MHz, the only frequency signed off. test_mode selects scan_clk in both clock muxes and bypasses the reset synchronizers, and scan_en opens every clock gate. A full load takes 2,096 scan_clk cycles. In functional use hold test_mode, scan_en, scan_clk and scan_in at 0.
+To shift, hold test_mode and scan_en at 1, hold dfi_clk, hclk, dfi_rst_n and hresetn inactive (clocks low, resets high), and clock scan_clk at up to 100 MHz, the only frequency signed off. test_mode selects scan_clk in both clock muxes and bypasses the reset synchronizers, and scan_en opens every clock gate. A full load takes 2,095 scan_clk cycles. In functional use hold test_mode, scan_en, scan_clk and scan_in at 0.
 
 Spare cells and the revision byte
 ---------------------------------
 
-Once the block has gone to masks, it can be changed in its metal layers only. Release 2.1 therefore carries 141 islands of spare cells over the standard-cell area, so that a metal-only change can add gates, a repeater, a state or pipeline bit or new constants without a change to the base layers. Each island holds 14 RVT cells: two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a BUFx4, two scan flip-flops, and a TIEHI and a TIELO. ``spares.rpt`` in the hand-off folder gives each island's box, clock and cells with their places, and ``doc/images/spares.png`` in the repository shows the islands with the macros.
+Once the block has gone to masks, it can be changed in its metal layers only. Releases 2.1 and 3.0 therefore carry 141 islands of spare cells over the standard-cell area, so that a metal-only change can add gates, a repeater, a state or pipeline bit or new constants without a change to the base layers. Each island holds 14 RVT cells: two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2, a BUFx4, two scan flip-flops, and a TIEHI and a TIELO. ``spares.rpt`` in the hand-off folder gives each island's box, clock and cells with their places, and ``doc/images/spares.png`` in the repository shows the islands with the macros.
 
-Every spare input is tied to its island's TIEHI or TIELO, and every spare output is open, but for the NOR2 and the inverter of island spare_071 that release 2.2 wired to give TRFC bit 8 its new reset value (``eco.rpt``); 1,972 spares are left. The spare flip-flops are sinks of their region's clock tree (hclk in the 8 islands over the register block, dfi_clk in the other 133), so a change needs no clock wire, but they draw clock power while they wait. They load 0 on every clock edge and are on no scan chain.
+In release 3.0 every spare input is tied to its island's TIEHI or TIELO and every spare output is open, so all 1,974 spares are free; the islands stand where release 3.0's layout put them, which ``spares.rpt`` gives. In release 2.2 the NOR2 and the inverter of island spare_071 were wired to give TRFC bit 8 its new reset value (``eco.rpt``). The spare flip-flops are sinks of their region's clock tree (in release 3.0, hclk in 4 islands and dfi_clk in the other 137; in release 2.1, hclk in the 8 islands over the register block and dfi_clk in 133), so a change needs no clock wire, but they draw clock power while they wait. They load 0 on every clock edge and are on no scan chain.
 
-Bits 7:0 of the ID register are the revision: 0x01 in release 2.1, whose ID reads 0x52524501, and 0x02 in release 2.2, whose ID reads 0x52524502 after the straps of bits 0 and 1 were moved. Each revision bit is strapped in metal to one of its own pair of tie cells, and ``spares.rpt`` lists each pair with the tie that its bit is strapped to. A metal-only change inverts a bit by moving its strap to the other tie of the pair, and bits 31:8 stay 0x525245. Software must read a revision changed this way from the ID register.
+Bits 7:0 of the ID register are the revision: 0x01 in release 2.1, whose ID reads 0x52524501, 0x02 in release 2.2, whose ID reads 0x52524502 after the straps of bits 0 and 1 were moved, and 0x10 in release 3.0, whose ID reads 0x52524510, set in its RTL. Each revision bit is strapped in metal to one of its own pair of tie cells, and ``spares.rpt`` lists each pair with the tie that its bit is strapped to. A metal-only change inverts a bit by moving its strap to the other tie of the pair, and bits 31:8 stay 0x525245. Software must read a revision changed this way from the ID register.
 
 Timing models
 -------------
 
 Use the model of the mode and corner that you time: ``rre_func_SS.lib`` for setup and hold at SS in functional use, ``rre_func_TT.lib`` for hold at TT, ``rre_func_FF.lib`` for setup and hold at FF, and the three ``rre_shift`` models likewise while shifting. Each model was written in a session with its corner alone, from the constraints of its mode without driving cells, and holds that mode's constant inputs. A func model therefore assumes test_mode, scan_en, scan_clk and scan_in at 0, and a shift model assumes the shift settings above.
 
-Apply the block's cell-delay derates (0.95 early, 1.05 late) to the model's instance. The models' setup and hold checks already include them, but their clock-to-output arcs do not. Read back with these derates on its cell and with the hold guards below, no model read more than 0.1 ps kinder than the flat layout at any port (run r31). Without them, the outputs read up to 47 ps kinder at SS in run r10.
+Apply the block's cell-delay derates (0.95 early, 1.05 late) to the model's instance. The models' setup and hold checks already include them, but their clock-to-output arcs do not. Read back with these derates on its cell and with the hold guards below, no model of release 3.0 read more than 0.2 ps kinder than the flat layout at any port (run r46). Without them, the outputs read up to 47 ps kinder at SS in run r10.
 
 A model leaves out the paths inside the block, which the block's own sign-off covers, and the exceptions with -through or -to, which in mode func are the bound and the hold exception on scan_out. The reset inputs carry a setup check only. The SRAM macros have a Liberty view at the typical corner only, which stands in every corner with a 10% derate, so every figure through a macro, in the block's sign-off and in the models, is an estimate.
 
@@ -328,9 +322,9 @@ Each mode is checked on its own interfaces. In mode func these are the DFI, sche
 
 The check fails when a model's setup or hold slack at any port exceeds the layout's by more than 1 ps, or when a model lacks a check that the layout has. The models' hold checks are raised when they are written, by 6 ps in the shift models and 2 ps in the func models. With the earlier shift guard of 4 ps, scan_in[6] read 1.1 and 1.5 ps kinder in hold in the SS and TT shift models of release 2.1, so 5.5 ps without a guard, in the first hand-off of its release run (r31). In earlier releases scan_in[5], whose port drives 11.7 fF of net, read 3.0 ps kinder without the guard, and dfi_b_rddata_valid[2] read 1.0 ps kinder in the func TT model of release 2.0.
 
-The table gives the range of the model's slack less the layout's over all ports, and ``liberty_check.rpt`` has the worst slack of each interface. The low end of the func models' setup range is scan_out, which they time without its bound and therefore up to 300 ps harsher than the layout. The low ends of the hold ranges are the guards.
+The table gives the range of the model's slack less the layout's over all ports, taken from the port tables that the read-back of run r46 wrote (``build/rre/ports_model_*`` and ``ports_flat_*``), and ``liberty_check.rpt`` has the worst slack of each interface. The low end of the func models' setup range is scan_out, which they time without its bound and therefore up to 310 ps harsher than the layout. The low ends of the hold ranges are the guards.
 
-.. list-table:: Model less layout slack at each port, in ps (r31)
+.. list-table:: Model less layout slack at each port, in ps (r46)
    :header-rows: 1
 
    * - Model
@@ -338,27 +332,27 @@ The table gives the range of the model's slack less the layout's over all ports,
      - Hold
      - Kinder by more than 1 ps
    * - rre_func_SS, DDR5-6800 and DDR5-8000
-     - -299.3 to +0.1
+     - -307.4 to +0.2
      - -2.2 to +0.1
      - none
    * - rre_func_TT, DDR5-6800 and DDR5-8000
-     - -224.3 to +0.1
+     - -229.9 to +0.1
      - -2.2 to +0.1
      - none
    * - rre_func_FF, DDR5-6800 and DDR5-8000
-     - -181.1 to +0.1
+     - -186.6 to +0.1
      - -2.1 to +0.1
      - none
    * - rre_shift_SS
-     - -5.4 to +0.0
-     - -6.1 to +0.1
+     - -6.4 to +0.1
+     - -6.2 to +0.1
      - none
    * - rre_shift_TT
-     - -5.7 to +0.0
+     - -6.5 to +0.1
      - -6.1 to +0.1
      - none
    * - rre_shift_FF
-     - -4.7 to +0.0
+     - -5.2 to +0.0
      - -6.1 to +0.1
      - none
 
@@ -367,115 +361,115 @@ A model written with ideal clocks, as before the clock tree, fails the check by 
 Figures
 -------
 
-The figures of release 2.1 come from its closing run r30 and hold at both grades unless the row gives one for each. The cell counts and the shares of area and cells leave the spare cells out. Release 2.0's figures (run r26) stand beside them.
+The figures of release 3.0 come from its release run r46, and those of release 2.1, which release 2.2 keeps, from its closing run r30. They hold at both grades unless the row gives one for each. The counts and shares of cells and area leave the spare cells out; release 3.0's also leave out taps and fill, and release 2.1's are as run r30 recorded them.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 24 24 12
 
    * - Figure
+     - Release 3.0
      - Release 2.1
-     - Release 2.0
      - Runs
    * - Die outline, core
      - 125.604 x 198.180 um, 121.284 x 193.860 um
-     - the same
-     - r30, r26
+     - 125.604 x 198.180 um, 121.284 x 193.860 um
+     - r46, r30
    * - Placed cells, standard-cell area
+     - 65,203 cells, 10,502.7 um2 (taps and fill left out), and 1,974 spare cells, 257.0 um2
      - 67,599 cells, 10,694.5 um2, and 1,974 spare cells, 257.0 um2
-     - 66,767 cells, 10,607.1 um2
-     - r30, r26
+     - r46, r30
    * - Spare islands
+     - 141, of which 137 on dfi_clk and 4 on hclk
      - 141, of which 133 on dfi_clk and 8 on hclk
-     - none
-     - r30
+     - r46, r30
    * - Utilization after routing
+     - 65.5% with the spares
      - 66.3% with the spares
-     - 64.8%
-     - r30, r26
+     - r46, r30
    * - Power in the workload run, DDR5-6800 / DDR5-8000
+     - 72.8 / 85.15 mW (leakage 1.8 mW, macros 45.7 / 53.1 mW)
      - 77.1 / 90.4 mW (leakage 1.8 mW, macros 49.1 / 57.5 mW)
-     - 76.3 / 89.5 mW (leakage 1.8 mW)
-     - r30, r26
+     - r46, r30
    * - Static drop, VDD, DDR5-6800 / DDR5-8000
+     - 0.713% (4.99 mV) / 0.844% (5.91 mV)
      - 1.39% (9.76 mV) / 1.64% (11.5 mV)
-     - 1.02% (7.10 mV) / 1.19% (8.32 mV)
-     - r30, r26
+     - r46, r30
    * - Static drop, VSS, DDR5-6800 / DDR5-8000
+     - 0.735% (5.15 mV) / 0.884% (6.19 mV)
      - 1.50% (10.5 mV) / 1.76% (12.3 mV)
-     - 0.93% (6.53 mV) / 1.10% (7.68 mV)
-     - r30, r26
+     - r46, r30
    * - Drop left to the chip at DDR5-8000, VDD / VSS
+     - 1.16% (8.09 mV) / 1.12% (7.81 mV)
      - 0.36% (2.5 mV) / 0.24% (1.7 mV)
-     - 0.81% (5.68 mV) / 0.90% (6.32 mV)
-     - r30, r26
+     - r46, r30
    * - Drop left to the chip at DDR5-6800, VDD / VSS
+     - 1.29% (9.01 mV) / 1.26% (8.85 mV)
      - 0.61% (4.24 mV) / 0.50% (3.5 mV)
-     - 0.99% (6.90 mV) / 1.07% (7.47 mV)
-     - r30, r26
+     - r46, r30
    * - dfi_clk mean register arrival, SS / TT / FF
+     - 273.8 / 204.8 / 166.7 ps
      - 270.1 / 203.8 / 167.2 ps
-     - 273.9 / 206.1 / 169.0 ps
-     - r30, r26
+     - r46, r30
    * - dfi_clk insertion delay (latest sink), SS / FF
+     - 290.6 / 181.8 ps
      - 292.5 / 181.7 ps
-     - 298.4 / 186.3 ps
-     - r30, r26
+     - r46, r30
    * - dfi_clk skew, SS / FF
+     - 33.2 / 29.0 ps
      - 39.2 / 28.4 ps
-     - 39.7 / 28.4 ps
-     - r30, r26
+     - r46, r30
    * - DFI and scheduler port registers from the mean arrival, SS / FF
+     - 16.5 / 15.1 ps
      - 15.6 / 14.6 ps
-     - 24.8 / 18.3 ps
-     - r30, r26
+     - r46, r30
    * - hclk mean register arrival, SS / TT / FF
+     - 285.8 / 214.3 / 173.0 ps
      - 283.3 / 213.1 / 172.6 ps
-     - 278.0 / 207.2 / 166.9 ps
-     - r30, r26
+     - r46, r30
    * - Setup slack, func at SS, DDR5-6800 / DDR5-8000
+     - +143.8 / +48.5 ps
      - +142.3 / +47.5 ps
-     - +136.3 / +42.7 ps
-     - r30, r26
+     - r46, r30
    * - Setup slack, func at FF, DDR5-6800 / DDR5-8000
+     - +261.5 / +199.5 ps
      - +263.8 / +201.8 ps
-     - +264.8 / +202.8 ps
-     - r30, r26
+     - r46, r30
    * - Setup slack, shift at SS
+     - +6,335 ps
      - +6,298 ps
-     - +6,322 ps
-     - r30, r26
+     - r46, r30
    * - Hold slack, worst (FF, both modes, both grades)
+     - +10.7 ps
      - +11.7 ps
-     - +13.2 ps
-     - r30, r26
+     - r46, r30
    * - Hold slack at TT, func at DDR5-6800 / DDR5-8000, shift
+     - +15.2 / +9.2 ps, +23.5 ps
      - +17.8 / +16.6 ps, +26.0 ps
-     - +20.6 / +19.4 ps, +20.6 ps
-     - r30, r26
+     - r46, r30
    * - Hold buffers and delay cells
+     - 3.20% of standard-cell area
      - 3.95% of standard-cell area
-     - 3.50%
-     - r30, r26
+     - r46, r30
    * - LVT and SLVT cells
+     - 3,374 LVT (5.2%), no SLVT
      - 4,195 LVT (6.2%), no SLVT
-     - 3,822 LVT (5.7%), no SLVT
-     - r30, r26
+     - r46, r30
    * - Scan flip-flops on the chains
      - 15,201, and 282 spare flip-flops off the chains
-     - 15,201
-     - r30, r26
+     - 15,201, and 282 spare flip-flops off the chains
+     - r46, r30
    * - sch_x_ready after the release of dfi_rst_n
+     - 34 dfi_clk cycles in release 2.1's testbench; not measured again
      - 34 dfi_clk cycles
-     - the same
      - testbench
 
-Against release 2.0, the mean register arrival is 2 to 4 ps earlier on dfi_clk and 5 to 6 ps later on hclk. If your chip balanced its trees to release 2.0, balance them again to the figures of release 2.1. The port registers lie closer to the mean (15.6 ps at SS, against 24.8 ps). The drop now peaks at a BUFx16f of the dfi_clk tree in the south end of the channel between the two macro columns of subchannel B, with three more large clock buffers within 4 um of it. It stays within 2% per rail, but leaves the chip only 0.24% on VSS at DDR5-8000. The drop maps of both rails at DDR5-8000 (run r30) are ``doc/images/drop_VDD_8000.png`` and ``drop_VSS_8000.png`` in the repository.
+Against release 2.1 and 2.2, the mean register arrival is 0.5 ps earlier to 3.7 ps later on dfi_clk and 0.4 to 2.5 ps later on hclk, depending on the corner. If your chip balanced its trees to release 2.2, balance them again to the figures of release 3.0. The macros' clock arrives through their clock gates from 267.6 to 290.6 ps at SS (``clock_tree.rpt``). The drop peaks on VDD at a BUFx16f leaf buffer of the dfi_clk tree at (23.27, 128.25) um and on VSS at a BUFx12f at (116.86, 5.94) um, in the core's south-east corner, and leaves the chip at least 1.12% (7.81 mV) per rail at DDR5-8000, against 0.24% in release 2.1. The drop maps ``doc/images/drop_VDD_8000.png`` and ``drop_VSS_8000.png`` in the repository show release 2.1 (run r30); release 3.0's drop by tile and its peak lists are in ``runs/r45_record/``, which run r46 reproduced byte for byte.
 
 Known limitations
 -----------------
 
-These remain open after the closing run r30.
+These remain open after the release run r46.
 
 - Every figure through the SRAM macros rests on their typical-only Liberty.
 - No layer above the block is free for chip routing.
@@ -485,4 +479,5 @@ These remain open after the closing run r30.
 - The testbench checks tXS after a self-refresh exit, but not the DRAM timing after a power-down exit. It counts tXS in rows as TRFC + 9 cycles, so it cannot see the TRFC rule of DDR5-8000, and its DRAM model counts every DRAM time in DRAM clocks, the same at both grades.
 - Where the specification leaves a choice, expect either outcome. A read whose burst was partly delivered before an alert may be delivered again in full from its reissue, and the data of a read that found no free scoreboard entry may or may not be delivered.
 - The pipeline model of the protocol carries the read reaches and the write-after-read distance, but with its one write it cannot show that the distance is needed. The message model and the testbench show it.
-- No metal-only change has yet been made on this base. The spare cells were checked for their wiring, ties and places, and the revision straps by moving them in a copy of the netlist, not by routing the layout again.
+- No metal-only change has yet been made on release 3.0; release 2.2 made one on release 2.1. Release 3.0's spare cells were checked for their wiring, ties, clocks and places, and its revision straps by moving them in a copy of the netlist, not by routing the layout again.
+- The power that the macros' clock gates save rests on the sign-off's per-macro power figure and the workload's enables, and the macros' power is an estimate (see the first item). A clock gate held open changes power alone, and the testbench compares no power.

@@ -11,10 +11,14 @@ Each release of ``rre`` is a commit of this repository, signed off by a release 
      - Commit
      - Release run
      - Content
+   * - 3.0
+     - 81f8775
+     - r46
+     - The second base: release 2.2's change folded into the RTL (ID 0x52524510), clock gates on the macros and on idle register banks, the tree's large drivers on their rails' via stacks and supply straps in the macro channels; workload power at most 86.24 mW and static drop at most 1.2% at DDR5-8000. Same outline and pins as release 2.1. Current release.
    * - 2.2
      - 745f39c
      - r36
-     - Release 2.1 changed in its metal layers alone: revision byte 0x02 and reset values of the recovery sequence that cover the DRAM times at DDR5-8000. Current release.
+     - Release 2.1 changed in its metal layers alone: revision byte 0x02 and reset values of the recovery sequence that cover the DRAM times at DDR5-8000.
    * - 2.1
      - 3d07a7c
      - r31
@@ -32,7 +36,24 @@ Each release of ``rre`` is a commit of this repository, signed off by a release 
      - r20
      - First release.
 
-The head of the main line is not a release. It holds release 3.0, the second base: release 2.2's change folded into the RTL, clock gates on the macros and idle register banks, and a layout signed off at both grades with the goals of release 3.0 (see the README for its run and commit). Its release run from a fresh clone, which fills the hand-off folder, has not been made.
+The head of the main line may hold commits above the current release that change its records and documents alone.
+
+Release 3.0
+-----------
+
+To rebuild release 3.0, its sign-off at both grades and its hand-off folder, ``build/rre/handoff/``::
+
+    git checkout 81f8775
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+    make handoff RUN=r46 THREADS=8
+
+This took 120 minutes on 8 cores from a fresh clone with an empty home folder (run r46). The sign-off checks the
+goals of release 3.0 and compares the figures with the record of run r45, whose figures and breakdowns run r46
+repeated. The folder holds the
+files of release 2.1's folder, built from the new layout: GDS, LEF, netlist, a SPEF of each corner, the SDC of each
+mode at each grade, a timing model of each mode at SS, TT and FF, the hold-cell, TT hold, clock tree, pin, scan chain
+and spare-cell reports, the Liberty read-back and the manifest. Its LEF and pin report equal release 2.1's byte for
+byte. Its spare report lists the 141 islands and the revision straps (byte 0x10) that a metal-only change would use; no such change of release 3.0 has been made.
 
 Release 2.2
 -----------
@@ -93,4 +114,4 @@ Release 1.0's layout is also the first stage of release 1.1's rebuild, which gav
 The lock check
 --------------
 
-The sign-off command's lock check compares the commit's limit files with the lock in force when you run it, which now holds the limits of both speed grades alone. At commits 745f39c and 3d07a7c the lock check passes against it (``signoff run --only lock`` of ``rre`` at both and of ``rre_metal`` at 745f39c). Release 1.0 lacks the DDR5-8000 limits, so the lock check fails at c2abd1a (checked the same way), and b513d9f lacks the same file; the rest of the sign-off rebuilds as in r24 and r20.
+The sign-off command's lock check compares the commit's limit files with the lock in force when you run it, which now holds the limits of both speed grades alone. At commit 81f8775 it passed in the release run r46. At commits 745f39c and 3d07a7c the lock check passes against it (``signoff run --only lock`` of ``rre`` at both and of ``rre_metal`` at 745f39c). Release 1.0 lacks the DDR5-8000 limits, so the lock check fails at c2abd1a (checked the same way), and b513d9f lacks the same file; the rest of the sign-off rebuilds as in r24 and r20.

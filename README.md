@@ -4,19 +4,19 @@
 
 ![Layout of rre](doc/images/layout.png)
 
-The layout of run r45 (die 125.6 x 198.2 um): macros outlined, placed cells in grey and clock wires in colour. Subchannel A takes the north half and B the south, each with six 128x64 window macros in two columns facing the DFI pins on the west edge and a 64x28 checkpoint in the east centre.
+The layout of release 3.0, runs r45 and r46 (die 125.6 x 198.2 um): macros outlined, placed cells in grey and clock wires in colour. Subchannel A takes the north half and B the south, each with six 128x64 window macros in two columns facing the DFI pins on the west edge and a 64x28 checkpoint in the east centre.
 
 ## Status
 
-Release 2.2 (commit 745f39c, run r36) is the current release, signed off at both grades. Releases are rebuilt from their commits as [Releases](doc/releases.rst) describes.
+Release 3.0 (commit 81f8775, run r46) is the current release, signed off at both grades. Earlier releases are 2.2 (745f39c), 2.1 (3d07a7c), 2.0 (79f4b16), 1.1 (b513d9f) and 1.0 (c2abd1a); each is rebuilt from its commit as [Releases](doc/releases.rst) describes.
 
-HEAD holds release 3.0, the second base, signed off but not yet released. Release 2.2's reset values are folded into the RTL and the ID reads 0x52524510. Each of the 14 macros takes its clock through its own clock gate in the place of the tree's leaf buffer, enabled in the cycles in which it is read or written; the dfi_clk side's configuration copy, the held status words and the hclk status copies have clock gates enabled by every load, clear and reset. The tree takes BUFx12f beside BUFx16f and BUFx24, the large clock drivers and leaf-driving gates stand on their rails' via stacks and away from row ends beside halos (a placement rule of the flow, checked in CI and by an own check), and the channels between the macro columns have supply straps. `signoff/rre_8000.toml` holds the goals of release 3.0: workload power at most 86.24 mW and static drop at most 1.2% at DDR5-8000.
+Release 3.0 folds release 2.2's reset values into the RTL; the ID reads 0x52524510. Each of the 14 macros takes its clock through its own clock gate in the place of the tree's leaf buffer, enabled in the cycles in which it is read or written; the dfi_clk side's configuration copy, the held status words and the hclk status copies have clock gates enabled by every load, clear and reset. The tree takes BUFx12f beside BUFx16f and BUFx24, the large clock drivers and leaf-driving gates stand on their rails' via stacks and away from row ends beside halos (a placement rule of the flow, checked in CI and by an own check), and the channels between the macro columns have supply straps. `signoff/rre_8000.toml` holds the goals of release 3.0: workload power at most 86.24 mW and static drop at most 1.2% at DDR5-8000. The outline and pins are release 2.1's (the same LEF).
 
-Run r45 (`make signoff SIGNOFF_FLAGS=--record THREADS=8` at commit 82bc4c2) ended "SIGNOFF PASS rre: 29 passed" and "SIGNOFF PASS rre_8000: 29 passed" with both goals met (85.15 mW, 0.884%), the own checks 11 of 11 at DDR5-8000 and 2 of 2 at DDR5-6800, and the bad inputs of the spare check with a bit table failing and passing as they must. `signoff/pending` is empty and `tb/` equals the locked bench. Release 3.0's release run from a fresh clone, which fills the hand-off folder, and its entry in [Releases](doc/releases.rst) are still to come.
+Run r46 (`make signoff SIGNOFF_FLAGS=--release THREADS=8`, then `make handoff RUN=r46 THREADS=8`, in a fresh clone of 81f8775 with an empty home folder, 120 minutes) ended "SIGNOFF PASS rre: 30 passed" and "SIGNOFF PASS rre_8000: 30 passed", with the goals and the record check against run r45 passed, the own checks 11 of 11 at DDR5-8000 and 2 of 2 at DDR5-6800, the bad inputs of the mask and spare-table checks failing and passing as they must, and the Liberty read-back of the hand-off folder 9 of 9. Its figures and breakdowns equal those of run r45 (`make signoff SIGNOFF_FLAGS=--record THREADS=8` at 82bc4c2, the same RTL, constraints and flow). `signoff/pending` is empty and `tb/` equals the locked bench.
 
 ## Targets
 
-Figures of run r45 at commit 82bc4c2, against the baseline r37 at commit 1509c8a.
+Figures of the release run r46 at commit 81f8775 (equal to those of run r45 at 82bc4c2), against the baseline r37 at commit 1509c8a.
 
 | Target | Specification | DDR5-6800 (`rre`) | DDR5-8000 (`rre_8000`) |
 |---|---|---|---|
@@ -35,11 +35,10 @@ Figures of run r45 at commit 82bc4c2, against the baseline r37 at commit 1509c8a
 | Utilization | at most 62% by the floorplan check | 60.82% placed (CI at 82bc4c2), 65.5% routed | one layout |
 | Mutants, coverage | 26/30, 14/20; 90% lines and branches | 30/30, 19/20; 99.8% and 99.1% | the same bench |
 
-The power and drop breakdowns by cell class, unit and peak, at both grades, are in `runs/r45_record/` and [run r45](runs/r45_record.rst); the baseline's are in `runs/r37_baseline/`.
+The power and drop breakdowns by cell class, unit and peak, at both grades, are in `runs/r45_record/` and [run r45](runs/r45_record.rst), and those of the release run [r46](runs/r46_release_3_0.rst) equal them byte for byte; the baseline's are in `runs/r37_baseline/`.
 
 ## Open items
 
-- Release 3.0's release run from a fresh clone (`make signoff SIGNOFF_FLAGS=--release`, then `make handoff`) has not been made, so its hand-off folder and its entry in the releases are missing.
 - The DDR5-8000 sign-off holds under the assumption that the PHY's DFI budgets scale with the period (65% of it). The PHY's DDR5-8000 figures have not been seen.
 - Only the 1.000 ns entry (latencies, registers, grade_8000) and the power workload run at DDR5-8000 counts. The other runs keep DDR5-6800 settings and fail at 1.000 ns on their own rows, and pattern A breaks the bench's tFAW at DDR5-6800 counts, where that check is off.
 - The TRFC 295 bad input fails on the model's reopen timing, not on the DRAM model's tXS check, because the reference model keeps 296.
@@ -55,7 +54,7 @@ The test command, which CI runs on every landing, is below. `.ci/run` passed fro
 
     make ci
 
-Main targets: `make bench` and `make bench-verilator` run the testbench in both simulators, `make model` the protocol models, `make final views` builds the layout and its views, `make signoff` builds everything and signs off both grades with the own checks (47 minutes on 8 cores in r37, 60 in r44), and `make handoff RUN=NAME` fills the hand-off folder. The [user guide](doc/user_guide.rst) lists every target and variable.
+Main targets: `make bench` and `make bench-verilator` run the testbench in both simulators, `make model` the protocol models, `make final views` builds the layout and its views, `make signoff` builds everything and signs off both grades with the own checks (47 minutes on 8 cores in r37, 60 in r44; with the release bars, synthesis and layout from a fresh clone and the hand-off folder, 120 in r46), and `make handoff RUN=NAME` fills the hand-off folder. The [user guide](doc/user_guide.rst) lists every target and variable.
 
 The project needs the sign-off command `signoff`, the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD and KLayout for pictures, Verilator, git, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. Build products go to `build/`.
 
