@@ -50,7 +50,7 @@ The power and drop breakdowns by cell class, unit and peak, at both grades, are 
 
 ## Building and testing
 
-The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit 8908248 with an empty home folder in 12.0 minutes (719 s) alone on the machine of runs r44 and r45, and in 848 s at 82bc4c2 beside a sign-off run; at commit 60b86e1 it took 13.3 minutes alone on the machine of r38 and r40.
+The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit beb93f0 with an empty home folder in 19.6 minutes (1,175 s, 677 of them in the mutants) alone on the machine of run r46; at commit 8908248 it took 12.0 minutes (719 s) alone on the machine of runs r44 and r45, and at 60b86e1 13.3 minutes on that of r38 and r40.
 
     make ci
 
