@@ -77,7 +77,8 @@
       "+test=resets,short_reset,dfi_reset_reads,hreset_reads +period_ns=2.6",
       "+test=resets,short_reset,dfi_reset_reads,hreset_reads +hclk_ns=9.408",
       "+test=tables",
-      "+test=drain,short_reset +period_ns=2.0"
+      "+test=drain,short_reset +period_ns=2.0",
+      "+test=sequencer"
     ]
   },
   "spec": "doc/interface.rst",

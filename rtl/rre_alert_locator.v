@@ -36,26 +36,32 @@ module rre_alert_locator (
     // detect the onset and measure the pulse
     reg alert_before;
     reg in_pulse;
+    reg pulse_over;
 
+    // A width past the counter's 255 is always parity
     assign onset = armed && !alert_q && alert_before;
     assign pulse_done = in_pulse && alert_q;
-    assign class_parity = pulse_width > cfg_crc_pulse_max;
+    assign class_parity = pulse_over || pulse_width > cfg_crc_pulse_max;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             alert_before <= 1'b1;
             in_pulse <= 1'b0;
             pulse_width <= 8'd0;
+            pulse_over <= 1'b0;
         end else begin
             alert_before <= alert_q;
             if (onset) begin
                 in_pulse <= 1'b1;
                 pulse_width <= 8'd1;
+                pulse_over <= 1'b0;
             end else if (in_pulse) begin
                 if (alert_q)
                     in_pulse <= 1'b0;
                 else if (pulse_width != 8'hff)
                     pulse_width <= pulse_width + 8'd1;
+                else
+                    pulse_over <= 1'b1;
             end
         end
     end

@@ -49,9 +49,12 @@ module rre_cmd_path (
     output reg         pin_carry,
     output reg  [1:0]  sent_sleep,
     output reg  [1:0]  sent_down,
+    output reg         pin_act,
+    output reg         pin_ref,
     output wire [1:0]  sequencer_parked
 );
 
+    localparam [2:0] KIND_ACT = 3'd1;
     localparam [2:0] KIND_RD = 3'd2;
     localparam [2:0] KIND_WR = 3'd3;
 
@@ -62,13 +65,15 @@ module rre_cmd_path (
     integer step;
 
     // Register the alert pin and ready
+    // Ready rises only after a cycle in which the pin was high, so that an
+    // alert in the last cycle of the guard keeps it low for the retry.
     always @(posedge clk) begin
         if (!rst_n) begin
             alert_q <= 1'b1;
             sch_ready <= 1'b0;
         end else begin
             alert_q <= dfi_alert_n;
-            sch_ready <= run && alert_q;
+            sch_ready <= run && alert_q && (sch_ready || dfi_alert_n);
         end
     end
 
@@ -321,6 +326,27 @@ module rre_cmd_path (
         for (slot = 0; slot < 4; slot = slot + 1) begin
             leave_read[slot] = alert_q && leave_start[slot] && leave_kind[3*slot +: 3] == KIND_RD;
             leave_write[slot] = alert_q && leave_start[slot] && leave_kind[3*slot +: 3] == KIND_WR;
+        end
+    end
+
+    // Mark the rows on the pins that start an activate or a refresh
+    reg [3:0] leave_act;
+    reg [3:0] leave_ref;
+
+    always @(*) begin
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            leave_act[slot] = leave_start[slot] && leave_kind[3*slot +: 3] == KIND_ACT;
+            leave_ref[slot] = leave_start[slot] && c3_ca[14*slot +: 5] == 5'b10011;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pin_act <= 1'b0;
+            pin_ref <= 1'b0;
+        end else begin
+            pin_act <= alert_q && |leave_act;
+            pin_ref <= alert_q && |leave_ref;
         end
     end
 

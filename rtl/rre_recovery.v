@@ -19,6 +19,8 @@ module rre_recovery (
     input  wire         sch_ready,
     input  wire         c2_valid,
     input  wire         c2_carry,
+    input  wire         pin_act,
+    input  wire         pin_ref,
     output reg          run,
     output reg          hold_cs,
     output reg          hold_first,
@@ -146,8 +148,12 @@ module rre_recovery (
     assign recovering = state != STATE_RUN || !sch_ready;
     assign fatal = state == STATE_FATAL;
 
-    wire first_alert = onset && state == STATE_RUN;
-    wire retry_alert = onset && state != STATE_RUN;
+    // From the end of the guard until ready rises the recovery can still
+    // take a retry, and only then is the resume taken.
+    reg  resuming;
+    wire resumed = resuming && sch_ready;
+    wire first_alert = onset && state == STATE_RUN && !resuming;
+    wire retry_alert = onset && (state != STATE_RUN || resuming);
 
     // hold s for every retry of this recovery
     reg [7:0] span_hold;
@@ -196,18 +202,29 @@ module rre_recovery (
     // The window holds 128 rows, so recording the row s + 128 would
     // overwrite row s before it is replayed.
     wire       drain_wraps = recording && span_held && span_used >= 8'd127 && !drain_ends;
-    wire       drain_fatal = drain_old || drain_long || drain_wraps || drain_power;
+
+    // ALERT_n still low 255 cycles after the onset of the try is fatal
+    wire       drain_stuck = drain_timer == 8'hff && !alert_q;
+    wire       drain_fatal = drain_old || drain_long || drain_wraps || drain_power || drain_stuck;
     wire       drain_exit = state == STATE_DRAIN && (drain_ends || drain_fatal);
 
+    // Record idle rows from the row after the last replayed one until the
+    // first accepted row, so that a later replay keeps the time across the
+    // resume. Row s stays in the window while a retry can still come.
+    reg  idle_pending;
+    reg  idle_record;
+    wire idle_advance = idle_record && !(span_held && span_used[7]);
+
     // count the index of the row in C2 and W2
-    wire advance = c2_valid || recording;
+    wire advance = c2_valid || recording || idle_advance;
     wire recording_next = first_alert || (recording && !drain_exit);
     reg  ready_before;
 
     assign index_next = index + {7'b0, advance};
     assign cmd_wr_en = advance;
     assign wdata_record_next = ready_before || c2_carry || recording_next;
-    assign data_enable = state == STATE_RUN || state == STATE_IDLE || recording || wdata_rd_en || stage_replay || replay_sel;
+    assign data_enable = state == STATE_RUN || state == STATE_IDLE || state == STATE_FATAL || recording || wdata_rd_en
+                      || stage_replay || replay_sel;
     assign table_hold = !(state == STATE_RUN || recording);
 
     always @(posedge clk) begin
@@ -239,15 +256,24 @@ module rre_recovery (
     reg  [6:0] since_act;
     reg        first_act;
     reg  [2:0] fatal_cause;
+    reg  [6:0] act_age;
+    reg  [9:0] ref_age;
+    reg        refresh_leaving;
 
-    wire       stalled = state != STATE_RUN && state != STATE_FATAL && state != STATE_IDLE;
+    wire       stalled = (state != STATE_RUN || resuming) && state != STATE_FATAL && state != STATE_IDLE;
     wire       refresh_tick = stalled && cfg_trefi != 14'd0 && refresh_timer == cfg_trefi - 14'd1;
     wire       act_allowed = reopen_valid && (first_act || since_act >= {3'b0, cfg_act_gap});
     wire       replay_ready = reopen_done && since_act + 7'd2 >= {1'b0, cfg_reopen_wait};
     wire       send_refresh = state == STATE_REFRESH && step_first && !retry_alert;
+    wire       refresh_left_pins = refresh_leaving && alert_q;
+
+    // The precharge all follows the last ACT that left by REOPEN_WAIT + 1
+    // rows and the last refresh by TRFC + 1 rows, which cover tRAS and tRFC.
+    wire       act_clear = {1'b0, act_age} + 8'd2 >= {2'b0, cfg_reopen_wait};
+    wire       ref_clear = {1'b0, ref_age} + 11'd2 >= {1'b0, cfg_trfc};
     wire       retry_fatal = retry_count + 5'd1 > {1'b0, cfg_retry_limit};
 
-    wire       resume = !retry_alert && ((state == STATE_GUARD && wait_count == 10'd1)
+    wire       resume = !retry_alert && !resuming && ((state == STATE_GUARD && wait_count == 10'd1)
                                          || (state == STATE_REPLAY && stage_replay && stage_last && cfg_guard == 8'd0));
 
     assign reopen_next = state == STATE_REOPEN && act_allowed && !retry_alert;
@@ -293,6 +319,12 @@ module rre_recovery (
             reading <= 1'b0;
             reading_walk <= 1'b0;
             sweep_hold <= 1'b0;
+            resuming <= 1'b0;
+            idle_pending <= 1'b0;
+            idle_record <= 1'b0;
+            act_age <= 7'h7f;
+            ref_age <= 10'h3ff;
+            refresh_leaving <= 1'b0;
         end else begin
             // send an idle row unless the state sends something
             run <= 1'b0;
@@ -312,8 +344,22 @@ module rre_recovery (
                 span_held <= 1'b1;
             end
 
-            if (state == STATE_DRAIN && drain_timer != 8'hff)
+            if ((state == STATE_DRAIN || state == STATE_REBUILD || state == STATE_PRECHARGE) && drain_timer != 8'hff)
                 drain_timer <= drain_timer + 8'd1;
+
+            // time the last activate and refresh on the pins
+            if (pin_act)
+                act_age <= 7'd0;
+            else if (act_age != 7'h7f)
+                act_age <= act_age + 7'd1;
+            if (pin_ref)
+                ref_age <= 10'd0;
+            else if (ref_age != 10'h3ff)
+                ref_age <= ref_age + 10'd1;
+
+            // idle rows from the row after row D
+            idle_pending <= state == STATE_REPLAY && stage_replay && stage_last && !retry_alert;
+            idle_record <= (idle_pending || idle_record) && !onset && !(span_held && span_used[7]);
 
             // count the refreshes owed since the freeze
             if (!stalled || refresh_tick)
@@ -322,10 +368,13 @@ module rre_recovery (
                 refresh_timer <= refresh_timer + 14'd1;
             if (!stalled)
                 refresh_owed <= 8'd0;
-            else if (refresh_tick && !send_refresh && refresh_owed != 8'hff)
+            else if (refresh_tick && !refresh_left_pins && refresh_owed != 8'hff)
                 refresh_owed <= refresh_owed + 8'd1;
-            else if (send_refresh && !refresh_tick)
+            else if (refresh_left_pins && !refresh_tick)
                 refresh_owed <= refresh_owed - 8'd1;
+
+            // A refresh row counts once it leaves ungated
+            refresh_leaving <= send_refresh;
 
             // read the window one row a cycle
             if (reading) begin
@@ -362,7 +411,7 @@ module rre_recovery (
                     if (drain_fatal) begin
                         state <= STATE_FATAL;
                         fatal_cause <= drain_old ? CAUSE_OLD
-                                     : (drain_long || drain_wraps) ? CAUSE_LONG
+                                     : (drain_long || drain_wraps || drain_stuck) ? CAUSE_LONG
                                      : CAUSE_POWER;
                     end else if (drain_ends) begin
                         state <= STATE_REBUILD;
@@ -390,7 +439,10 @@ module rre_recovery (
 
                 STATE_PRECHARGE: begin
                     if (step_first) begin
-                        if (alert_q) begin
+                        if (drain_stuck) begin
+                            state <= STATE_FATAL;
+                            fatal_cause <= CAUSE_LONG;
+                        end else if (alert_q && act_clear && ref_clear) begin
                             hold_cs <= 1'b0;
                             seq_command <= COMMAND_PRE;
                             step_first <= 1'b0;
@@ -480,7 +532,10 @@ module rre_recovery (
                 first_act <= 1'b1;
             end
 
-            if (resume) begin
+            if (resume)
+                resuming <= 1'b1;
+            if (resumed) begin
+                resuming <= 1'b0;
                 retry_count <= 5'd0;
                 span_held <= 1'b0;
             end
@@ -493,6 +548,7 @@ module rre_recovery (
                 seq_command <= COMMAND_NONE;
                 reopen_start <= 1'b0;
                 replay_start <= 1'b0;
+                resuming <= 1'b0;
                 if (retry_count != 5'h1f)
                     retry_count <= retry_count + 5'd1;
                 drain_timer <= 8'd0;
@@ -502,7 +558,7 @@ module rre_recovery (
                 end else begin
                     state <= STATE_DRAIN;
                 end
-                if (!reading_walk)
+                if (!reading_walk || (state == STATE_REOPEN && replay_ready))
                     sweep_hold <= 1'b1;
             end
 
@@ -572,7 +628,7 @@ module rre_recovery (
                 crc_alerts <= crc_alerts + 16'd1;
             if (retry_alert && retries != 16'hffff)
                 retries <= retries + 16'd1;
-            if (resume && recoveries != 16'hffff)
+            if (resumed && recoveries != 16'hffff)
                 recoveries <= recoveries + 16'd1;
             if (mark_span) begin
                 last_alert_index <= onset_index;

@@ -76,6 +76,8 @@ module rre_subch #(
     wire [1:0]  sent_sleep;
     wire [1:0]  sent_down;
     wire [1:0]  sequencer_parked;
+    wire        pin_act;
+    wire        pin_ref;
 
     // index and windows
     wire [7:0]  index;
@@ -180,6 +182,8 @@ module rre_subch #(
         .pin_carry    (),
         .sent_sleep   (sent_sleep),
         .sent_down    (sent_down),
+        .pin_act      (pin_act),
+        .pin_ref      (pin_ref),
         .sequencer_parked (sequencer_parked)
     );
 
@@ -334,6 +338,8 @@ module rre_subch #(
         .sch_ready         (sch_ready),
         .c2_valid          (c2_valid),
         .c2_carry          (c2_carry),
+        .pin_act           (pin_act),
+        .pin_ref           (pin_ref),
         .run               (run),
         .hold_cs           (hold_cs),
         .hold_first        (hold_first),
