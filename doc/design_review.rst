@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Release 2.0, the DDR5-8000 speed grade, added cases 43 to 47 from the review of the plan for that grade, and cases 48 to 50, which were found when every rule of the specification that counts cycles against a DRAM time was checked at 1.000 ns. Release 2.1, which adds spare cells and a revision byte that a metal-only change can alter, added cases 51 to 53 from the review of the plan for it, and case 54 from a review of the revision change by a reviewer who had no part in it. Release 2.2, the first metal-only change on release 2.1, added cases 55 to 59 from the review of the plan for it, and case 60, the reason for the change: case 50's finding and the bench run that shows it. Release 3.0, the second base, added cases 61 to 65 from the review of its plan. Its first part (the folded sources, the bench that the second part is held to, and a baseline layout) covers cases 61 and 65 and gives the baseline that cases 62 to 64 are judged against; the second part, the clock gates and the drop fixes, covers those three. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
+The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Release 2.0, the DDR5-8000 speed grade, added cases 43 to 47 from the review of the plan for that grade, and cases 48 to 50, which were found when every rule of the specification that counts cycles against a DRAM time was checked at 1.000 ns. Release 2.1, which adds spare cells and a revision byte that a metal-only change can alter, added cases 51 to 53 from the review of the plan for it, and case 54 from a review of the revision change by a reviewer who had no part in it. Release 2.2, the first metal-only change on release 2.1, added cases 55 to 59 from the review of the plan for it, and case 60, the reason for the change: case 50's finding and the bench run that shows it. Release 3.0, the second base, added cases 61 to 65 from the review of its plan. Its first part (the folded sources, the bench that the second part is held to, and a baseline layout) covers cases 61 and 65 and gives the baseline that cases 62 to 64 are judged against; the second part, the clock gates and the drop fixes, covers those three. Cases 66 to 74 are faults of release 3.0 at its ports, in the recovery sequencer and the alert locator, that the bench run sequencer shows on release 3.0's RTL. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +337,48 @@ The plan was reviewed before any design work by reading concrete cases through i
      - serious
      - Release 2.2's patch, table and configurations leave the main line and stay at its commit. The change's steps stay, driven by a base, a patch and a table, and the strap check reads 0x10.
      - ``make signoff`` in the working folder (run r37) and from a fresh clone (run r38), each with SIGNOFF PASS at both grades and the own checks. The change's steps with release 2.1's layout rebuilt from its commit and release 2.2's patch and table from commit 745f39c (run r39) rebuilt release 2.2's table row for row, its 26 rewired nets and spares, hold +27.0 ps on the rewired pins, and the own checks and mask comparison of the change. The mask comparison and the spare check with a table keep their bad inputs in ``make signoff`` on the new layout.
+   * - 66
+     - An alert sampled in cycle R - 3, R - 2 or R - 1, in the last cycles of the guard, started a new recovery instead of a retry: uncounted, from a later s and with a different set of banks reopened. With CRC_LAT equal to PAR_LAT its span passed L and the rebuild walked old rows of the window. An alert in R - 1 let ready rise for one cycle.
+     - serious
+     - The recovery takes retries until ready rises, and ready rises only after a cycle in which ALERT_n was sampled high, so the last guard cycle keeps it low. The resume's counters change when ready rises.
+     - Bench run sequencer, case 1 (alerts in R - 3 to R - 1 and R - 4, each a retry). On release 3.0's RTL the first of them reopens no bank where bank 15 was due (run r47).
+   * - 67
+     - A span that reached back over a resume replayed row L of the earlier recovery and the row accepted at the resume D + 1 - L rows apart, because the index stood still from the drain to the resume. A PRE legal on the pins then broke tRAS in the replay.
+     - serious
+     - The index advances again from the cycle in which row D leaves and records the idle rows of the guard and of cycles R to R + 2, stopping at s + 128 while a retry can still come. I in those cycles is the recorded row's index.
+     - Bench run sequencer, case 2 (ACT in row L, PRE in the row accepted at the resume, alert in R + 1). On release 3.0's RTL the replay sends the PRE 36 DRAM clocks after the ACT, against tRAS 64 (run r47).
+   * - 68
+     - The precharge-all and the reopen of a recovery could come within tRFC of a refresh that left before the alert, and a retry's precharge-all within tRFC of a refresh of the try before.
+     - serious
+     - The precharge-all leaves no earlier than TRFC + 1 cycles after the last row with a refresh on the pins.
+     - Bench run sequencer, case 3. On release 3.0's RTL the precharge-all reaches rank 1 493 DRAM clocks after its REF, against tRFC1 of 1,000 (run r47).
+   * - 69
+     - The precharge-all of a recovery or a retry could come within tRAS of an ACT that left just before it, with short latencies or after a reopening ACT of the try before.
+     - serious
+     - The precharge-all leaves no earlier than REOPEN_WAIT + 1 cycles after the last row with an ACT on the pins. REOPEN_WAIT already covers tRAS.
+     - Bench run sequencer, case 4. On release 3.0's RTL the precharge-all follows an ACT by 100 DRAM clocks, against tRAS 120 (run r47).
+   * - 70
+     - A retry whose gate fell on a refresh row counted that refresh as sent, so the recovery resumed with fewer refreshes than owed.
+     - serious
+     - A refresh row counts as sent only once it leaves ungated.
+     - Bench run sequencer, case 5 (TREFI 40). On release 3.0's RTL the retry sends 1 refresh where 2 are owed (run r47).
+   * - 71
+     - A retry alert sampled in cycle X - 6 met the start of the replay sweep, which then left unheld during the retry's drain, with no precharge-all or reopen before it.
+     - serious
+     - A retry holds the sweep that the reopen step starts in the same cycle.
+     - Bench run sequencer, case 6. On release 3.0's RTL a chip select is low 18 cycles after the alert (run r47).
+   * - 72
+     - In the fatal state the write-data stages stopped while the enables of writes that had left went on, so the DRAM wrote stale data.
+     - serious
+     - The write-data stages run in the fatal state.
+     - Bench run sequencer, case 7 (WRLAT 40, cause 3). On release 3.0's RTL the DRAM model receives write beats that are not their own (run r47).
+   * - 73
+     - With CRC_PULSE_MAX 255 a pulse longer than 255 cycles counted as CRC, because the width counter stops at 255.
+     - minor
+     - A flag marks a pulse that outgrew the counter, and such a pulse is parity.
+     - Bench run sequencer, case 8. On release 3.0's RTL the 256-cycle pulse counts as CRC (run r47).
+   * - 74
+     - ALERT_n held low from a retry, or from an alert absorbed after the drain, left the subchannel waiting in the drain or before its precharge-all for as long as it stayed low, with no fatal state or report.
+     - serious
+     - ALERT_n still low in cycle A + 256 of a try makes the subchannel fatal with cause 2 in cycle A + 258.
+     - Bench run sequencer, case 9. On release 3.0's RTL err_irq stays low where the fatal state is due (run r47).

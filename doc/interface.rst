@@ -279,12 +279,12 @@ The engine generates the DFI enables from the chip selects that actually leave o
 
 Read returns are in order. Each read that leaves is matched to eight valid slots of dfi_x_rddata_valid, the first eight valid slots after those of the reads before it. A burst that starts in slot 2 ends in slot 1 of the next cycle but one, so one cycle can carry the end of one burst and the start of the next, each slot with its own tag.
 
-The scoreboard keeps SB_DEPTH entries per subchannel (48 in this design). After each dfi_rst_n the scheduler owns SB_DEPTH read credits, spends one per read and gets one back with each sch_x_rd_credit pulse. An entry is freed, in issue order, once its data has been delivered and its row is more than SPAN_BACK rows older than the newest row, where SPAN_BACK is the larger of PAR_LAT_MAX and CRC_LAT_MAX plus 4. The sch_x_rd_credit pulse comes 4 cycles after the cycle in which the row that makes the entry old enough was accepted, and no earlier than 1 cycle after the entry's last data slot was delivered. Entries are freed one a cycle, oldest first. No entry is freed between an alert and the resume, and at the resume the rows up to D + 1 count as accepted, so the first credit can come 1 cycle after sch_x_ready rises. A read that arrives with no free entry is passed on but not tracked, and sets the sticky OVERFLOW status bit. Such a read, and a read whose data comes after RD_TIMEOUT has run out, leave the scoreboard's matching off by one read until the next dfi_rst_n.
+The scoreboard keeps SB_DEPTH entries per subchannel (48 in this design). After each dfi_rst_n the scheduler owns SB_DEPTH read credits, spends one per read and gets one back with each sch_x_rd_credit pulse. An entry is freed, in issue order, once its data has been delivered and its row is more than SPAN_BACK rows older than the newest row, where SPAN_BACK is the larger of PAR_LAT_MAX and CRC_LAT_MAX plus 4. The sch_x_rd_credit pulse comes 4 cycles after the cycle in which the row that makes the entry old enough was accepted, and no earlier than 1 cycle after the entry's last data slot was delivered. Entries are freed one a cycle, oldest first. No entry is freed between an alert and the resume, and at the resume the idle rows recorded since row D count as accepted, so the first credit can come 1 cycle after sch_x_ready rises. A read that arrives with no free entry is passed on but not tracked, and sets the sticky OVERFLOW status bit. Such a read, and a read whose data comes after RD_TIMEOUT has run out, leave the scoreboard's matching off by one read until the next dfi_rst_n.
 
 Window index
 ~~~~~~~~~~~~
 
-Every cycle in which the stream runs gets an index, an 8-bit count that starts at 0 after dfi_rst_n and advances by one a cycle. Its low 7 bits address the 128-row windows. The command window stores the row accepted in that cycle, and the write-data window stores the write data of that cycle, both as they will leave on the DFI. The index of the row on the DFI outputs in cycle T is called its pin index. The index stops advancing once the drain has ended, and the windows are then read but not written until the resume.
+Every cycle in which the stream runs gets an index, an 8-bit count that starts at 0 after dfi_rst_n and advances by one a cycle. Its low 7 bits address the 128-row windows. The command window stores the row accepted in that cycle, and the write-data window stores the write data of that cycle, both as they will leave on the DFI. The index of the row on the DFI outputs in cycle T is called its pin index. The index stops advancing once the drain has ended, and the windows are then read but not written until the last replayed row. From the cycle in which row D leaves (section Sequence), the index advances again every cycle and the command window records the idle rows that the guard and the first cycles after the resume put on the pins, so that a later replay keeps the time between the rows on either side of the resume. The write-data window takes no data in these rows. While a retry can still come, the index stops at s + 128, so that row s is kept.
 
 Recovery
 --------
@@ -301,7 +301,7 @@ Suspect span
 
 The engine measures the pulse on ALERT_n and logs a CRC alert when it lasts at most CRC_PULSE_MAX cycles and a parity alert otherwise. Let I be the pin index of cycle A. Only alerts that start a recovery or a retry are counted in ALERTS_x and logged in LAST_ALERT_x. The parity span is pin indexes I - PAR_LAT_MAX to I - PAR_LAT_MIN, and the CRC span is I - CRC_LAT_MAX to I - CRC_LAT_MIN, with the CRC latencies counted from the write command. Whatever the class, replay starts at s, the older of the two span starts, so that a parity alert never hides an earlier write-CRC failure. When slot 0 of row s holds the second half of a two-cycle command, that is, when slot 3 of row s - 1 started one, s moves back one row.
 
-In some cycles no recorded row is on the pins. I is then D + 1 from the precharge-all to the first replayed row, in the guard, and after the resume until row D + 1 reaches the pins, which are cycles R to R+2 when R is the cycle in which sch_x_ready rises. After configuration I is 0 until row 0 reaches the pins. LAST_ALERT_x logs this I. It is later than every row that has left, so the spans and both reaches cover at least the rows that they would cover if the pins carried indexes in these cycles. An alert from the precharge-all to the end of the guard is a retry (section Alerts during recovery). An alert in cycles R to R+2 starts a new recovery with L at D + 2 or later. Its reads in flight are reissues from rows L or earlier of the previous recovery, and the Drain section applies to them with I = D + 1: the parity reach holds those in row D - PAR_LAT_MAX or later, and the write reach those whose latest earlier write lies at or after s and in row D - CRC_LAT_MAX or later. An alert after configuration and before row 0 reaches the pins has s before row 0, so it is fatal with the cause of a span older than the first row.
+From the precharge-all to the first replayed row no recorded row is on the pins, and I is then D + 1. After configuration I is 0 until row 0 reaches the pins. LAST_ALERT_x logs this I. It is later than every row that has left, so the spans and both reaches cover at least the rows that they would cover if the pins carried indexes in these cycles. In the guard, and in cycles R to R+2 when R is the cycle in which sch_x_ready rises, the pins carry the idle rows that the index records after row D (section Window index), and I is the index of that row. An alert up to cycle R - 1 is a retry (section Alerts during recovery). An alert in cycles R to R+2 starts a new recovery, with L at least one row after the first row accepted at the resume. Its reads in flight are reissues from rows L or earlier of the previous recovery, and the Drain section applies to them with that I. An alert after configuration and before row 0 reaches the pins has s before row 0, so it is fatal with the cause of a span older than the first row. An alert that starts while STATUS_x shows state 15 is ignored, with the rest of its pulse.
 
 The engine keeps a flag for each index that tells whether slot 3 of that row started a two-cycle command. The flag is written when the row is accepted, apart from the command window, which is read only after the drain. s, moved back where needed, is therefore known by cycle A+2, when the first read data that the drain can discard arrives. The test for reads older than s and the start of the write reach (section Drain) both use this s.
 
@@ -328,6 +328,8 @@ Before it sends anything, the sequencer waits until all of the following hold:
 - The write data of every write that left has been sent, and the write data of every accepted write has been recorded. The index has then passed L by WRLAT/4 + 4 rows.
 - Every read that left has returned, or RD_TIMEOUT cycles have passed since the freeze.
 
+The drain ends in the first cycle in which all of these hold. Its last index D is the largest of L + WRLAT/4 + 4, the index of the cycle before the first one in which ALERT_n is sampled high again, and the index of the cycle in which the last data slot of the reads that left arrives on dfi_x_rddata (or of cycle A + RD_TIMEOUT, if that is earlier).
+
 Reads in flight are delivered whole unless the alert can have corrupted their data. A read older than s, and a read whose first data slot arrived on dfi_x_rddata by cycle A+1, is always delivered whole. A read at or after s whose first data slot had not arrived by A+1 has its returned data discarded, and is delivered later from its reissue, when it lies in either reach of the alert:
 
 - The parity reach holds the reads in row I - PAR_LAT_MAX - 1 or later. The DRAM can have dropped such a read, or a write before it, after a parity error.
@@ -342,13 +344,13 @@ Sequence
 
 After the drain the sequencer sends, in this order, with every chip select not named at its idle level. A rank in self-refresh or power-down by the sent state, or within tXS of its self-refresh exit (section Self-refresh and power-down), is not named, so it receives no precharge all, refresh or activate:
 
-#. Precharge all: one row with PRE all to rank 0 in slot 0 and to rank 1 in slot 1, then TRP idle cycles.
-#. Refresh: one row with REF all banks to rank 0 in slot 0 and to rank 1 in slot 1 for each refresh owed, each followed by TRFC idle cycles. One refresh is owed for every TREFI cycles from the first freeze of the recovery to this step, less those already sent by an earlier try.
+#. Precharge all: one row with PRE all to rank 0 in slot 0 and to rank 1 in slot 1, then TRP idle cycles. When TRP is below 3, up to 3 idle cycles pass before the first reopen ACT. The row leaves no earlier than REOPEN_WAIT + 1 cycles after the last row with an ACT that left and TRFC + 1 cycles after the last row with a refresh (code 10011) that left, whichever sent them.
+#. Refresh: one row with REF all banks to rank 0 in slot 0 and to rank 1 in slot 1 for each refresh owed, each followed by TRFC idle cycles. A try whose precharge-all leaves in cycle P owes floor((P + TRP - 4 - A) / TREFI) refreshes, where A is the first cycle of the recovery's first alert, less those sent by earlier tries. A refresh row that the gate of a retry holds back counts as not sent.
 #. Reopen: one ACT to each bank that was open at s, of a rank that the sequencer names, in rising bank index, the first half in slot 0 and the second half in slot 1 (CA bits that carry no field are 0), with ACT_GAP cycles from one ACT to the next, then REOPEN_WAIT idle cycles.
 #. Replay: the recorded rows s to L on the command outputs and the recorded write data s to D on dfi_x_wrdata, one row a cycle in their recorded spacing, where D is the last index of the drain. When slot 0 of row s holds a second half (section Suspect span), that slot leaves deselected. Rows after L leave idle. The enables follow from the replayed chip selects as in normal operation.
 #. Guard: GUARD idle cycles after the last replayed row, with sch_x_ready still low.
 
-REOPEN_WAIT idle rows follow the reopen step also when no bank is reopened, and at least 2 of them always follow. Rows after L count as replayed, so the guard is counted from row D, and sch_x_ready rises GUARD + 1 cycles after row D leaves. sch_x_ready then rises, the index continues from D + 1 and the windows are written again. A retry counter counts the alerts of one recovery. It is cleared at the resume.
+REOPEN_WAIT idle rows follow the reopen step also when no bank is reopened, and at least 3 of them always follow. Rows after L count as replayed, so the guard is counted from row D, and sch_x_ready rises GUARD + 1 cycles after row D leaves, in cycle R, provided that ALERT_n was sampled high in cycle R - 1. The first row accepted at the resume takes index D + GUARD + 4, after the idle rows that the index records from row D on, or s + 128 where it stopped there (section Window index). A retry counter counts the retries of one recovery. A retry that would take it past RETRY_LIMIT makes the subchannel fatal instead, so RETRY_LIMIT retries can run, and with RETRY_LIMIT 0 the first retry is fatal. The counter is cleared at the resume.
 
 The state of each bank at s is rebuilt from the live table, which holds every bank's open flag and last row as of L, from the checkpoint, which holds the row each bank had before its last activate, and from the recorded rows s to L, without a second half in slot 0 of row s. A bank that no row in s to L touched keeps its live state. A bank whose first command in that range is an ACT was closed at s. A bank whose first command is a precharge (PRE, PRE all or same bank, or RD or WR with auto-precharge) was open at s, with its live row when no ACT follows, or with its checkpoint row when one does. A precharge to a bank that was already closed makes the rebuild reopen it with an old row, and the replayed precharge then closes it again. REOPEN_WAIT covers tRAS and tRCD (below), so this stays legal.
 
@@ -370,7 +372,7 @@ The fields of the sequence count cycles, and each must cover the DRAM times in t
      - 16: 19.7 / 16.75 ns
      - Program at least tRP / 1.0 ns - 0.75, rounded up.
    * - TRFC
-     - TRFC cycles cover tRFC1, and TRFC + 9 cycles cover tXS (section Self-refresh and power-down).
+     - TRFC cycles cover tRFC1, after each refresh of the sequence and from the last refresh that left to the precharge-all, and TRFC + 9 cycles cover tXS (section Self-refresh and power-down).
      - 296: 348 / 296 ns, and TRFC + 9: 359 / 305 ns
      - Program at least tRFC1 / 1.0 ns, rounded up, plus 1.
    * - TREFI
@@ -382,7 +384,7 @@ The fields of the sequence count cycles, and each must cover the DRAM times in t
      - 6: 7.1 / 6.0 ns, four gaps 28.2 / 24.0 ns
      - Holds as is while tRRD_L is at most 6 ns and tFAW at most 24 ns. Otherwise program the larger of tRRD_L / 1.0 ns and tFAW / 4.0 ns, rounded up.
    * - REOPEN_WAIT
-     - REOPEN_WAIT cycles cover tRAS and tRCD, from the last reopening ACT to the first replayed row.
+     - REOPEN_WAIT cycles cover tRAS and tRCD, from the last reopening ACT to the first replayed row, and tRAS from the last ACT that left to the precharge-all.
      - 33: 38.8 / 33.0 ns
      - Program at least the larger of tRAS and tRCD / 1.0 ns, rounded up.
    * - GUARD
@@ -401,7 +403,9 @@ Releases up to 2.1 reset GUARD to 40, TRP to 13, TRFC to 250, ACT_GAP to 5 and R
 Alerts during recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An alert that arrives from the precharge-all to the end of the guard gates the chip selects within two cycles, exactly as in normal operation, and starts a retry: the drain, the precharge-all and the rest of the sequence again, from the same s and L with the same rebuilt state. The live table and the checkpoint take every accepted row up to L and then do not change until the resume. An alert that arrives during the drain is absorbed into it. When the retry counter passes RETRY_LIMIT, the subchannel enters the fatal state.
+An alert that arrives from the precharge-all to the end of the guard (cycle R - 1) gates the chip selects within two cycles, exactly as in normal operation, and starts a retry: the drain, the precharge-all and the rest of the sequence again, from the same s and L with the same rebuilt state. The live table and the checkpoint take every accepted row up to L and then do not change until the resume. The retry's D is that of the try before, or, when row D of that try left in cycle A + 1 or earlier, the index of cycle A + 1, at most s + 127. A retry that would take the retry counter past RETRY_LIMIT makes the subchannel fatal instead.
+
+An alert that arrives during the drain, or between the end of the drain and the precharge-all (state 2), is absorbed into the drain. It is not counted or logged, and the precharge-all waits until ALERT_n is sampled high again. When ALERT_n is still low in cycle A + 256 of a try, A being the first cycle of the try's own alert, the subchannel enters the fatal state with the cause of a span that is too long (section Fatal state). The first drain meets the bound of the window well before that.
 
 Reads during the replay are matched to the scoreboard from the first entry at or after s. An entry whose data has been delivered is squashed, and the others are delivered with their original tag and sch_x_rddata_reissue set. A read that was accepted but never left is delivered from its replay in the same way.
 
@@ -410,7 +414,7 @@ A retry treats the reissued reads in flight by the rule of the Drain section, wi
 Fatal state
 ~~~~~~~~~~~
 
-In the fatal state every chip select of the subchannel is held at its idle level by the sent state, so a rank in self-refresh keeps its data until the system resets it. sch_x_ready is low, read returns are discarded, and err_irq is high. Only dfi_rst_n leaves it. The cause is logged in STATUS_x.
+In the fatal state every chip select of the subchannel is held at its idle level by the sent state, so a rank in self-refresh keeps its data until the system resets it. sch_x_ready is low, read returns are discarded, and err_irq is high. The write data of writes that left still reaches dfi_x_wrdata with its enables. Only dfi_rst_n leaves it. The cause is logged in STATUS_x.
 
 The fatal state begins in cycle F, which depends on the cause. A is the first cycle of the alert that makes the recovery fatal.
 
@@ -425,14 +429,16 @@ The fatal state begins in cycle F, which depends on the cause. A is the first cy
    * - Span too long (2), span older than the first row (3), power state change (4)
      - A+6, or A+7 when L is the extra row
    * - Drain that would overwrite row s (2)
-     - The cycle after the one in which row s + 127 is recorded
+     - C + 3, where C is the cycle whose index is s + 127, unless ALERT_n has been sampled high by the end of cycle C + 1 and the drain ends with D = s + 127
+   * - ALERT_n still low in cycle A + 256 of a try, in the drain of a retry or from an alert absorbed after the drain (2)
+     - A + 258
 
 Causes 2 to 4 are decided once L is known, even when s alone already shows the cause. Until cycle F the drain rules apply, so each read is delivered whole or discarded as the Drain section gives it. From cycle F on, STATUS_x shows state 8, and read data that reaches dfi_x_rddata from cycle F - 2 on is discarded, so sch_x_rddata_valid is low from cycle F + 1. A burst can therefore end part way. As in any recovery, the last sch_x_rd_credit pulse can come in cycle A+2. err_irq rises when the fatal level, registered in cycle F + 1, has passed the two-flip-flop synchronizer into hclk.
 
 Resets
 ------
 
-dfi_rst_n resets the dfi_clk domain: both subchannels' pipelines, windows' indexes, tables, scoreboards and sequencers. While it is asserted, and afterwards until a complete configuration has arrived from the hclk domain, sch_x_ready is low, sch_x_rddata_valid and sch_x_rd_credit are low, and every chip select is high, which starts the exit of a rank in self-refresh. The engine restarts with both ranks awake and no tXS wait running, and the scheduler must restart with every rank awake as well. This matches the DRAM only when both ranks of the subchannel were awake, and past tXS of any self-refresh exit, when dfi_rst_n was asserted. Otherwise the system must initialize the DRAM of the subchannel again after dfi_rst_n, before traffic restarts. A rank left in power-down would receive the precharge all of a later recovery with its chip select low, which is a power-down exit carrying a command. A rank in self-refresh has begun its exit under the high chip selects while the scheduler may still hold its chip select low. The hclk side starts that configuration transfer by itself whenever it sees the dfi_clk domain out of reset without a configuration. The first row accepted after that has index 0, and an alert that needs an older row is fatal.
+dfi_rst_n resets the dfi_clk domain: both subchannels' pipelines, windows' indexes, tables, scoreboards and sequencers. While it is asserted, and afterwards until a complete configuration has arrived from the hclk domain, sch_x_ready is low, sch_x_rddata_valid and sch_x_rd_credit are low, and every chip select is high, which starts the exit of a rank in self-refresh. The engine restarts with both ranks awake and no tXS wait running, and the scheduler must restart with every rank awake as well. This matches the DRAM only when both ranks of the subchannel were awake, and past tXS of any self-refresh exit, when dfi_rst_n was asserted. Otherwise the system must initialize the DRAM of the subchannel again after dfi_rst_n, before traffic restarts. A rank left in power-down would receive the precharge all of a later recovery with its chip select low, which is a power-down exit carrying a command. A rank in self-refresh has begun its exit under the high chip selects while the scheduler may still hold its chip select low. The engine also restarts with every bank closed in its tables. Unless the DRAM is initialized again, the scheduler must therefore send PRE all to each rank before any other command after dfi_rst_n, since a bank left open and untouched in a later span would be rebuilt as closed and its replayed reads and writes would reach a closed bank. The hclk side starts that configuration transfer by itself whenever it sees the dfi_clk domain out of reset without a configuration. The first row accepted after that has index 0, and an alert that needs an older row is fatal.
 
 Each reset is released through a synchronizer of two flip-flops on its own clock. hresetn resets the hclk domain: the registers go to their reset values and the status copies clear. The dfi_clk domain keeps the configuration it has, so traffic continues. The fatal state lives in the dfi_clk domain, so err_irq rises again as soon as it has been synchronized. A transfer that was under way when either reset arrived is not loaded in part, because the dfi_clk side loads the held data only on a complete handshake.
 
@@ -444,14 +450,14 @@ The status copies read as cleared from the end of the window until the first cop
 
 A status transfer that hresetn holds up carries a current word all the same, because the dfi_clk side takes the status again in every cycle until the hclk side acknowledges its request.
 
-While hresetn is asserted, hreadyout is high and the AHB port takes no transfer. A master may start a transfer on the first rising edge of hclk after hresetn rises, when the register block is still held by its synchronizer. A transfer whose address phase is on edge 1, 2, 3 or 4 after the release waits with hreadyout low until the register block is out of reset and its synchronized view of the dfi_clk domain is current. It is then served as any other, so its data phase ends on edge 6 with OKAY, or on edge 7 after the two-cycle ERROR response. A read returns the register's value at that point (a status word still shows the cleared copy), and a write takes effect. A transfer on edge 5 or later has no wait state.
+From the second rising edge of hclk after hresetn falls until hresetn rises, hreadyout is high and the AHB port takes no transfer, so hresetn must be held for at least two hclk cycles. Before that edge hreadyout can still be low, from power-up or when the reset cuts a wait state or the first cycle of an ERROR response. A master may start a transfer on the first rising edge of hclk after hresetn rises, when the register block is still held by its synchronizer. A transfer whose address phase is on edge 1, 2, 3 or 4 after the release waits with hreadyout low until the register block is out of reset and its synchronized view of the dfi_clk domain is current. It is then served as any other, so its data phase ends on edge 6 with OKAY, or on edge 7 after the two-cycle ERROR response. A read returns the register's value at that point (a status word still shows the cleared copy), and a write takes effect. A transfer on edge 5 or later has no wait state.
 
 The block tells a transfer on edge 1 or 2 from one during hresetn only by the edges on which the synchronized reset is still low. hresetn must therefore rise at least the synchronizer's recovery time before edge 1, as it does when it is released just after a rising edge of hclk, as AHB requires. If the synchronizer takes the release one edge later, a transfer on edge 1 is dropped. A transfer that a master presents while hresetn is asserted, against the AHB rule that masters drive IDLE in reset, is dropped, and hreadyout is low for at most two cycles.
 
 Registers
 ---------
 
-The AHB-Lite slave has zero wait states, apart from transfers in the first cycles after hresetn (section Resets), takes only 32-bit accesses at word addresses, and answers any other size with an ERROR response. An ERROR response is two cycles: hreadyout low with hresp high, then hreadyout high with hresp high. Reads of unused addresses return 0 and writes to them are ignored. Configuration registers are copied to the dfi_clk domain only by a transfer. Status registers are copies of dfi_clk state, refreshed continuously by handshake, and are at most 24 hclk plus 24 dfi_clk cycles old. While the register block treats the dfi_clk domain as in reset the copies are cleared, so no count from before that reset is served afterwards (section Resets).
+The AHB-Lite slave has zero wait states, apart from transfers in the first cycles after hresetn (section Resets), takes only 32-bit accesses at word addresses, and answers any other size with an ERROR response. An ERROR response is two cycles: hreadyout low with hresp high, then hreadyout high with hresp high. Reads of unused addresses return 0 and writes to them are ignored. A write to a read-only register is ignored with an OKAY response, and bits outside a register's fields read as 0. Configuration registers are copied to the dfi_clk domain only by a transfer. Status registers are copies of dfi_clk state, refreshed continuously by handshake, and are at most 24 hclk plus 24 dfi_clk cycles old. While the register block treats the dfi_clk domain as in reset the copies are cleared, so no count from before that reset is served afterwards (section Resets).
 
 The bound holds at every ratio of the two clocks, because each step of the handshake takes a number of cycles of its own clock. A copy is loaded at most 4 dfi_clk and 6 hclk cycles after it is taken, and the next copy is taken at most 4 dfi_clk cycles after that load. A word read just before the following load is therefore at most 12 dfi_clk plus 12 hclk cycles old, or 15 plus 16 when each of the seven synchronizer passes takes its extra cycle. The rest of the bound is margin.
 
@@ -568,7 +574,7 @@ The bound holds at every ratio of the two clocks, because each step of the hands
      - LAST_ALERT_x
      - RO
      - 0
-     - [7:0] pin index I, [15:8] s, [23:16] L, bit 24 class (1 parity, 0 CRC), [31:25] pulse width in cycles, saturating at 127
+     - [7:0] pin index I, [15:8] s, [23:16] L, bit 24 class (1 parity, 0 CRC), [31:25] pulse width in cycles, saturating at 127. I and s are written at the alert, L as the last rows are accepted, and the class and width when the pulse ends, so a read during a recovery can show the new I, s and L beside the class and width of the alert before
 
 Revision
 ~~~~~~~~
@@ -598,7 +604,7 @@ Each bit of the ID register's revision field is strapped in metal to one of a pa
      - 
      - metal-only changes of release 3.0
 
-The sequencer states in STATUS_x are 0 run, 1 drain, 2 rebuild, 3 precharge, 4 refresh, 5 reopen, 6 replay, 7 guard, 8 fatal, 15 not configured.
+The sequencer states in STATUS_x are 0 run, 1 drain, 2 rebuild, 3 precharge, 4 refresh, 5 reopen, 6 replay, 7 guard, 8 fatal, 15 not configured. In the cycle in which the configuration arrives, STATUS_x can show bit 8 set while the state still reads 15.
 
 The reset values of the fields that count DRAM time cover the testbench's DRAM at DDR5-8000 and DDR5-6800, and section DRAM times of the sequence gives what you program for other DRAM times. WRLAT, RDLAT, PAR_LAT, CRC_LAT, CRC_PULSE_MAX and RD_TIMEOUT follow the latencies and pulse widths of the DRAM and the PHY at the grade in use, which you program in DRAM clocks or cycles of that grade.
 
@@ -611,8 +617,8 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Alert during the drain
-     - Absorbed. The drain waits for ALERT_n high again, s and L stay, and the retry counter does not change.
+   * - Alert during the drain, or between the drain and the precharge-all
+     - Absorbed. The precharge-all waits for ALERT_n high again, s and L stay, the alert is not counted or logged, and the retry counter does not change. ALERT_n still low in cycle A + 256 of the try is fatal, cause 2.
    * - Alert from precharge-all to the end of the guard
      - Retry from the same s and L, counted. Past RETRY_LIMIT, fatal.
    * - Parity and CRC alerts overlapping
@@ -624,9 +630,9 @@ Where requests meet
    * - Write, read of its address, CRC alert on the write
      - The read is in the write reach, discarded and delivered from its reissue, which follows the replayed write.
    * - Retry with reissued reads in flight
-     - Same reaches, from the pin index of the replayed row on the pins, or D + 1 in the guard. Reissues outside both are delivered whole with the reissue flag.
+     - Same reaches, from the pin index of the replayed row or of the guard's idle row on the pins, or D + 1 before the replay. Reissues outside both are delivered whole with the reissue flag.
    * - Alert in cycles R to R+2, after sch_x_ready rose at a resume
-     - New recovery with I = D + 1 and L at D + 2 or later. Reissues in flight are discarded or delivered whole by the reaches from that I.
+     - New recovery, with I the index of the idle row on the pins. Reissues in flight are discarded or delivered whole by the reaches from that I.
    * - Alert after configuration, before row 0 reaches the pins
      - I is 0, so s lies before row 0. Fatal, cause 3.
    * - SPAN_LIMIT above 54
@@ -655,6 +661,10 @@ Where requests meet
      - Dropped, with hreadyout low for at most two cycles. AHB masters drive IDLE in reset.
    * - APPLY written while a transfer is under way
      - Ignored. Write it again after busy falls.
+   * - APPLY written while the dfi_clk domain is in reset
+     - Busy stays set, and the transfer runs once the domain is out of reset.
+   * - APPLY with changed values while commands or a recovery are under way
+     - The new fields govern from the cycle after the transfer completes, also inside a running recovery, and the outcome is not defined. Apply changed values only while the scheduler sends no commands and both subchannels are in state 0.
    * - Configuration registers written during a transfer
      - The transfer carries the values held when it started.
    * - dfi_rst_n alone in mid-traffic
@@ -669,4 +679,4 @@ The engine assumes that the scheduler meets DDR5 timing in what it sends, presen
 
 A replay sends the span's reads and writes in their original order to memory that already holds the span's executed writes. A discarded read whose reissue follows a later write to its address would return that write's data. The scheduler must therefore not send a write to an address fewer than PAR_LAT_MAX + 3 rows after a read of that address, counted from the row of the read's first half to the row of the write's first half. A write after a read in the parity reach is then in row I + 2 or later, which the gate holds back, and in the replay it follows the reissue. Read-modify-write traffic meets this rule without waiting. The write needs the read's data, which reaches the scheduler at least PAR_LAT_MAX + 5 cycles after the read leaves, so the write leaves at least PAR_LAT_MAX + 8 rows after the read. The precharge all of a recovery is not timed against the write recovery time (tWR) of writes that left before the freeze. Writes at or after s are replayed, and a write older than s left at least SPAN_BACK + WRLAT/4 rows before the precharge all, so the programmed latencies must make that span cover the write's burst and tWR. Of those rows, WRLAT/4 carry the write latency, so 4 x SPAN_BACK DRAM clocks must cover the burst (8 DRAM clocks), tWR and the remainder of WRLAT divided by 4. With the reset values, SPAN_BACK is 34 and covers a tWR of up to 128 DRAM clocks, which are 37.6 ns at DDR5-6800 and 32 ns at DDR5-8000. The rule holds as is at DDR5-8000 while tWR is at most 32 ns, and otherwise PAR_LAT_MAX or CRC_LAT_MAX must be programmed larger.
 
-The scheduler holds a rank's chip select low in every slot while the rank is in self-refresh and high while it is in power-down, as DDR5 requires. A recovery sends no refresh to a rank in self-refresh or power-down, or within tXS of its self-refresh exit, so the scheduler must count the time from the freeze to the resume against the refresh postponement of a rank in power-down or within tXS. The banks of such a rank are neither closed nor reopened, and keep the state they had at s. The scheduler sends a rank only NOPs and deselects until tXS has passed after its self-refresh exit. After dfi_rst_n the scheduler restarts with every rank awake, and the DRAM must match that (section Resets).
+The scheduler holds a rank's chip select low in every slot while the rank is in self-refresh and high while it is in power-down, as DDR5 requires. A recovery sends no refresh to a rank in self-refresh or power-down, or within tXS of its self-refresh exit, so the scheduler must count the time from the freeze to the resume against the refresh postponement of a rank in power-down or within tXS. The banks of such a rank are neither closed nor reopened, and keep the state they had at s. The scheduler sends a rank only NOPs and deselects until tXS has passed after its self-refresh exit. After dfi_rst_n the scheduler restarts with every rank awake and, unless the DRAM is initialized again, sends PRE all to each rank before any other command, and the DRAM must match that (section Resets).

@@ -185,7 +185,7 @@ About 650 DFI inputs per subchannel pair land on R1 and the alert register. The 
 Pins
 ~~~~
 
-The west edge carries 2 x (792 + 650) + 2 = 2,886 pins over about 192 um, 15 per um, which alternate between M4 (pitch 48 nm) and M6 (pitch 64 nm) at 7.5 per um each. The east edge carries 2 x (784 + 724) = 3,016 pins, 7.9 per um on each layer. The north edge carries the 97 AHB-Lite and interrupt pins and the 19 test pins on M5 and M7.
+The west edge carries 792 + 650 + 2 = 1,444 pins over about 192 um, 7.5 per um, which alternate between M4 (pitch 48 nm) and M6 (pitch 64 nm) at 3.75 per um each. The east edge carries 784 + 724 = 1,508 pins, 3.9 per um on each layer. Each count holds both subchannels. The north edge carries the 97 AHB-Lite and interrupt pins and the 19 test pins on M5 and M7.
 
 Floorplan
 ---------

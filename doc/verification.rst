@@ -65,9 +65,9 @@ Runs at DDR5-8000
 
 A run at 1.000 ns takes the DDR5-8000 grade for its whole length. The bench decides this from the period, prints the DRAM clocks it uses, and keeps the DRAM's DDR5-6800 times in ns: the responder, the traffic generator and its patterns, the directed rows and the programming rules take every DRAM-clock count times 1.176, rounded up (tRCD 62, tRP 64, tRAS 132, tWR 118 DRAM clocks of 250 ps). Each pattern pair of the generator is stretched by whole rows of NOPs to at least 1.176 times its length, so that every command keeps its slot and the straddles of patterns B and C stay as they are. A stretch by slots alone breaks tFAW on pattern A (the fifth activate 80 DRAM clocks after the first, against 95), and the stretch by rows gives 96. Before each run the bench programs the grade's latencies (WRLAT 57, RDLAT 62, PAR_LAT 0x0C04 and CRC_LAT 0x1E10); the registers run does so after it has read the reset values. The DRAM model then also checks, against figures typed into the bench, tRFC1 (294 ns) from each refresh to the next command to its rank, tXS (304.6 ns) from each self-refresh exit, tRRD_L (5.88 ns) between activates of one bank group and tFAW (23.52 ns) over four activates of a rank. At every other period the runs keep the counts of DDR5-6800 and these four checks are off.
 
-The runs at 1.000 ns are latencies, registers and grade_8000 in one entry, and the power workload of ``signoff/rre_8000.toml``, which is not one of the twelve entries. The workload passes at 100% throughput in both simulators, in 4,780 cycles against 3,248 with DDR5-6800 counts, because the stretched patterns offer about two thirds as many commands per cycle.
+The runs at 1.000 ns are latencies, registers and grade_8000 in one entry, and the power workload of ``signoff/rre_8000.toml``, which is not one of the thirteen entries. The workload passes at 100% throughput in both simulators, in 4,780 cycles against 3,248 with DDR5-6800 counts, because the stretched patterns offer about two thirds as many commands per cycle.
 
-grade_8000 programs only the latencies and leaves every field of the sequence at reset. Subchannel A has banks 32 to 36 and 40 of rank 1 open at the span start, replays a write with auto-precharge to bank 40 in row L, and takes a second alert, TREFI cycles long, that holds the retry in its drain until a refresh is owed; this reaches tRP, tRRD_L, tFAW, tRAS, tRFC1 and tWR + tRP. Subchannel B wakes rank 1 from self-refresh in slot 3 and sends precharge all 280 cycles and then exactly TRFC + 10 cycles after the exit row, which reaches tXS. With the reset values the sequencer keeps 0.75 ns over tRP, 0.12 ns over tRRD_L, 0.48 ns over tFAW, 1 ns over tRAS, 2.75 ns over tRFC1, 0.9 ns over tXS and 8.75 ns over tWR + tRP. The test fails when it runs at any other period.
+grade_8000 programs only the latencies and leaves every field of the sequence at reset. Subchannel A has banks 32 to 36 and 40 of rank 1 open at the span start, replays a write with auto-precharge to bank 40 in row L, and takes a second alert in the replay, then, with RETRY_LIMIT 15, alerts of 240 cycles that hold each retry in its drain and come again after its precharge all until the recovery has lasted TREFI cycles and owes a refresh; this reaches tRP, tRRD_L, tFAW, tRAS, tRFC1 and tWR + tRP. Subchannel B wakes rank 1 from self-refresh in slot 3 and sends precharge all 280 cycles and then exactly TRFC + 10 cycles after the exit row, which reaches tXS. With the reset values the sequencer keeps 0.75 ns over tRP, 0.12 ns over tRRD_L, 0.48 ns over tFAW, 1 ns over tRAS, 2.75 ns over tRFC1, 0.9 ns over tXS and 8.75 ns over tWR + tRP. The test fails when it runs at any other period.
 
 Two bad inputs of ``make bench-selftest`` change the reset values in ``rtl/rre_config_reset.vh`` and run grade_8000 alone at 1.000 ns. With release 2.1's values (``reset_values_2_1``) the test must fail with one line for each of tRP, tRRD_L, tFAW, tRAS, tRP before the refresh, tRFC1, tWR + tRP and tXS, as it did on release 2.1's RTL in run r33. With TRFC 295 (``reset_trfc_295``) the reopening activate comes one cycle early, 313 cycles after precharge all, and the model must flag it. The model keeps TRFC 296, so this case does not reach the DRAM model's tXS check, which failed by one DRAM clock when release 2.2's patched RTL, model and bench all took 295.
 
@@ -235,7 +235,7 @@ Pattern C spreads pattern B's commands over three rows and adds mode register co
 
 Pattern D is read-modify-write traffic. Each even bank is read in pair j + 7 of its activation in pair j and written at the same address in pair j + 16, 19 rows after the read, and each odd bank is written in pair j + 16 and read back in pair j + 31. It runs with RDLAT 100, so that reads up to 26 rows before an alert still have their data in flight.
 
-The DRAM model checks the bank state of every command and the following limits, in DRAM clocks: 52 from ACT to RD or WR (tRCD), 54 from a precharge to the next ACT or REF (tRP), 112 from ACT to PRE (tRAS) and 100 from the last write beat to PRE (tWR). So tRP + tRC is 220 DRAM clocks, 55 cycles. Precharge all is not timed, because the recovery sends it without waiting for write recovery of writes that it then replays.
+The DRAM model checks the bank state of every command and the following limits, in DRAM clocks: 52 from ACT to RD or WR (tRCD), 54 from a precharge to the next ACT or REF (tRP), 112 from ACT to PRE (tRAS) and 100 from the last write beat to PRE (tWR). So tRP + tRC is 220 DRAM clocks, 55 cycles. Precharge all is timed against tRAS only, because the recovery sends it without waiting for write recovery of writes that it then replays. The run sequencer sets shorter limits for some of its cases (tRCD, tRP and tWR of 16 and tRAS of 64 or 120 DRAM clocks, or tWR of 56), and its tRFC case checks tRFC1 (294 ns) at DDR5-6800 as well.
 
 Programming rules
 -----------------
@@ -272,11 +272,11 @@ What the model checks
 
 In normal operation the checks are exact: each accepted row leaves unchanged three cycles later with even parity per slot, write data passes three cycles later in every slot, the enables follow the chip selects that left at WRLAT and RDLAT, read data and valid pass three cycles later with the tag of the read each slot belongs to, and ready stays high.
 
-Credits are checked to the cycle that the specification gives, outside the time from an alert to the resume: 4 cycles after the cycle that accepted the row making the entry old enough, no earlier than 1 cycle after the last data slot of the read was delivered, one a cycle, oldest first, and at a resume with the rows up to D + 1 counted as accepted. The overflow case, where the specification leaves the matching off by one, is checked by the bounds only.
+Credits are checked to the cycle that the specification gives, outside the time from an alert to the resume: 4 cycles after the cycle that accepted the row making the entry old enough, no earlier than 1 cycle after the last data slot of the read was delivered, one a cycle, oldest first, and at a resume with the idle rows recorded since row D counted as accepted. The overflow case, where the specification leaves the matching off by one, is checked by the bounds only.
 
 After an alert in cycle A the model checks that ready is low from A+2 and that every chip select is at its rank's idle level by the sent state from A+2 to the resume: low for a rank in self-refresh and high otherwise. Slot 0 of A+2 keeps the scheduler's chip selects of the awake ranks when slot 3 of A+1 started a two-cycle command. The same idle levels hold in the drain, in every sequencer row and in the fatal state, and a rank in self-refresh or power-down is named in no precharge all or refresh row and has no bank reopened. The model also checks that the last accepted row, the span start s and the fatal decisions follow the specification, with cause 4 for a power state entry, a self-refresh exit or a power-down exit in row I - PAR_LAT_MAX - 1 or later in rows s to L by the accepted state, after causes 3 and 2. A rank within TRFC + 9 cycles of the row that sent its self-refresh exit is named in no sequencer row, and the DRAM model fails any command to it but a NOP in that time. Read data that reaches the pins from two cycles before the first fatal cycle is expected to be discarded, with that cycle at A+2 of the alert that passes RETRY_LIMIT, at A+6 (A+7 when L is the extra row) for causes 2 to 4, and in the cycle after row s + 127 is recorded for a drain overrun. SPAN_LIMIT above 54 acts as 54, and I is the index of the first row after a resume or a configuration until that row reaches the pins, so an alert in cycles R to R+2 after ready rises starts a new recovery with I = D + 1, and one right after configuration is fatal with cause 3.
 
-A read at or after s is delivered whole when its first data slot arrived by A+1, even if the rest of its burst comes later. A later read is discarded when it lies in the parity reach (row I - PAR_LAT_MAX - 1 or later) or in the write reach (its latest earlier write to the same bank, row and column block, among the 52 rows before it, in row s or later and in row I - CRC_LAT_MAX - 1 or later), and is delivered whole otherwise. A retry applies the same reaches to the reissues in flight, with I the replayed row on the pins or D + 1. Where the model knows that I only within bounds, because it knows D only within bounds, a read whose reach depends on it may be delivered or discarded. A drain that would record row s + 128 while it cannot yet end is expected to end in the fatal state with cause 2. Where the specification fixes a spacing, the sequence is checked to the cycle: precharge all, TRP idle cycles, the refreshes owed with TRFC idle cycles each, the reopening activates in rising bank index with their exact rows and ACT_GAP between them, REOPEN_WAIT idle cycles, and the replayed rows s to L in their recorded spacing, with slot 0 of row s deselected when it still holds a second half after s moved back. Where it leaves timing free, the model checks bounds:
+A read at or after s is delivered whole when its first data slot arrived by A+1, even if the rest of its burst comes later. A later read is discarded when it lies in the parity reach (row I - PAR_LAT_MAX - 1 or later) or in the write reach (its latest earlier write to the same bank, row and column block, among the 52 rows before it, in row s or later and in row I - CRC_LAT_MAX - 1 or later), and is delivered whole otherwise. A retry applies the same reaches to the reissues in flight, with I the replayed row or the guard's idle row on the pins, or D + 1 before the replay. Where the model knows that I only within bounds, because it knows D only within bounds, a read whose reach depends on it may be delivered or discarded. A drain that would record row s + 128 while it cannot yet end is expected to end in the fatal state with cause 2. Where the specification fixes a spacing, the sequence is checked to the cycle: precharge all, TRP idle cycles, the refreshes owed with TRFC idle cycles each, the reopening activates in rising bank index with their exact rows and ACT_GAP between them, REOPEN_WAIT idle cycles, and the replayed rows s to L in their recorded spacing, with slot 0 of row s deselected when it still holds a second half after s moved back. Where it leaves timing free, the model checks bounds:
 
 .. list-table::
    :header-rows: 1
@@ -285,17 +285,17 @@ A read at or after s is delivered whole when its first data slot arrived by A+1,
    * - Item
      - Bound
    * - Precharge all
-     - Not before ALERT_n is high again, the index has passed L by WRLAT/4 + 4 and every read has returned or RD_TIMEOUT has passed, and no later than RD_TIMEOUT + 200 cycles after the freeze.
+     - Not before ALERT_n is high again, the index has passed L by WRLAT/4 + 4 and every read has returned or RD_TIMEOUT has passed, not before REOPEN_WAIT + 1 cycles after the last row with an ACT and TRFC + 1 cycles after the last row with a refresh on the pins, and no later than RD_TIMEOUT + TRFC + REOPEN_WAIT + 200 cycles after the freeze. ALERT_n still low in cycle A + 256 of the try must give the fatal state with cause 2 in cycle A + 258.
    * - Refreshes owed
-     - Between the count from the freeze to precharge all and the count from the first freeze of the recovery to the refresh step.
+     - At least floor((P + TRP - 4 - A) / TREFI) less the refresh rows that left in earlier tries, and at most the count from the first freeze of the recovery to the refresh step.
    * - Last drain index D
-     - Ready rises GUARD cycles after the row of index D, with D between L + WRLAT/4 + 4 and the index of the cycle before precharge all. The replayed write data s to D must match the recorded data.
+     - Ready rises GUARD cycles after the row of index D, with D between L + WRLAT/4 + 4 and the index of the cycle before precharge all, raised for a retry after row D of the try before to s plus the cycles from the first replayed row to A + 2, at most s + 127. The replayed write data s to D must match the recorded data, apart from the idle rows recorded after a row D, whose data the window never took.
    * - Credits during a recovery
      - Only for the oldest entry, after its data was delivered and its row is more than SPAN_BACK rows older than the newest, and never from the third cycle after an alert to the rise of ready.
    * - Status words
      - Each word read must match the model's state at some cycle from 24 hclk plus 30 dfi_clk cycles before the read to 2 cycles after it. The 6 dfi_clk cycles above the specification's bound allow for the engine counting a pin event after the model sees it.
 
-A retry alert rewrites LAST_ALERT_x with the same s and L. Its pin index is checked when a replayed row is on the pins. In the other sequence steps it is D + 1, which the model knows only within bounds before the resume, so any value is accepted there.
+A retry alert rewrites LAST_ALERT_x with the same s and L. Its pin index is checked when a replayed row or an idle row of the guard is on the pins, s plus the cycles since the first replayed row, at most s + 128. Before the replay it is D + 1, which the model knows only within bounds before the resume, so any value is accepted there. In the fatal state of a first try the write data of every enabled slot must be the scheduler's data of three cycles before, as in the drain.
 
 Each reset passes through two flip-flops. The resets run checks the first accesses after each reset to the edge.
 
@@ -350,6 +350,10 @@ Runs
    * - drain
      - 96 single reads per subchannel, each with an alert timed so that its first data slot arrives two or one cycles after the alert, in the alert's cycle or the one before, and in the first 48 with the rest of the burst held back for two cycles, so that every scoreboard entry is seen started but without a slot at A+1. TRP 0 with nothing to reopen, then with refreshes owed, TRFC 0 and GUARD 0. Alerts in the precharge, refresh and reopen steps (retries). An alert after the drain could end and before precharge all (absorbed). A parity pulse of 60 cycles on an ACT with nothing in flight and the read of its bank in the last accepted row. ALERT_n held low for 300 cycles, and a read whose data never returns with RD_TIMEOUT at 255, both fatal with cause 2. The status words of both subchannels are read throughout. The run uses a dfi_clk period of 2.0 ns.
      - Reads in flight at the freeze, the window overrun of the drain, the zero settings of the sequence, and the age of the status copies at a slower dfi_clk
+
+   * - sequencer
+     - Nine cases, each also run alone with ``+case=N``. Alerts sampled in cycles R - 3, R - 2, R - 1 and R - 4 of the guard, timed from a pass of the same rows without them (CRC_LAT 0x0C04). An ACT in row L and the scheduler's PRE to its bank in the row accepted at the resume, with an alert in R + 1 whose span holds both (the short profile below, CRC_LAT 0x120A, GUARD 8). A refresh to rank 1 with an alert 60 cycles later, and a retry alert in the cycle after a refresh of the sequencer (TRFC 60, TREFI 70). An ACT that leaves in cycle A + 1 (WRLAT 8, PAR_LAT and CRC_LAT 0x0301, tRAS 120 DRAM clocks), and a retry alert in the cycle after a reopening ACT. A retry whose gate falls on the first refresh row of the try before (TREFI 40). A one-cycle retry alert in cycle X - 6 of a replay of reads and writes. Writes every 8 slots with WRLAT 40 into a fatal state of cause 3. Pulses of 200, 255 and 256 cycles with CRC_PULSE_MAX 255. ALERT_n held low for 3,000 cycles from a retry in the replay and from the rebuild. The short profile is WRLAT 16, RDLAT 20, PAR_LAT 0x0803, CRC_LAT 0x100A, CRC_PULSE_MAX 4, SPAN_LIMIT 23, GUARD 8, TRP 4, TRFC 21, ACT_GAP 2, REOPEN_WAIT 16 and RD_TIMEOUT 64.
+     - Design review 66 to 74. Retries up to the rise of ready, the time across a resume in a later replay, tRAS and tRFC before the precharge-all, refreshes held back by a gate, the replay held by a retry at its start, write data in the fatal state, the class of pulses longer than 255 cycles, and the bound on a drain held by ALERT_n
 
 Design review 13 is the alert-bound assertion, active in every run. Design review 10 (skew at the port registers) and 12 (scan through the reset synchronizers) are checked by the timing sign-off and the scan shift simulation, and 15 (AHB port count) needs no test. A run prints ``COVERED`` for each situation it was written for and fails when one was not reached.
 
