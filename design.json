@@ -70,15 +70,14 @@
       "+test=latencies,registers,grade_8000 +period_ns=1.0",
       "+test=parity",
       "+test=crc,reset_config",
-      "+test=retry",
+      "+test=retry,sequencer",
       "+test=straddle,long_idle",
       "+test=limits",
       "+test=resets,short_reset,dfi_reset_reads,hreset_reads",
       "+test=resets,short_reset,dfi_reset_reads,hreset_reads +period_ns=2.6",
       "+test=resets,short_reset,dfi_reset_reads,hreset_reads +hclk_ns=9.408",
       "+test=tables",
-      "+test=drain,short_reset +period_ns=2.0",
-      "+test=sequencer"
+      "+test=drain,short_reset +period_ns=2.0"
     ]
   },
   "spec": "doc/interface.rst",

@@ -65,7 +65,7 @@ Runs at DDR5-8000
 
 A run at 1.000 ns takes the DDR5-8000 grade for its whole length. The bench decides this from the period, prints the DRAM clocks it uses, and keeps the DRAM's DDR5-6800 times in ns: the responder, the traffic generator and its patterns, the directed rows and the programming rules take every DRAM-clock count times 1.176, rounded up (tRCD 62, tRP 64, tRAS 132, tWR 118 DRAM clocks of 250 ps). Each pattern pair of the generator is stretched by whole rows of NOPs to at least 1.176 times its length, so that every command keeps its slot and the straddles of patterns B and C stay as they are. A stretch by slots alone breaks tFAW on pattern A (the fifth activate 80 DRAM clocks after the first, against 95), and the stretch by rows gives 96. Before each run the bench programs the grade's latencies (WRLAT 57, RDLAT 62, PAR_LAT 0x0C04 and CRC_LAT 0x1E10); the registers run does so after it has read the reset values. The DRAM model then also checks, against figures typed into the bench, tRFC1 (294 ns) from each refresh to the next command to its rank, tXS (304.6 ns) from each self-refresh exit, tRRD_L (5.88 ns) between activates of one bank group and tFAW (23.52 ns) over four activates of a rank. At every other period the runs keep the counts of DDR5-6800 and these four checks are off.
 
-The runs at 1.000 ns are latencies, registers and grade_8000 in one entry, and the power workload of ``signoff/rre_8000.toml``, which is not one of the thirteen entries. The workload passes at 100% throughput in both simulators, in 4,780 cycles against 3,248 with DDR5-6800 counts, because the stretched patterns offer about two thirds as many commands per cycle.
+The runs at 1.000 ns are latencies, registers and grade_8000 in one entry, and the power workload of ``signoff/rre_8000.toml``, which is not one of the twelve entries. The workload passes at 100% throughput in both simulators, in 4,780 cycles against 3,248 with DDR5-6800 counts, because the stretched patterns offer about two thirds as many commands per cycle.
 
 grade_8000 programs only the latencies and leaves every field of the sequence at reset. Subchannel A has banks 32 to 36 and 40 of rank 1 open at the span start, replays a write with auto-precharge to bank 40 in row L, and takes a second alert in the replay, then, with RETRY_LIMIT 15, alerts of 240 cycles that hold each retry in its drain and come again after its precharge all until the recovery has lasted TREFI cycles and owes a refresh; this reaches tRP, tRRD_L, tFAW, tRAS, tRFC1 and tWR + tRP. Subchannel B wakes rank 1 from self-refresh in slot 3 and sends precharge all 280 cycles and then exactly TRFC + 10 cycles after the exit row, which reaches tXS. With the reset values the sequencer keeps 0.75 ns over tRP, 0.12 ns over tRRD_L, 0.48 ns over tFAW, 1 ns over tRAS, 2.75 ns over tRFC1, 0.9 ns over tXS and 8.75 ns over tWR + tRP. The test fails when it runs at any other period.
 
@@ -352,7 +352,7 @@ Runs
      - Reads in flight at the freeze, the window overrun of the drain, the zero settings of the sequence, and the age of the status copies at a slower dfi_clk
 
    * - sequencer
-     - Nine cases, each also run alone with ``+case=N``. Alerts sampled in cycles R - 3, R - 2, R - 1 and R - 4 of the guard, timed from a pass of the same rows without them (CRC_LAT 0x0C04). An ACT in row L and the scheduler's PRE to its bank in the row accepted at the resume, with an alert in R + 1 whose span holds both (the short profile below, CRC_LAT 0x120A, GUARD 8). A refresh to rank 1 with an alert 60 cycles later, and a retry alert in the cycle after a refresh of the sequencer (TRFC 60, TREFI 70). An ACT that leaves in cycle A + 1 (WRLAT 8, PAR_LAT and CRC_LAT 0x0301, tRAS 120 DRAM clocks), and a retry alert in the cycle after a reopening ACT. A retry whose gate falls on the first refresh row of the try before (TREFI 40). A one-cycle retry alert in cycle X - 6 of a replay of reads and writes. Writes every 8 slots with WRLAT 40 into a fatal state of cause 3. Pulses of 200, 255 and 256 cycles with CRC_PULSE_MAX 255. ALERT_n held low for 3,000 cycles from a retry in the replay and from the rebuild. The short profile is WRLAT 16, RDLAT 20, PAR_LAT 0x0803, CRC_LAT 0x100A, CRC_PULSE_MAX 4, SPAN_LIMIT 23, GUARD 8, TRP 4, TRFC 21, ACT_GAP 2, REOPEN_WAIT 16 and RD_TIMEOUT 64.
+     - Nine cases, in the entry of the run retry, each also run alone with ``+case=N``. Alerts sampled in cycles R - 3, R - 2, R - 1 and R - 4 of the guard, timed from a pass of the same rows without them (CRC_LAT 0x0C04). An ACT in row L and the scheduler's PRE to its bank in the row accepted at the resume, with an alert in R + 1 whose span holds both (the short profile below, CRC_LAT 0x120A, GUARD 8). A refresh to rank 1 with an alert 60 cycles later, and a retry alert in the cycle after a refresh of the sequencer (TRFC 60, TREFI 70). An ACT that leaves in cycle A + 1 (WRLAT 8, PAR_LAT and CRC_LAT 0x0301, tRAS 120 DRAM clocks), and a retry alert in the cycle after a reopening ACT. A retry whose gate falls on the first refresh row of the try before (TREFI 40). A one-cycle retry alert in cycle X - 6 of a replay of reads and writes. Writes every 8 slots with WRLAT 40 into a fatal state of cause 3. Pulses of 200, 255 and 256 cycles with CRC_PULSE_MAX 255. ALERT_n held low for 3,000 cycles from a retry in the replay and from the rebuild. The short profile is WRLAT 16, RDLAT 20, PAR_LAT 0x0803, CRC_LAT 0x100A, CRC_PULSE_MAX 4, SPAN_LIMIT 23, GUARD 8, TRP 4, TRFC 21, ACT_GAP 2, REOPEN_WAIT 16 and RD_TIMEOUT 64.
      - Design review 66 to 74. Retries up to the rise of ready, the time across a resume in a later replay, tRAS and tRFC before the precharge-all, refreshes held back by a gate, the replay held by a retry at its start, write data in the fatal state, the class of pulses longer than 255 cycles, and the bound on a drain held by ALERT_n
 
 Design review 13 is the alert-bound assertion, active in every run. Design review 10 (skew at the port registers) and 12 (scan through the reset synchronizers) are checked by the timing sign-off and the scan shift simulation, and 15 (AHB port count) needs no test. A run prints ``COVERED`` for each situation it was written for and fails when one was not reached.
