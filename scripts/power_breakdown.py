@@ -72,12 +72,14 @@ def classify(name, master):
 
 
 # Parse a power figure of the table
+# Internal power may be slightly negative, as a cell's tables give it for an input that switches without its
+# output, so only the other columns must not be.
 def number(text, path, line_number, column):
     try:
         value = float(text)
     except ValueError:
         fail(f"{path} line {line_number}: {column} '{text}' is not a number")
-    if not math.isfinite(value) or value < 0:
+    if not math.isfinite(value) or (value < 0 and column != "internal_w"):
         fail(f"{path} line {line_number}: {column} {text} is not a power")
     return value
 
