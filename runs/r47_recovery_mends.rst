@@ -60,7 +60,8 @@ run passed every group of ``rre`` but the record check, whose figures of run :do
     spares_table_wired: the check passed the allowed change and named it, as it must
     spares_table_miswired: the check failed on the bad input, as it must
 
-The goals of ``signoff/rre_8000.toml`` passed: ``power_mw`` 85.671 (at most 86.24) and ``ir_drop_pct`` 0.841 (at most
+Commit 1e189ec, after this run, changed only a printed coverage line of the bench. The goals of
+``signoff/rre_8000.toml`` passed: ``power_mw`` 85.671 (at most 86.24) and ``ir_drop_pct`` 0.841 (at most
 1.2). The run wrote its figures to ``runs/signoff.csv``, committed with this record. The mutant check caught 30 of 30
 and 19 of 20 (the survivor is the walk_start mutant of *Verification*, section Mutants), and the coverage check read
 99.85% of lines and 99.09% of branches.
