@@ -50,7 +50,7 @@ The power and drop breakdowns of run r47 are in `runs/r47_record/` and [its reco
 
 ## Building and testing
 
-The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit beb93f0 with an empty home folder in 19.6 minutes (1,175 s, 677 of them in the mutants) alone on the machine of run r46; at commit 8908248 it took 12.0 minutes (719 s) alone on the machine of runs r44 and r45, and at 60b86e1 13.3 minutes on that of r38 and r40.
+The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit febf5b5 with an empty home folder in 11.6 minutes (695 s, 418 of them in the mutants) alone on the machine of run r47, and at commit beb93f0 in 19.6 minutes (1,175 s) on that of run r46.
 
     make ci
 
