@@ -301,7 +301,7 @@ Suspect span
 
 The engine measures the pulse on ALERT_n and logs a CRC alert when it lasts at most CRC_PULSE_MAX cycles and a parity alert otherwise. Let I be the pin index of cycle A. Only alerts that start a recovery or a retry are counted in ALERTS_x and logged in LAST_ALERT_x. The parity span is pin indexes I - PAR_LAT_MAX to I - PAR_LAT_MIN, and the CRC span is I - CRC_LAT_MAX to I - CRC_LAT_MIN, with the CRC latencies counted from the write command. Whatever the class, replay starts at s, the older of the two span starts, so that a parity alert never hides an earlier write-CRC failure. When slot 0 of row s holds the second half of a two-cycle command, that is, when slot 3 of row s - 1 started one, s moves back one row.
 
-From the precharge-all to the first replayed row no recorded row is on the pins, and I is then D + 1. After configuration I is 0 until row 0 reaches the pins. LAST_ALERT_x logs this I. It is later than every row that has left, so the spans and both reaches cover at least the rows that they would cover if the pins carried indexes in these cycles. In the guard, and in cycles R to R+2 when R is the cycle in which sch_x_ready rises, the pins carry the idle rows that the index records after row D (section Window index), and I is the index of that row. An alert up to cycle R - 1 is a retry (section Alerts during recovery). An alert in cycles R to R+2 starts a new recovery, with L at least one row after the first row accepted at the resume. Its reads in flight are reissues from rows L or earlier of the previous recovery, and the Drain section applies to them with that I. An alert after configuration and before row 0 reaches the pins has s before row 0, so it is fatal with the cause of a span older than the first row. An alert that starts while STATUS_x shows state 15 is ignored, with the rest of its pulse.
+From the precharge-all to the first replayed row no recorded row is on the pins, and I is then D + 1. After configuration I is 0 until row 0 reaches the pins. LAST_ALERT_x logs this I. It is later than every row that has left, so the spans and both reaches cover at least the rows that they would cover if the pins carried indexes in these cycles. In the guard, and in cycles R to R+2 when R is the cycle in which sch_x_ready rises, the pins carry the idle rows that the index records after row D (section Window index), and I is the index of that row, or s + 128 once the index has stopped there. An alert up to cycle R - 1 is a retry (section Alerts during recovery). An alert in cycles R to R+2 starts a new recovery, with L at least one row after the first row accepted at the resume. Its reads in flight are reissues from rows L or earlier of the previous recovery, and the Drain section applies to them with that I. An alert after configuration and before row 0 reaches the pins has s before row 0, so it is fatal with the cause of a span older than the first row. An alert that starts while STATUS_x shows state 15 is ignored, with the rest of its pulse.
 
 The engine keeps a flag for each index that tells whether slot 3 of that row started a two-cycle command. The flag is written when the row is accepted, apart from the command window, which is read only after the drain. s, moved back where needed, is therefore known by cycle A+2, when the first read data that the drain can discard arrives. The test for reads older than s and the start of the write reach (section Drain) both use this s.
 
