@@ -279,7 +279,7 @@ The engine generates the DFI enables from the chip selects that actually leave o
 
 Read returns are in order. Each read that leaves is matched to eight valid slots of dfi_x_rddata_valid, the first eight valid slots after those of the reads before it. A burst that starts in slot 2 ends in slot 1 of the next cycle but one, so one cycle can carry the end of one burst and the start of the next, each slot with its own tag.
 
-The scoreboard keeps SB_DEPTH entries per subchannel (48 in this design). After each dfi_rst_n the scheduler owns SB_DEPTH read credits, spends one per read and gets one back with each sch_x_rd_credit pulse. An entry is freed, in issue order, once its data has been delivered and its row is more than SPAN_BACK rows older than the newest row, where SPAN_BACK is the larger of PAR_LAT_MAX and CRC_LAT_MAX plus 4. The sch_x_rd_credit pulse comes 4 cycles after the cycle in which the row that makes the entry old enough was accepted, and no earlier than 1 cycle after the entry's last data slot was delivered. Entries are freed one a cycle, oldest first. No entry is freed between an alert and the resume, and at the resume the idle rows recorded since row D count as accepted, so the first credit can come 1 cycle after sch_x_ready rises. A read that arrives with no free entry is passed on but not tracked, and sets the sticky OVERFLOW status bit. Such a read, and a read whose data comes after RD_TIMEOUT has run out, leave the scoreboard's matching off by one read until the next dfi_rst_n.
+The scoreboard keeps SB_DEPTH entries per subchannel (48 in this design). After each dfi_rst_n the scheduler owns SB_DEPTH read credits, spends one per read and gets one back with each sch_x_rd_credit pulse. An entry is freed, in issue order, once its data has been delivered and its row is more than SPAN_BACK rows older than the newest row, where SPAN_BACK is the larger of PAR_LAT_MAX and CRC_LAT_MAX plus 4. The sch_x_rd_credit pulse comes 4 cycles after the cycle in which the row that makes the entry old enough was accepted, and no earlier than 1 cycle after the entry's last data slot was delivered. Entries are freed one a cycle, oldest first. No entry is freed between an alert and the resume, and at the resume the drain rows and the idle rows count as accepted, each idle row in the later of cycle R - 3 and the cycle 3 before it is on the pins, so the first credit can come 1 cycle after sch_x_ready rises. A read that arrives with no free entry is passed on but not tracked, and sets the sticky OVERFLOW status bit. Such a read, and a read whose data comes after RD_TIMEOUT has run out, leave the scoreboard's matching off by one read until the next dfi_rst_n.
 
 Window index
 ~~~~~~~~~~~~
@@ -403,7 +403,7 @@ Releases up to 2.1 reset GUARD to 40, TRP to 13, TRFC to 250, ACT_GAP to 5 and R
 Alerts during recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An alert that arrives from the precharge-all to the end of the guard (cycle R - 1) gates the chip selects within two cycles, exactly as in normal operation, and starts a retry: the drain, the precharge-all and the rest of the sequence again, from the same s and L with the same rebuilt state. The live table and the checkpoint take every accepted row up to L and then do not change until the resume. The retry's D is that of the try before, or, when row D of that try left in cycle A + 1 or earlier, the index of cycle A + 1, at most s + 127. A retry that would take the retry counter past RETRY_LIMIT makes the subchannel fatal instead.
+An alert that arrives from the precharge-all to the end of the guard (cycle R - 1) gates the chip selects within two cycles, exactly as in normal operation, and starts a retry: the drain, the precharge-all and the rest of the sequence again, from the same s and L with the same rebuilt state. The live table and the checkpoint take every accepted row up to L and then do not change until the resume. The retry's D is that of the try before, or, when row D of that try left in cycle A + 1 or earlier, one more than the pin index of cycle A + 1, at most s + 127. A retry that would take the retry counter past RETRY_LIMIT makes the subchannel fatal instead.
 
 An alert that arrives during the drain, or between the end of the drain and the precharge-all (state 2), is absorbed into the drain. It is not counted or logged, and the precharge-all waits until ALERT_n is sampled high again. When ALERT_n is still low in cycle A + 256 of a try, A being the first cycle of the try's own alert, the subchannel enters the fatal state with the cause of a span that is too long (section Fatal state). The first drain meets the bound of the window well before that.
 

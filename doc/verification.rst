@@ -272,7 +272,7 @@ What the model checks
 
 In normal operation the checks are exact: each accepted row leaves unchanged three cycles later with even parity per slot, write data passes three cycles later in every slot, the enables follow the chip selects that left at WRLAT and RDLAT, read data and valid pass three cycles later with the tag of the read each slot belongs to, and ready stays high.
 
-Credits are checked to the cycle that the specification gives, outside the time from an alert to the resume: 4 cycles after the cycle that accepted the row making the entry old enough, no earlier than 1 cycle after the last data slot of the read was delivered, one a cycle, oldest first, and at a resume with the idle rows recorded since row D counted as accepted. The overflow case, where the specification leaves the matching off by one, is checked by the bounds only.
+Credits are checked to the cycle that the specification gives, outside the time from an alert to the resume: 4 cycles after the cycle that accepted the row making the entry old enough, no earlier than 1 cycle after the last data slot of the read was delivered, one a cycle, oldest first, and at a resume with the drain rows and the idle rows counted as accepted, each idle row in the later of cycle R - 3 and the cycle 3 before it is on the pins. The overflow case, where the specification leaves the matching off by one, is checked by the bounds only.
 
 After an alert in cycle A the model checks that ready is low from A+2 and that every chip select is at its rank's idle level by the sent state from A+2 to the resume: low for a rank in self-refresh and high otherwise. Slot 0 of A+2 keeps the scheduler's chip selects of the awake ranks when slot 3 of A+1 started a two-cycle command. The same idle levels hold in the drain, in every sequencer row and in the fatal state, and a rank in self-refresh or power-down is named in no precharge all or refresh row and has no bank reopened. The model also checks that the last accepted row, the span start s and the fatal decisions follow the specification, with cause 4 for a power state entry, a self-refresh exit or a power-down exit in row I - PAR_LAT_MAX - 1 or later in rows s to L by the accepted state, after causes 3 and 2. A rank within TRFC + 9 cycles of the row that sent its self-refresh exit is named in no sequencer row, and the DRAM model fails any command to it but a NOP in that time. Read data that reaches the pins from two cycles before the first fatal cycle is expected to be discarded, with that cycle at A+2 of the alert that passes RETRY_LIMIT, at A+6 (A+7 when L is the extra row) for causes 2 to 4, and in the cycle after row s + 127 is recorded for a drain overrun. SPAN_LIMIT above 54 acts as 54, and I is the index of the first row after a resume or a configuration until that row reaches the pins, so an alert in cycles R to R+2 after ready rises starts a new recovery with I = D + 1, and one right after configuration is fatal with cause 3.
 
