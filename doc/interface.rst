@@ -284,7 +284,7 @@ The scoreboard keeps SB_DEPTH entries per subchannel (48 in this design). After 
 Window index
 ~~~~~~~~~~~~
 
-Every cycle in which the stream runs gets an index, an 8-bit count that starts at 0 after dfi_rst_n and advances by one a cycle. Its low 7 bits address the 128-row windows. The command window stores the row accepted in that cycle, and the write-data window stores the write data of that cycle, both as they will leave on the DFI. The index of the row on the DFI outputs in cycle T is called its pin index. The index stops advancing once the drain has ended, and the windows are then read but not written until the last replayed row. From the cycle in which row D leaves (section Sequence), the index advances again every cycle and the command window records the idle rows that the guard and the first cycles after the resume put on the pins, so that a later replay keeps the time between the rows on either side of the resume. The write-data window takes no data in these rows. While a retry can still come, the index stops at s + 128, so that row s is kept.
+Every cycle in which the stream runs gets an index, an 8-bit count that starts at 0 after dfi_rst_n and advances by one a cycle. Its low 7 bits address the 128-row windows. The command window stores the row accepted in that cycle, and the write-data window stores the write data of that cycle, both as they will leave on the DFI. The index of the row on the DFI outputs in cycle T is called its pin index. The index stops advancing once the drain has ended, and the windows are then read but not written until the last replayed row. From the cycle in which row D leaves (section Sequence), the index advances again every cycle and the command window records the idle rows that the guard, the wait for tRFC after it (section Sequence) and the first cycles after the resume put on the pins, so that a later replay keeps the time between the rows on either side of the resume. The write-data window takes no data in these rows. While a retry can still come, the index stops at s + 128, so that row s is kept.
 
 Recovery
 --------
@@ -301,7 +301,7 @@ Suspect span
 
 The engine measures the pulse on ALERT_n and logs a CRC alert when it lasts at most CRC_PULSE_MAX cycles and a parity alert otherwise. Let I be the pin index of cycle A. Only alerts that start a recovery or a retry are counted in ALERTS_x and logged in LAST_ALERT_x. The parity span is pin indexes I - PAR_LAT_MAX to I - PAR_LAT_MIN, and the CRC span is I - CRC_LAT_MAX to I - CRC_LAT_MIN, with the CRC latencies counted from the write command. Whatever the class, replay starts at s, the older of the two span starts, so that a parity alert never hides an earlier write-CRC failure. When slot 0 of row s holds the second half of a two-cycle command, that is, when slot 3 of row s - 1 started one, s moves back one row.
 
-From the precharge-all to the first replayed row no recorded row is on the pins, and I is then D + 1. After configuration I is 0 until row 0 reaches the pins. LAST_ALERT_x logs this I. It is later than every row that has left, so the spans and both reaches cover at least the rows that they would cover if the pins carried indexes in these cycles. In the guard, and in cycles R to R+2 when R is the cycle in which sch_x_ready rises, the pins carry the idle rows that the index records after row D (section Window index), and I is the index of that row, or s + 128 once the index has stopped there. An alert up to cycle R - 1 is a retry (section Alerts during recovery). An alert in cycles R to R+2 starts a new recovery, with L at least one row after the first row accepted at the resume. Its reads in flight are reissues from rows L or earlier of the previous recovery, and the Drain section applies to them with that I. An alert after configuration and before row 0 reaches the pins has s before row 0, so it is fatal with the cause of a span older than the first row. An alert that starts while STATUS_x shows state 15 is ignored, with the rest of its pulse.
+From the precharge-all to the first replayed row no recorded row is on the pins, and I is then D + 1. After configuration I is 0 until row 0 reaches the pins. LAST_ALERT_x logs this I. It is later than every row that has left, so the spans and both reaches cover at least the rows that they would cover if the pins carried indexes in these cycles. In the guard, in the wait for tRFC after it, and in cycles R to R+2 when R is the cycle in which sch_x_ready rises, the pins carry the idle rows that the index records after row D (section Window index), and I is the index of that row, or s + 128 once the index has stopped there. An alert up to cycle R - 1 is a retry (section Alerts during recovery). An alert in cycles R to R+2 starts a new recovery, with L at least one row after the first row accepted at the resume. Its reads in flight are reissues from rows L or earlier of the previous recovery, and the Drain section applies to them with that I. An alert after configuration and before row 0 reaches the pins has s before row 0, so it is fatal with the cause of a span older than the first row. An alert that starts while STATUS_x shows state 15 is ignored, with the rest of its pulse.
 
 The engine keeps a flag for each index that tells whether slot 3 of that row started a two-cycle command. The flag is written when the row is accepted, apart from the command window, which is read only after the drain. s, moved back where needed, is therefore known by cycle A+2, when the first read data that the drain can discard arrives. The test for reads older than s and the start of the write reach (section Drain) both use this s.
 
@@ -348,9 +348,9 @@ After the drain the sequencer sends, in this order, with every chip select not n
 #. Refresh: one row with REF all banks to rank 0 in slot 0 and to rank 1 in slot 1 for each refresh owed, each followed by TRFC idle cycles. A try whose precharge-all leaves in cycle P owes floor((P + TRP - 4 - A) / TREFI) refreshes, where A is the first cycle of the recovery's first alert, less those sent by earlier tries. A refresh row that the gate of a retry holds back counts as not sent.
 #. Reopen: one ACT to each bank that was open at s, of a rank that the sequencer names, in rising bank index, the first half in slot 0 and the second half in slot 1 (CA bits that carry no field are 0), with ACT_GAP cycles from one ACT to the next, then REOPEN_WAIT idle cycles.
 #. Replay: the recorded rows s to L on the command outputs and the recorded write data s to D on dfi_x_wrdata, one row a cycle in their recorded spacing, where D is the last index of the drain. When slot 0 of row s holds a second half (section Suspect span), that slot leaves deselected. Rows after L leave idle. The enables follow from the replayed chip selects as in normal operation.
-#. Guard: GUARD idle cycles after the last replayed row, with sch_x_ready still low.
+#. Guard: GUARD idle cycles after the last replayed row, with sch_x_ready still low, then more idle cycles while the wait for tRFC below lasts.
 
-REOPEN_WAIT idle rows follow the reopen step also when no bank is reopened, and at least 3 of them always follow. Rows after L count as replayed, so the guard is counted from row D, and sch_x_ready rises GUARD + 1 cycles after row D leaves, in cycle R, provided that ALERT_n was sampled high in cycle R - 1. The first row accepted at the resume takes index D + GUARD + 4, after the idle rows that the index records from row D on, or s + 128 where it stopped there (section Window index). A retry counter counts the retries of one recovery. A retry that would take it past RETRY_LIMIT makes the subchannel fatal instead, so RETRY_LIMIT retries can run, and with RETRY_LIMIT 0 the first retry is fatal. The counter is cleared at the resume.
+REOPEN_WAIT idle rows follow the reopen step also when no bank is reopened, and at least 3 of them always follow. Rows after L count as replayed, so the guard is counted from row D. sch_x_ready rises in cycle R, the first cycle that is at least GUARD + 1 cycles after row D leaves and at least TRFC - 2 cycles after the last row with a refresh (code 10011) that left, replayed or not, provided that ALERT_n was sampled high in cycle R - 1. The first row accepted at the resume therefore leaves at least TRFC + 1 cycles after every refresh that the replay sent again, and the cycles from the end of the guard to R, with sch_x_ready low and STATUS_x in state 0, are the wait for tRFC. The first row accepted at the resume takes index D + 3 plus the cycles from row D's leaving to R, which is D + GUARD + 4 when no refresh sets R, after the idle rows that the index records from row D on, or s + 128 where it stopped there (section Window index). A retry counter counts the retries of one recovery. A retry that would take it past RETRY_LIMIT makes the subchannel fatal instead, so RETRY_LIMIT retries can run, and with RETRY_LIMIT 0 the first retry is fatal. The counter is cleared at the resume.
 
 The state of each bank at s is rebuilt from the live table, which holds every bank's open flag and last row as of L, from the checkpoint, which holds the row each bank had before its last activate, and from the recorded rows s to L, without a second half in slot 0 of row s. A bank that no row in s to L touched keeps its live state. A bank whose first command in that range is an ACT was closed at s. A bank whose first command is a precharge (PRE, PRE all or same bank, or RD or WR with auto-precharge) was open at s, with its live row when no ACT follows, or with its checkpoint row when one does. A precharge to a bank that was already closed makes the rebuild reopen it with an old row, and the replayed precharge then closes it again. REOPEN_WAIT covers tRAS and tRCD (below), so this stays legal.
 
@@ -372,7 +372,7 @@ The fields of the sequence count cycles, and each must cover the DRAM times in t
      - 16: 19.7 / 16.75 ns
      - Program at least tRP / 1.0 ns - 0.75, rounded up.
    * - TRFC
-     - TRFC cycles cover tRFC1, after each refresh of the sequence and from the last refresh that left to the precharge-all, and TRFC + 9 cycles cover tXS (section Self-refresh and power-down).
+     - TRFC cycles cover tRFC1, after each refresh of the sequence, from the last refresh that left to the precharge-all and to the first row accepted at the resume, and TRFC + 9 cycles cover tXS (section Self-refresh and power-down).
      - 296: 348 / 296 ns, and TRFC + 9: 359 / 305 ns
      - Program at least tRFC1 / 1.0 ns, rounded up, plus 1.
    * - TREFI
@@ -392,7 +392,7 @@ The fields of the sequence count cycles, and each must cover the DRAM times in t
      - 49: 62.3 / 53.0 ns, and 68.2 / 58.0 ns
      - Holds as is while tWR + tRP is at most 53 ns and tRAS at most 58 ns. Otherwise program the larger of (tWR + tRP) / 1.0 ns - 4 and tRAS / 1.0 ns - 9, rounded up.
 
-The guard protects the scheduler, whose counters take every replayed command as sent long before the resume. A row that the scheduler presents when sch_x_ready rises leaves at least GUARD + 4 cycles after the last data slot of a write in row L, and at least GUARD + 9 cycles after an ACT in row L. A write with auto-precharge needs tWR + tRP after its last data slot before the next ACT to its bank, and an ACT needs tRAS before the next precharge, which sets the two rules of the table. A scheduler that keeps its commands away from the banks of the last replayed rows for that time after sch_x_ready rises may program a shorter guard.
+The guard protects the scheduler, whose counters take every replayed command as sent long before the resume. A replayed REF is such a command, so sch_x_ready waits for tRFC of the last refresh on the pins whatever GUARD is (section Sequence). A row that the scheduler presents when sch_x_ready rises leaves at least GUARD + 4 cycles after the last data slot of a write in row L, and at least GUARD + 9 cycles after an ACT in row L. A write with auto-precharge needs tWR + tRP after its last data slot before the next ACT to its bank, and an ACT needs tRAS before the next precharge, which sets the two rules of the table. A scheduler that keeps its commands away from the banks of the last replayed rows for that time after sch_x_ready rises may program a shorter guard.
 
 
 History of the reset values
@@ -403,7 +403,7 @@ Releases up to 2.1 reset GUARD to 40, TRP to 13, TRFC to 250, ACT_GAP to 5 and R
 Alerts during recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An alert that arrives from the precharge-all to the end of the guard (cycle R - 1) gates the chip selects within two cycles, exactly as in normal operation, and starts a retry: the drain, the precharge-all and the rest of the sequence again, from the same s and L with the same rebuilt state. The live table and the checkpoint take every accepted row up to L and then do not change until the resume. The retry's D is that of the try before, or, when row D of that try left in cycle A + 1 or earlier, one more than the pin index of cycle A + 1, at most s + 127. A retry that would take the retry counter past RETRY_LIMIT makes the subchannel fatal instead.
+An alert that arrives from the precharge-all to cycle R - 1, the end of the guard or of the wait for tRFC, gates the chip selects within two cycles, exactly as in normal operation, and starts a retry: the drain, the precharge-all and the rest of the sequence again, from the same s and L with the same rebuilt state. The live table and the checkpoint take every accepted row up to L and then do not change until the resume. The retry's D is that of the try before, or, when row D of that try left in cycle A + 1 or earlier, one more than the pin index of cycle A + 1, at most s + 127. A retry that would take the retry counter past RETRY_LIMIT makes the subchannel fatal instead.
 
 An alert that arrives during the drain, or between the end of the drain and the precharge-all (state 2), is absorbed into the drain. It is not counted or logged, and the precharge-all waits until ALERT_n is sampled high again. When ALERT_n is still low in cycle A + 256 of a try, A being the first cycle of the try's own alert, the subchannel enters the fatal state with the cause of a span that is too long (section Fatal state). The first drain meets the bound of the window well before that.
 
@@ -619,8 +619,10 @@ Where requests meet
      - Outcome
    * - Alert during the drain, or between the drain and the precharge-all
      - Absorbed. The precharge-all waits for ALERT_n high again, s and L stay, the alert is not counted or logged, and the retry counter does not change. ALERT_n still low in cycle A + 256 of the try is fatal, cause 2.
-   * - Alert from precharge-all to the end of the guard
+   * - Alert from precharge-all to cycle R - 1, the end of the guard or of the wait for tRFC
      - Retry from the same s and L, counted. Past RETRY_LIMIT, fatal.
+   * - REF of the scheduler in rows s to L
+     - Replayed in its recorded spacing. sch_x_ready rises no earlier than TRFC - 2 cycles after the replayed REF leaves, also after a retry (section Sequence).
    * - Parity and CRC alerts overlapping
      - ALERT_n is one wire, so they form one pulse, logged by its width. The replay starts at the older span start, and both reaches of the Drain section apply, in every case.
    * - Reads returning during the drain
@@ -630,7 +632,7 @@ Where requests meet
    * - Write, read of its address, CRC alert on the write
      - The read is in the write reach, discarded and delivered from its reissue, which follows the replayed write.
    * - Retry with reissued reads in flight
-     - Same reaches, from the pin index of the replayed row or of the guard's idle row on the pins, or D + 1 before the replay. Reissues outside both are delivered whole with the reissue flag.
+     - Same reaches, from the pin index of the replayed row or of the idle row of the guard or the wait on the pins, or D + 1 before the replay. Reissues outside both are delivered whole with the reissue flag.
    * - Alert in cycles R to R+2, after sch_x_ready rose at a resume
      - New recovery, with I the index of the idle row on the pins. Reissues in flight are discarded or delivered whole by the reaches from that I.
    * - Alert after configuration, before row 0 reaches the pins

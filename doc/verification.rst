@@ -276,7 +276,7 @@ Credits are checked to the cycle that the specification gives, outside the time 
 
 After an alert in cycle A the model checks that ready is low from A+2 and that every chip select is at its rank's idle level by the sent state from A+2 to the resume: low for a rank in self-refresh and high otherwise. Slot 0 of A+2 keeps the scheduler's chip selects of the awake ranks when slot 3 of A+1 started a two-cycle command. The same idle levels hold in the drain, in every sequencer row and in the fatal state, and a rank in self-refresh or power-down is named in no precharge all or refresh row and has no bank reopened. The model also checks that the last accepted row, the span start s and the fatal decisions follow the specification, with cause 4 for a power state entry, a self-refresh exit or a power-down exit in row I - PAR_LAT_MAX - 1 or later in rows s to L by the accepted state, after causes 3 and 2. A rank within TRFC + 9 cycles of the row that sent its self-refresh exit is named in no sequencer row, and the DRAM model fails any command to it but a NOP in that time. Read data that reaches the pins from two cycles before the first fatal cycle is expected to be discarded, with that cycle at A+2 of the alert that passes RETRY_LIMIT, at A+6 (A+7 when L is the extra row) for causes 2 to 4, and in the cycle after row s + 127 is recorded for a drain overrun. SPAN_LIMIT above 54 acts as 54, and I is the index of the first row after a resume or a configuration until that row reaches the pins, so an alert in cycles R to R+2 after ready rises starts a new recovery with I = D + 1, and one right after configuration is fatal with cause 3.
 
-A read at or after s is delivered whole when its first data slot arrived by A+1, even if the rest of its burst comes later. A later read is discarded when it lies in the parity reach (row I - PAR_LAT_MAX - 1 or later) or in the write reach (its latest earlier write to the same bank, row and column block, among the 52 rows before it, in row s or later and in row I - CRC_LAT_MAX - 1 or later), and is delivered whole otherwise. A retry applies the same reaches to the reissues in flight, with I the replayed row or the guard's idle row on the pins, or D + 1 before the replay. Where the model knows that I only within bounds, because it knows D only within bounds, a read whose reach depends on it may be delivered or discarded. A drain that would record row s + 128 while it cannot yet end is expected to end in the fatal state with cause 2. Where the specification fixes a spacing, the sequence is checked to the cycle: precharge all, TRP idle cycles, the refreshes owed with TRFC idle cycles each, the reopening activates in rising bank index with their exact rows and ACT_GAP between them, REOPEN_WAIT idle cycles, and the replayed rows s to L in their recorded spacing, with slot 0 of row s deselected when it still holds a second half after s moved back. Where it leaves timing free, the model checks bounds:
+A read at or after s is delivered whole when its first data slot arrived by A+1, even if the rest of its burst comes later. A later read is discarded when it lies in the parity reach (row I - PAR_LAT_MAX - 1 or later) or in the write reach (its latest earlier write to the same bank, row and column block, among the 52 rows before it, in row s or later and in row I - CRC_LAT_MAX - 1 or later), and is delivered whole otherwise. A retry applies the same reaches to the reissues in flight, with I the replayed row or the idle row of the guard or of the wait for tRFC on the pins, or D + 1 before the replay. Where the model knows that I only within bounds, because it knows D only within bounds, a read whose reach depends on it may be delivered or discarded. A drain that would record row s + 128 while it cannot yet end is expected to end in the fatal state with cause 2. Where the specification fixes a spacing, the sequence is checked to the cycle: precharge all, TRP idle cycles, the refreshes owed with TRFC idle cycles each, the reopening activates in rising bank index with their exact rows and ACT_GAP between them, REOPEN_WAIT idle cycles, and the replayed rows s to L in their recorded spacing, with slot 0 of row s deselected when it still holds a second half after s moved back. Where it leaves timing free, the model checks bounds:
 
 .. list-table::
    :header-rows: 1
@@ -289,7 +289,7 @@ A read at or after s is delivered whole when its first data slot arrived by A+1,
    * - Refreshes owed
      - At least floor((P + TRP - 4 - A) / TREFI) less the refresh rows that left in earlier tries, and at most the count from the first freeze of the recovery to the refresh step.
    * - Last drain index D
-     - Ready rises GUARD cycles after the row of index D, with D between L + WRLAT/4 + 4 and the index of the cycle before precharge all, raised for a retry after row D of the try before to s plus the cycles from the first replayed row to A + 2, at most s + 127. The replayed write data s to D must match the recorded data, apart from the idle rows recorded after a row D, whose data the window never took.
+     - Ready rises GUARD + 1 cycles after the row of index D leaves, or TRFC - 2 cycles after the last row with a refresh on the pins where that is later, with D between L + WRLAT/4 + 4 and the index of the cycle before precharge all, raised for a retry after row D of the try before to s plus the cycles from the first replayed row to A + 2, at most s + 127. The replayed write data s to D must match the recorded data, apart from the idle rows recorded after a row D, whose data the window never took.
    * - Credits during a recovery
      - Only for the oldest entry, after its data was delivered and its row is more than SPAN_BACK rows older than the newest, and never from the third cycle after an alert to the rise of ready.
    * - Status words
@@ -352,7 +352,7 @@ Runs
      - Reads in flight at the freeze, the window overrun of the drain, the zero settings of the sequence, and the age of the status copies at a slower dfi_clk
 
    * - sequencer
-     - Nine cases, in the entry of the run retry, each also run alone with ``+case=N``. Alerts sampled in cycles R - 3, R - 2, R - 1 and R - 4 of the guard, timed from a pass of the same rows without them (CRC_LAT 0x0C04). An ACT in row L and the scheduler's PRE to its bank in the row accepted at the resume, with an alert in R + 1 whose span holds both (the short profile below, CRC_LAT 0x120A, GUARD 8). A refresh to rank 1 with an alert 60 cycles later, and a retry alert in the cycle after a refresh of the sequencer (TRFC 60, TREFI 70). An ACT that leaves in cycle A + 1 (WRLAT 8, PAR_LAT and CRC_LAT 0x0301, tRAS 120 DRAM clocks), and a retry alert in the cycle after a reopening ACT. A retry whose gate falls on the first refresh row of the try before (TREFI 40). A one-cycle retry alert in cycle X - 6 of a replay of reads and writes. Writes every 8 slots with WRLAT 40 into a fatal state of cause 3. Pulses of 200, 255 and 256 cycles with CRC_PULSE_MAX 255. ALERT_n held low for 3,000 cycles from a retry in the replay and from the rebuild. The short profile is WRLAT 16, RDLAT 20, PAR_LAT 0x0803, CRC_LAT 0x100A, CRC_PULSE_MAX 4, SPAN_LIMIT 23, GUARD 8, TRP 4, TRFC 21, ACT_GAP 2, REOPEN_WAIT 16 and RD_TIMEOUT 64.
+     - Ten cases, in the entry of the run retry, each also run alone with ``+case=N``. Alerts sampled in cycles R - 3, R - 2, R - 1 and R - 4 of the guard, timed from a pass of the same rows without them (CRC_LAT 0x0C04). An ACT in row L and the scheduler's PRE to its bank in the row accepted at the resume, with an alert in R + 1 whose span holds both (the short profile below, CRC_LAT 0x120A, GUARD 8). A refresh to rank 1 with an alert 60 cycles later, and a retry alert in the cycle after a refresh of the sequencer (TRFC 60, TREFI 70). An ACT that leaves in cycle A + 1 (WRLAT 8, PAR_LAT and CRC_LAT 0x0301, tRAS 120 DRAM clocks), and a retry alert in the cycle after a reopening ACT. A retry whose gate falls on the first refresh row of the try before (TREFI 40). A one-cycle retry alert in cycle X - 6 of a replay of reads and writes. Writes every 8 slots with WRLAT 40 into a fatal state of cause 3. Pulses of 200, 255 and 256 cycles with CRC_PULSE_MAX 255. ALERT_n held low for 3,000 cycles from a retry in the replay and from the rebuild. With TRFC 61 and a DRAM of tRFC1 240 and tXS 280 DRAM clocks, whose times the DRAM model checks: a REF to rank 0 in row L - 8 (a two-cycle alert 4 cycles after it leaves) with an ACT to rank 0 in the second row after L, the same with a retry alert 2 cycles after the replayed REF, and a REF first accepted at a resume, held back by an alert in R + 1 whose span reaches back over the resume. The short profile is WRLAT 16, RDLAT 20, PAR_LAT 0x0803, CRC_LAT 0x100A, CRC_PULSE_MAX 4, SPAN_LIMIT 23, GUARD 8, TRP 4, TRFC 21, ACT_GAP 2, REOPEN_WAIT 16 and RD_TIMEOUT 64.
      - Design review 66 to 74. Retries up to the rise of ready, the time across a resume in a later replay, tRAS and tRFC before the precharge-all, refreshes held back by a gate, the replay held by a retry at its start, write data in the fatal state, the class of pulses longer than 255 cycles, and the bound on a drain held by ALERT_n
 
 Design review 13 is the alert-bound assertion, active in every run. Design review 10 (skew at the port registers) and 12 (scan through the reset synchronizers) are checked by the timing sign-off and the scan shift simulation, and 15 (AHB port count) needs no test. A run prints ``COVERED`` for each situation it was written for and fails when one was not reached.
@@ -446,6 +446,10 @@ The Murphi models of the replay protocol gave twenty-two counterexamples (*Proto
      - retry
      - ``COVERED alert at the end of the guard: A retry from the same s and L``
      - The last retry alert of a recovery comes after row D, in the guard
+   * - Ready held for a replayed refresh
+     - sequencer
+     - ``COVERED ready held for a replayed refresh: A three resumes TRFC - 2 cycles after the replayed REF, past the guard``
+     - Ready rose after a first try, after a retry and after a span across an earlier resume TRFC - 2 cycles after the REF that the replay sent, later than the guard alone would give
    * - Rank in power-down during a recovery
      - limits
      - ``COVERED rank in power-down during a recovery: A rank 1 high from A+2 to the resume, its open bank neither closed nor reopened``
@@ -593,4 +597,5 @@ Limitations
 - Outside the runs at 1.000 ns the DRAM model counts its times in DRAM clocks, which are the same at both grades. The rules of the specification that count cycles against DRAM times are checked at DDR5-8000 by those runs alone, and otherwise by the specification's arithmetic. Some directed runs program values that break those rules on purpose (TRFC 20, TRP 0, GUARD 0 and 2), to reach the short and zero settings of the sequence. The bench checks the register rules of the specification, not the rules against DRAM times.
 - The coverage line of a retry at the end of the guard counts a retry whose D is s plus its cycles from the first replayed row plus 2, which also holds for an alert while rows D - 1 and D are on the pins, because the model knows the earlier try's D only within bounds.
 - The sequencer cases time their alerts from the model's record of a pass of the same rows (the resume, the first refresh row, the replay start) and from the position of a row in the scheduler queue, so a change of the engine's timing moves the alerts with it rather than failing. Each case also checks its own outcome: a counted retry, the DRAM model's limits, the refreshes owed, or the fatal cause.
+- Where a replayed refresh sets the cycle in which ready rises, every D within the model's bounds whose guard has ended by then gives that cycle, and the model takes the largest. It then compares the replayed write data only up to that D, and the coverage line of a retry at the end of the guard counts by it.
 - The model tracks the D of a retry that comes after row D of the try before from the candidates of the replay start. The write data of the rows between the lower bound of the earlier D and the retry's D is not compared, because the window never took data in the idle rows there.

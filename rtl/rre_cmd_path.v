@@ -17,6 +17,7 @@ module rre_cmd_path (
     output reg  [3:0]  dfi_rddata_en,
 
     input  wire        run,
+    input  wire        refresh_settled,
     input  wire        hold_cs,
     input  wire        hold_first,
     input  wire [1:0]  c3_source,
@@ -66,14 +67,15 @@ module rre_cmd_path (
 
     // Register the alert pin and ready
     // Ready rises only after a cycle in which the pin was high, so that an
-    // alert in the last cycle of the guard keeps it low for the retry.
+    // alert in the last cycle of the guard keeps it low for the retry, and
+    // only once tRFC of the last refresh on the pins has run out.
     always @(posedge clk) begin
         if (!rst_n) begin
             alert_q <= 1'b1;
             sch_ready <= 1'b0;
         end else begin
             alert_q <= dfi_alert_n;
-            sch_ready <= run && alert_q && (sch_ready || dfi_alert_n);
+            sch_ready <= run && alert_q && (sch_ready || (dfi_alert_n && refresh_settled));
         end
     end
 

@@ -71,6 +71,7 @@ module rre_recovery (
     output wire [7:0]   span,
     output reg          replay_start,
     output wire         recovering,
+    output wire         refresh_settled,
     output wire         fatal,
     input  wire         reads_in_flight,
     input  wire         overflow,
@@ -272,6 +273,12 @@ module rre_recovery (
     wire       act_clear = {1'b0, act_age} + 8'd2 >= {2'b0, cfg_reopen_wait};
     wire       ref_clear = {1'b0, ref_age} + 11'd2 >= {1'b0, cfg_trfc};
     wire       retry_fatal = retry_count + 5'd1 > {1'b0, cfg_retry_limit};
+
+    // Ready rises only once a row accepted in the next cycle leaves TRFC + 1
+    // cycles after the last refresh on the pins, the replayed ones included.
+    // That row leaves 4 cycles after this one. The age misses a refresh on
+    // the pins in this cycle, but at a resume the rows after row L are idle.
+    assign     refresh_settled = {1'b0, ref_age} + 11'd4 >= {1'b0, cfg_trfc};
 
     wire       resume = !retry_alert && !resuming && ((state == STATE_GUARD && wait_count == 10'd1)
                                          || (state == STATE_REPLAY && stage_replay && stage_last && cfg_guard == 8'd0));

@@ -78,6 +78,7 @@ module rre_subch #(
     wire [1:0]  sequencer_parked;
     wire        pin_act;
     wire        pin_ref;
+    wire        refresh_settled;
 
     // index and windows
     wire [7:0]  index;
@@ -153,6 +154,7 @@ module rre_subch #(
         .dfi_wrdata_en(dfi_wrdata_en),
         .dfi_rddata_en(dfi_rddata_en),
         .run          (run),
+        .refresh_settled (refresh_settled),
         .hold_cs      (hold_cs),
         .hold_first   (hold_first),
         .c3_source    (c3_source),
@@ -340,6 +342,7 @@ module rre_subch #(
         .c2_carry          (c2_carry),
         .pin_act           (pin_act),
         .pin_ref           (pin_ref),
+        .refresh_settled   (refresh_settled),
         .run               (run),
         .hold_cs           (hold_cs),
         .hold_first        (hold_first),
