@@ -234,7 +234,7 @@ dfi_rst_n and hresetn are asserted asynchronously and released through ``rre_res
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every flip-flop but the reset synchronizers' is a scan flip-flop. There are eight chains: scan_in[0] to scan_in[6] through the dfi_clk domain and scan_in[7] through the hclk domain, each stitched by location after the first global placement. No chain crosses between domains or ends on a synchronizer's first stage. ICGx1 cells with their SE pin on scan_en gate the open-row banks, the scoreboard entries, the register block and the write-data stages. The clock tree stage sizes them up to ICGx8DC, so that each drives its leaf buffers without a buffer of the tree in between.
+Every flip-flop but the reset synchronizers' is a scan flip-flop. There are eight chains: scan_in[0] to scan_in[6] through the dfi_clk domain and scan_in[7] through the hclk domain, each stitched by location after the first global placement. No chain crosses between domains or ends on a flop that captures from the other clock: where the snake through a band would end on one, the nearest flop before it that does not moves to the chain's end (in run r48 the hclk chain ends on u_csr/held[31] in place of 55 status-copy flops). ICGx1 cells with their SE pin on scan_en gate the open-row banks, the scoreboard entries, the register block and the write-data stages. The clock tree stage sizes them up to ICGx8DC, so that each drives its leaf buffers without a buffer of the tree in between.
 
 Mode shift times the scan path alone. With scan_en at 1 no scan flip-flop takes D, so the D pins have no timing checks in that mode, and the functional inputs, which reach only D pins, are timed in mode func alone.
 

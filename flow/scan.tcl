@@ -58,6 +58,18 @@ proc scan_first_stages {from_clock to_clock own_domain} {
   return $found
 }
 
+# Find every flop of a domain that captures from the other clock, qualified or not
+proc scan_crossings {from_clock to_clock own_domain} {
+  set found {}
+  set ends [find_timing_paths -from [get_clocks $from_clock] -to [get_clocks $to_clock] -path_delay max \
+    -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach end $ends {
+    set flop [sta::sta_to_db_inst [[get_property $end endpoint] instance]]
+    if {[dict exists $own_domain $flop]} { dict set found $flop 1 }
+  }
+  return $found
+}
+
 # Follow a flop's output forward through gates of one load each to the one flop that it feeds
 proc scan_successor {flop} {
   set net [[$flop findITerm QN] getNet]
@@ -77,8 +89,10 @@ proc scan_successor {flop} {
   return $found
 }
 
-# Order flops by location into chains, a synchronizer's first stage always followed by its second
-proc scan_chains {flops synchronizers count} {
+# Order flops by location into chains, a synchronizer's first stage always followed by its second. No chain ends on
+# a flop that captures from the other clock: where the snake would, the nearest unit before it that ends on another
+# flop moves to the end, so that the bit at the scan output never comes from a crossing.
+proc scan_chains {flops synchronizers crossings count} {
   set first_stages {}
   set second_stages {}
   foreach flop [dict keys $synchronizers] {
@@ -106,13 +120,24 @@ proc scan_chains {flops synchronizers count} {
     set band [lrange $units [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
     set rows {}
     foreach unit $band { dict lappend rows [expr {[lindex $unit 1] / $row_height}] $unit }
-    set order {}
+    set snake {}
     set west_to_east 1
     foreach row [lsort -integer -decreasing [dict keys $rows]] {
       set direction [expr {$west_to_east ? "-increasing" : "-decreasing"}]
-      foreach unit [lsort -integer $direction -index 0 [dict get $rows $row]] { lappend order {*}[lindex $unit 2] }
+      lappend snake {*}[lsort -integer $direction -index 0 [dict get $rows $row]]
       set west_to_east [expr {!$west_to_east}]
     }
+    set last [expr {[llength $snake] - 1}]
+    set move $last
+    while {$move >= 0 && [dict exists $crossings [lindex [lindex $snake $move 2] end]]} { incr move -1 }
+    if {$move < 0} { flow_fail "a scan chain holds only flops that capture from the other clock" }
+    if {$move != $last} {
+      puts "Scan: [[lindex [lindex $snake $move 2] end] getName] moves to the end of its chain, past [expr {$last - $move}]\
+        flops that capture from the other clock"
+      set snake [concat [lreplace $snake $move $move] [list [lindex $snake $move]]]
+    }
+    set order {}
+    foreach unit $snake { lappend order {*}[lindex $unit 2] }
     lappend chains $order
   }
   return $chains
@@ -165,8 +190,10 @@ proc stitch_scan_chains {} {
 
   set dfi_flops [dict get $domains dfi_clk]
   set hclk_flops [dict get $domains hclk]
-  set dfi_chains [scan_chains [dict keys $dfi_flops] [scan_first_stages hclk dfi_clk $dfi_flops] $::env(SCAN_CHAINS_DFI)]
-  set hclk_chains [scan_chains [dict keys $hclk_flops] [scan_first_stages dfi_clk hclk $hclk_flops] $::env(SCAN_CHAINS_HCLK)]
+  set dfi_chains [scan_chains [dict keys $dfi_flops] [scan_first_stages hclk dfi_clk $dfi_flops] \
+    [scan_crossings hclk dfi_clk $dfi_flops] $::env(SCAN_CHAINS_DFI)]
+  set hclk_chains [scan_chains [dict keys $hclk_flops] [scan_first_stages dfi_clk hclk $hclk_flops] \
+    [scan_crossings dfi_clk hclk $hclk_flops] $::env(SCAN_CHAINS_HCLK)]
 
   set chain 0
   foreach flops [concat $dfi_chains $hclk_chains] {
