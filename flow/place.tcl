@@ -39,6 +39,21 @@ buffer_ports
 repair_design
 read_constraints $::env(SDC_FILE)
 
+# Keep the one buffer behind each input port: setup repair of the later stages takes out buffers on its paths, and
+# the port would then meet logic directly
+set kept 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || $net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  $buffer setDoNotTouch 1
+  incr kept
+}
+puts "Ports: $kept input buffers kept from removal"
+
 # Legalize, then put the clock gates that drive leaves on their rails' via stacks and legalize around them
 detailed_placement
 place_clock_drivers
