@@ -470,7 +470,7 @@ Two cases cannot arise here in the form the models gave them. The specification 
 Mutants
 -------
 
-The mutant check of the sign-off command (``signoff run signoff/rre.toml --only mutants -j 8``) draws 30 mutants over all modules and 20 more in control logic, and catches a mutant when some run fails or hangs. At commit 3481e09 it caught 30 of 30 and 18 of 20, and with commit 68d65fb 30 of 30 and 19 of 20. The read reaches and the write tracker brought new mutants into the draw, and at commit 3e775b3 it caught 28 of 30 and 19 of 20, with mutants 6 and 18 surviving besides 95. With the bench of commit d125be9 it caught 30 of 30 and 19 of 20, with 95 the only survivor. The AND-OR test clock mux of commit 3c5f9a9 then brought mutant 13 into the draw over all modules, and that bench let it survive. With the bench of commit d480dc3 the check catches 30 of 30 and 19 of 20 again, and 95 is the only survivor. On the patched copy of release 1.1 (``signoff run signoff/rre_eco.toml --only mutants`` at commit b513d9f) the draw changes with the RTL, and the check caught 30 of 30 and 19 of 20. Its only survivor, numbered 96 there, is the same change in ``rre_recovery.v`` as mutant 95, and the argument below holds for it unchanged. With the RTL of release 1.1 folded into the sources and the latencies and registers entry at 1.000 ns, the closing run r26 caught 30 of 30 and 19 of 20, with the same survivor 96 (``rtl/rre_recovery.v``, line 362, in the logic of ``walk_start``). With the recovery mends of commit 75bdeac and the bench of commit 7ead0cd, run r47 caught 30 of 30 and 19 of 20, with the same survivor 96 (line 411), and the argument below holds for it, since the new registers of the sequencer neither leave the fatal state nor read ``walk_start``.
+The mutant check of the sign-off command (``signoff run signoff/rre.toml --only mutants -j 8``) draws 30 mutants over all modules and 20 more in control logic, and catches a mutant when some run fails or hangs. At commit 3481e09 it caught 30 of 30 and 18 of 20, and with commit 68d65fb 30 of 30 and 19 of 20. The read reaches and the write tracker brought new mutants into the draw, and at commit 3e775b3 it caught 28 of 30 and 19 of 20, with mutants 6 and 18 surviving besides 95. With the bench of commit d125be9 it caught 30 of 30 and 19 of 20, with 95 the only survivor. The AND-OR test clock mux of commit 3c5f9a9 then brought mutant 13 into the draw over all modules, and that bench let it survive. With the bench of commit d480dc3 the check catches 30 of 30 and 19 of 20 again, and 95 is the only survivor. On the patched copy of release 1.1 (``signoff run signoff/rre_eco.toml --only mutants`` at commit b513d9f) the draw changes with the RTL, and the check caught 30 of 30 and 19 of 20. Its only survivor, numbered 96 there, is the same change in ``rre_recovery.v`` as mutant 95, and the argument below holds for it unchanged. With the RTL of release 1.1 folded into the sources and the latencies and registers entry at 1.000 ns, the closing run r26 caught 30 of 30 and 19 of 20, with the same survivor 96 (``rtl/rre_recovery.v``, line 362, in the logic of ``walk_start``). With the recovery mends of commit 75bdeac and the bench of commit 7ead0cd, run r47 caught 30 of 30 and 19 of 20, with the same survivor 96 (line 411), and the argument below holds for it, since the new registers of the sequencer neither leave the fatal state nor read ``walk_start``. With the wait for tRFC at the resume (commit 044ad04), run r48 caught 30 of 30 and 19 of 20, with the same survivor 96 (line 418), and the argument holds unchanged, since the new compare feeds only the ready register.
 
 .. list-table::
    :header-rows: 1
