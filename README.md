@@ -49,7 +49,7 @@ The power and drop breakdowns of run r48 are in `runs/r48_record/` and [its reco
 
 ## Building and testing
 
-The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit febf5b5 with an empty home folder in 11.6 minutes (695 s, 418 of them in the mutants) alone on the machine of run r47, and at commit beb93f0 in 19.6 minutes (1,175 s) on that of run r46.
+The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit edc7898 with an empty home folder in 12.9 minutes (773 s, 455 of them in the mutants) on the machine of run r48, beside short breakdown and picture runs, and at commit beb93f0 in 19.6 minutes (1,175 s) on that of run r46.
 
     make ci
 
