@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Release 2.0, the DDR5-8000 speed grade, added cases 43 to 47 from the review of the plan for that grade, and cases 48 to 50, which were found when every rule of the specification that counts cycles against a DRAM time was checked at 1.000 ns. Release 2.1, which adds spare cells and a revision byte that a metal-only change can alter, added cases 51 to 53 from the review of the plan for it, and case 54 from a review of the revision change by a reviewer who had no part in it. Release 2.2, the first metal-only change on release 2.1, added cases 55 to 59 from the review of the plan for it, and case 60, the reason for the change: case 50's finding and the bench run that shows it. Release 3.0, the second base, added cases 61 to 65 from the review of its plan. Its first part (the folded sources, the bench that the second part is held to, and a baseline layout) covers cases 61 and 65 and gives the baseline that cases 62 to 64 are judged against; the second part, the clock gates and the drop fixes, covers those three. Cases 66 to 74 are faults of release 3.0 at its ports, in the recovery sequencer and the alert locator, that the bench run sequencer shows on release 3.0's RTL, and case 75 is a fault at the ports of the RTL with those mends (commit 75bdeac), shown by the same run. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
+The plan was reviewed before any design work by reading concrete cases through it: ordinary operation, limits, errors and mode changes, and the budgets. A second review of the plan and the requirements added cases 16 to 21, cases 22 and 23 were found while the testbench and the RTL were written, a review of the changed plan added cases 24 to 33, and release 1.1 added cases 34 onward. Case 34 is the fault that release 1.1 mends, cases 35 to 41 come from a review of that change by a reviewer who had no part in it, and case 42 was found by the testbench. Release 2.0, the DDR5-8000 speed grade, added cases 43 to 47 from the review of the plan for that grade, and cases 48 to 50, which were found when every rule of the specification that counts cycles against a DRAM time was checked at 1.000 ns. Release 2.1, which adds spare cells and a revision byte that a metal-only change can alter, added cases 51 to 53 from the review of the plan for it, and case 54 from a review of the revision change by a reviewer who had no part in it. Release 2.2, the first metal-only change on release 2.1, added cases 55 to 59 from the review of the plan for it, and case 60, the reason for the change: case 50's finding and the bench run that shows it. Release 3.0, the second base, added cases 61 to 65 from the review of its plan. Its first part (the folded sources, the bench that the second part is held to, and a baseline layout) covers cases 61 and 65 and gives the baseline that cases 62 to 64 are judged against; the second part, the clock gates and the drop fixes, covers those three. Cases 66 to 74 are faults of release 3.0 at its ports, in the recovery sequencer and the alert locator, that the bench run sequencer shows on release 3.0's RTL, case 75 is a fault at the ports of the RTL with those mends (commit 75bdeac), and case 76 one of the RTL with case 75's mend (commit 98529ad), each shown by the same run. Each row gives the failing case, its severity, the fix that the plan or the specification now carries, and the test or run that covers it. Bench runs are named as in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +387,8 @@ The plan was reviewed before any design work by reading concrete cases through i
      - serious
      - sch_x_ready rises no earlier than TRFC - 2 cycles after the last row with a refresh that left, replayed or not, so the first accepted row leaves at least TRFC + 1 cycles after it, after a first try, a retry or a span across an earlier resume alike.
      - Bench run sequencer, case 10: a REF in row L - 8 with an ACT to its rank in the second row after L, a retry alert 2 cycles after the replayed REF, and a REF first accepted at a resume whose rows an alert in R + 1 replays (TRFC 61, tRFC1 240 DRAM clocks). On the RTL of commit 75bdeac the DRAM model reads "ACT to rank 0 only 116 clocks after REF, tRFC1 is 240 clocks" and the model fails the rise of ready (run r48).
+   * - 76
+     - The alert locator was armed in the whole of the precharge state, also while the precharge-all row waited for ALERT_n high, tRAS or tRFC and had not been formed. An alert there, which the specification absorbs, was a retry: with TRFC 61 and a REF 4 cycles before the first alert, a second alert 8 cycles before the precharge-all took one of the retries, and with RETRY_LIMIT 0 made the subchannel fatal, while the same alert during the rebuild was absorbed.
+     - serious
+     - The locator is armed in the precharge state only from the cycle after the precharge-all row is formed, so the absorbed interval ends with cycle P - 3 of a precharge-all in cycle P, and an alert in cycle P - 2 gates the row itself and is a retry.
+     - Bench run sequencer, case 11: a second alert in P - 8 with RETRY_LIMIT 3 and 0, one-cycle alerts in P - 4 to P, an alert in the wait for tRAS and one in the wait of a retry's precharge-all. On the RTL of commit 98529ad RETRIES_A counts 1 where the model expects 0, and with RETRY_LIMIT 0 err_irq rises with no fatal state due (run r49).

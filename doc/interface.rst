@@ -301,7 +301,7 @@ Suspect span
 
 The engine measures the pulse on ALERT_n and logs a CRC alert when it lasts at most CRC_PULSE_MAX cycles and a parity alert otherwise. Let I be the pin index of cycle A. Only alerts that start a recovery or a retry are counted in ALERTS_x and logged in LAST_ALERT_x. The parity span is pin indexes I - PAR_LAT_MAX to I - PAR_LAT_MIN, and the CRC span is I - CRC_LAT_MAX to I - CRC_LAT_MIN, with the CRC latencies counted from the write command. Whatever the class, replay starts at s, the older of the two span starts, so that a parity alert never hides an earlier write-CRC failure. When slot 0 of row s holds the second half of a two-cycle command, that is, when slot 3 of row s - 1 started one, s moves back one row.
 
-From the precharge-all to the first replayed row no recorded row is on the pins, and I is then D + 1. After configuration I is 0 until row 0 reaches the pins. LAST_ALERT_x logs this I. It is later than every row that has left, so the spans and both reaches cover at least the rows that they would cover if the pins carried indexes in these cycles. In the guard, in the wait for tRFC after it, and in cycles R to R+2 when R is the cycle in which sch_x_ready rises, the pins carry the idle rows that the index records after row D (section Window index), and I is the index of that row, or s + 128 once the index has stopped there. An alert up to cycle R - 1 is a retry (section Alerts during recovery). An alert in cycles R to R+2 starts a new recovery, with L at least one row after the first row accepted at the resume. Its reads in flight are reissues from rows L or earlier of the previous recovery, and the Drain section applies to them with that I. An alert after configuration and before row 0 reaches the pins has s before row 0, so it is fatal with the cause of a span older than the first row. An alert that starts while STATUS_x shows state 15 is ignored, with the rest of its pulse.
+From cycle P - 2 of the precharge-all (section Alerts during recovery) to the first replayed row no recorded row is on the pins, and I is then D + 1. After configuration I is 0 until row 0 reaches the pins. LAST_ALERT_x logs this I. It is later than every row that has left, so the spans and both reaches cover at least the rows that they would cover if the pins carried indexes in these cycles. In the guard, in the wait for tRFC after it, and in cycles R to R+2 when R is the cycle in which sch_x_ready rises, the pins carry the idle rows that the index records after row D (section Window index), and I is the index of that row, or s + 128 once the index has stopped there. An alert up to cycle R - 1 is a retry (section Alerts during recovery). An alert in cycles R to R+2 starts a new recovery, with L at least one row after the first row accepted at the resume. Its reads in flight are reissues from rows L or earlier of the previous recovery, and the Drain section applies to them with that I. An alert after configuration and before row 0 reaches the pins has s before row 0, so it is fatal with the cause of a span older than the first row. An alert that starts while STATUS_x shows state 15 is ignored, with the rest of its pulse.
 
 The engine keeps a flag for each index that tells whether slot 3 of that row started a two-cycle command. The flag is written when the row is accepted, apart from the command window, which is read only after the drain. s, moved back where needed, is therefore known by cycle A+2, when the first read data that the drain can discard arrives. The test for reads older than s and the start of the write reach (section Drain) both use this s.
 
@@ -403,9 +403,9 @@ Releases up to 2.1 reset GUARD to 40, TRP to 13, TRFC to 250, ACT_GAP to 5 and R
 Alerts during recovery
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-An alert that arrives from the precharge-all to cycle R - 1, the end of the guard or of the wait for tRFC, gates the chip selects within two cycles, exactly as in normal operation, and starts a retry: the drain, the precharge-all and the rest of the sequence again, from the same s and L with the same rebuilt state. The live table and the checkpoint take every accepted row up to L and then do not change until the resume. The retry's D is that of the try before, or, when row D of that try left in cycle A + 1 or earlier, one more than the pin index of cycle A + 1, at most s + 127. A retry that would take the retry counter past RETRY_LIMIT makes the subchannel fatal instead.
+An alert that arrives from cycle P - 2 to cycle R - 1, where P is the cycle in which the precharge-all row reaches the DFI outputs and R the end of the guard or of the wait for tRFC, gates the chip selects within two cycles, exactly as in normal operation, and starts a retry: the drain, the precharge-all and the rest of the sequence again, from the same s and L with the same rebuilt state. The live table and the checkpoint take every accepted row up to L and then do not change until the resume. The retry's D is that of the try before, or, when row D of that try left in cycle A + 1 or earlier, one more than the pin index of cycle A + 1, at most s + 127. A retry that would take the retry counter past RETRY_LIMIT makes the subchannel fatal instead.
 
-An alert that arrives during the drain, or between the end of the drain and the precharge-all (state 2, or state 3 until the precharge-all leaves), is absorbed into the drain. It is not counted or logged, and the precharge-all waits until ALERT_n is sampled high again. When ALERT_n is still low in cycle A + 256 of a try, A being the first cycle of the try's own alert, the subchannel enters the fatal state with the cause of a span that is too long (section Fatal state). The first drain meets the bound of the window well before that.
+An alert that arrives during the drain, or between the end of the drain and the precharge-all (state 2, or state 3 until the precharge-all leaves), is absorbed into the drain. It is not counted or logged, and the precharge-all waits until ALERT_n is sampled high again. The absorbed interval ends with cycle P - 3: the precharge-all row reaches the outputs in cycle P only when ALERT_n was sampled high in cycle P - 3, so an alert whose first cycle is P - 3 or earlier holds the row back, however long the row has waited for tRAS or tRFC, and retries begin with cycle P - 2. The gate of an alert whose first cycle is P - 2 holds the chip selects of the precharge-all row itself at their idle level, so that row reaches no DRAM and the retry sends the precharge-all again. An alert in cycle P - 1 or P follows a precharge-all that has left. When ALERT_n is still low in cycle A + 256 of a try, A being the first cycle of the try's own alert, the subchannel enters the fatal state with the cause of a span that is too long (section Fatal state). The first drain meets the bound of the window well before that.
 
 Reads during the replay are matched to the scoreboard from the first entry at or after s. An entry whose data has been delivered is squashed, and the others are delivered with their original tag and sch_x_rddata_reissue set. A read that was accepted but never left is delivered from its replay in the same way.
 
@@ -617,9 +617,9 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - Alert during the drain, or between the drain and the precharge-all
+   * - Alert during the drain, or after it up to cycle P - 3 of the precharge-all
      - Absorbed. The precharge-all waits for ALERT_n high again, s and L stay, the alert is not counted or logged, and the retry counter does not change. ALERT_n still low in cycle A + 256 of the try is fatal, cause 2.
-   * - Alert from precharge-all to cycle R - 1, the end of the guard or of the wait for tRFC
+   * - Alert from cycle P - 2 of the precharge-all to cycle R - 1, the end of the guard or of the wait for tRFC
      - Retry from the same s and L, counted. Past RETRY_LIMIT, fatal.
    * - REF of the scheduler in rows s to L
      - Replayed in its recorded spacing. sch_x_ready rises no earlier than TRFC - 2 cycles after the replayed REF leaves, also after a retry (section Sequence).

@@ -352,8 +352,8 @@ Runs
      - Reads in flight at the freeze, the window overrun of the drain, the zero settings of the sequence, and the age of the status copies at a slower dfi_clk
 
    * - sequencer
-     - Ten cases, in the entry of the run retry, each also run alone with ``+case=N``. Alerts sampled in cycles R - 3, R - 2, R - 1 and R - 4 of the guard, timed from a pass of the same rows without them (CRC_LAT 0x0C04). An ACT in row L and the scheduler's PRE to its bank in the row accepted at the resume, with an alert in R + 1 whose span holds both (the short profile below, CRC_LAT 0x120A, GUARD 8). A refresh to rank 1 with an alert 60 cycles later, and a retry alert in the cycle after a refresh of the sequencer (TRFC 60, TREFI 70). An ACT that leaves in cycle A + 1 (WRLAT 8, PAR_LAT and CRC_LAT 0x0301, tRAS 120 DRAM clocks), and a retry alert in the cycle after a reopening ACT. A retry whose gate falls on the first refresh row of the try before (TREFI 40). A one-cycle retry alert in cycle X - 6 of a replay of reads and writes. Writes every 8 slots with WRLAT 40 into a fatal state of cause 3. Pulses of 200, 255 and 256 cycles with CRC_PULSE_MAX 255. ALERT_n held low for 3,000 cycles from a retry in the replay and from the rebuild. With TRFC 61 and a DRAM of tRFC1 240 and tXS 280 DRAM clocks, whose times the DRAM model checks: a REF to rank 0 in row L - 8 (a two-cycle alert 4 cycles after it leaves) with an ACT to rank 0 in the second row after L, the same with a retry alert 2 cycles after the replayed REF, and a REF first accepted at a resume, held back by an alert in R + 1 whose span reaches back over the resume. The short profile is WRLAT 16, RDLAT 20, PAR_LAT 0x0803, CRC_LAT 0x100A, CRC_PULSE_MAX 4, SPAN_LIMIT 23, GUARD 8, TRP 4, TRFC 21, ACT_GAP 2, REOPEN_WAIT 16 and RD_TIMEOUT 64.
-     - Design review 66 to 74. Retries up to the rise of ready, the time across a resume in a later replay, tRAS and tRFC before the precharge-all, refreshes held back by a gate, the replay held by a retry at its start, write data in the fatal state, the class of pulses longer than 255 cycles, and the bound on a drain held by ALERT_n
+     - Eleven cases, in the entry of the run retry, each also run alone with ``+case=N``. Alerts sampled in cycles R - 3, R - 2, R - 1 and R - 4 of the guard, timed from a pass of the same rows without them (CRC_LAT 0x0C04). An ACT in row L and the scheduler's PRE to its bank in the row accepted at the resume, with an alert in R + 1 whose span holds both (the short profile below, CRC_LAT 0x120A, GUARD 8). A refresh to rank 1 with an alert 60 cycles later, and a retry alert in the cycle after a refresh of the sequencer (TRFC 60, TREFI 70). An ACT that leaves in cycle A + 1 (WRLAT 8, PAR_LAT and CRC_LAT 0x0301, tRAS 120 DRAM clocks), and a retry alert in the cycle after a reopening ACT. A retry whose gate falls on the first refresh row of the try before (TREFI 40). A one-cycle retry alert in cycle X - 6 of a replay of reads and writes. Writes every 8 slots with WRLAT 40 into a fatal state of cause 3. Pulses of 200, 255 and 256 cycles with CRC_PULSE_MAX 255. ALERT_n held low for 3,000 cycles from a retry in the replay and from the rebuild. With TRFC 61 and a DRAM of tRFC1 240 and tXS 280 DRAM clocks, whose times the DRAM model checks: a REF to rank 0 in row L - 8 (a two-cycle alert 4 cycles after it leaves) with an ACT to rank 0 in the second row after L, the same with a retry alert 2 cycles after the replayed REF, and a REF first accepted at a resume, held back by an alert in R + 1 whose span reaches back over the resume. With the same TRFC and DRAM, a REF to rank 0 with a two-cycle alert 4 cycles after it, and a second alert while the precharge-all waits for tRFC: two cycles from P - 8 (P measured in a pass without it) with RETRY_LIMIT 3 and 0, absorbed, and one cycle in P - 4 and P - 3 (absorbed) and in P - 2, P - 1 and P (retries, the first gating the precharge-all row); an ACT in cycle A + 1 with a two-cycle alert 12 cycles before the precharge-all that waits for tRAS (REOPEN_WAIT 60, tRAS 120 DRAM clocks); a two-cycle alert 12 cycles before the precharge-all of a retry that waits for tRFC of the replayed REF; and a one-cycle alert in P - 2 with RETRY_LIMIT 0 (fatal, cause 1). The short profile is WRLAT 16, RDLAT 20, PAR_LAT 0x0803, CRC_LAT 0x100A, CRC_PULSE_MAX 4, SPAN_LIMIT 23, GUARD 8, TRP 4, TRFC 21, ACT_GAP 2, REOPEN_WAIT 16 and RD_TIMEOUT 64.
+     - Design review 66 to 76. Retries up to the rise of ready, the time across a resume in a later replay, tRAS and tRFC before the precharge-all and the end of the absorbed interval in cycle P - 3, refreshes held back by a gate, the replay held by a retry at its start, write data in the fatal state, the class of pulses longer than 255 cycles, the bound on a drain held by ALERT_n, and the wait for tRFC of a replayed REF
 
 Design review 13 is the alert-bound assertion, active in every run. Design review 10 (skew at the port registers) and 12 (scan through the reset synchronizers) are checked by the timing sign-off and the scan shift simulation, and 15 (AHB port count) needs no test. A run prints ``COVERED`` for each situation it was written for and fails when one was not reached.
 
@@ -450,6 +450,18 @@ The Murphi models of the replay protocol gave twenty-two counterexamples (*Proto
      - sequencer
      - ``COVERED ready held for a replayed refresh: A three resumes TRFC - 2 cycles after the replayed REF, past the guard``
      - Ready rose after a first try, after a retry and after a span across an earlier resume TRFC - 2 cycles after the REF that the replay sent, later than the guard alone would give
+   * - Alerts absorbed while the precharge all waits
+     - sequencer
+     - ``COVERED alerts absorbed while the precharge all waits: A six, for tRFC, tRAS and tRFC in a retry``
+     - The last alert before a precharge all started well after the rebuild and 3 or more cycles before the precharge all, and was absorbed
+   * - Precharge all gated by an alert in cycle P - 2
+     - sequencer
+     - ``COVERED precharge all gated by an alert in cycle P - 2: A twice, a retry and a fatal one``
+     - The precharge-all row left with its chip selects held by the gate of an alert two cycles before it
+   * - Retry alert with the precharge all sent
+     - sequencer
+     - ``COVERED precharge all sent with a retry alert in cycle P - 1 or P: A both``
+     - An alert in the cycle before the precharge all, or in its cycle, was a retry
    * - Rank in power-down during a recovery
      - limits
      - ``COVERED rank in power-down during a recovery: A rank 1 high from A+2 to the resume, its open bank neither closed nor reopened``
@@ -592,7 +604,7 @@ Limitations
 - Below 1.000 ns the DRAM model times tXS after a self-refresh exit with tRFC1 taken as the programmed TRFC, and times no power-down exit. Pattern A breaks the bench's tFAW of 23.52 ns at DDR5-6800 counts, where that check is off. After a dropped self-refresh entry it leaves that rank unchecked until dfi_rst_n, because the specification expects the DRAM to be initialized again.
 - The reach edges at an alert in cycles R to R+2 depend on D and GUARD, which set the index of the idle row on the pins, so the retry run does not place reads exactly in rows I - PAR_LAT_MAX and I - PAR_LAT_MAX - 1 or a write at the start of the write reach. The model checks the reach of every reissue in flight there.
 - The first fatal cycle is checked from the discard side. Read data arrives two cycles before it in the limits run, but no case has read data that must still be delivered in the cycle before that.
-- Where the specification leaves a choice, the model takes the reading given here. A retry is counted for each alert from precharge all to the end of the guard, and the subchannel goes fatal at the alert that makes the count pass RETRY_LIMIT (RETRIES may or may not count that alert). Data of a read that had no free scoreboard entry may be delivered or not, and may set the unexpected-read-data bit. A read whose burst was partly delivered before the alert may be delivered again in full from its reissue.
+- Where the specification leaves a choice, the model takes the reading given here. A retry is counted for each alert from cycle P - 2 of the precharge all to cycle R - 1, where the model tells an alert in cycle P - 2 from an absorbed one by the CA bits of the row in cycle P, which the gate leaves as the precharge all's codes under chip selects at their idle level, and the subchannel goes fatal at the alert that makes the count pass RETRY_LIMIT (RETRIES may or may not count that alert). Data of a read that had no free scoreboard entry may be delivered or not, and may set the unexpected-read-data bit. A read whose burst was partly delivered before the alert may be delivered again in full from its reissue.
 - The status word STATUS_x is compared for its sequencer state only against groups of states (drain and rebuild, the sequence steps), because the model does not follow the engine's internal step changes to the cycle.
 - Outside the runs at 1.000 ns the DRAM model counts its times in DRAM clocks, which are the same at both grades. The rules of the specification that count cycles against DRAM times are checked at DDR5-8000 by those runs alone, and otherwise by the specification's arithmetic. Some directed runs program values that break those rules on purpose (TRFC 20, TRP 0, GUARD 0 and 2), to reach the short and zero settings of the sequence. The bench checks the register rules of the specification, not the rules against DRAM times.
 - The coverage line of a retry at the end of the guard counts a retry whose D is s plus its cycles from the first replayed row plus 2, which also holds for an alert while rows D - 1 and D are on the pins, because the model knows the earlier try's D only within bounds.

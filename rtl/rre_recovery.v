@@ -144,8 +144,6 @@ module rre_recovery (
                     : seq_command == COMMAND_NONE ? 8'hff : CS_BOTH;
     assign c3_source = {source_sequencer, replay_sel};
 
-    assign armed = state == STATE_RUN || state == STATE_PRECHARGE || state == STATE_REFRESH
-                || state == STATE_REOPEN || state == STATE_REPLAY || state == STATE_GUARD;
     assign recovering = state != STATE_RUN || !sch_ready;
     assign fatal = state == STATE_FATAL;
 
@@ -284,6 +282,12 @@ module rre_recovery (
                                          || (state == STATE_REPLAY && stage_replay && stage_last && cfg_guard == 8'd0));
 
     assign reopen_next = state == STATE_REOPEN && act_allowed && !retry_alert;
+
+    // The locator is armed from the cycle after the precharge-all row is
+    // formed. While that row waits for ALERT_n high, tRAS and tRFC, an
+    // alert is absorbed into the drain, as in the rebuild.
+    assign armed = state == STATE_RUN || (state == STATE_PRECHARGE && !step_first) || state == STATE_REFRESH
+                || state == STATE_REOPEN || state == STATE_REPLAY || state == STATE_GUARD;
 
     // status counters
     reg [15:0] parity_alerts;
