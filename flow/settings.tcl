@@ -77,7 +77,7 @@ set ::env(SPARE_CONTROL_UNITS) {u_subch_*/u_recovery.* u_subch_*/u_alert_locator
 set ::env(SPARE_DATA_REGISTERS) {*.gen_entry* *.gen_bank* *.r1_data* *.r2_data* *.sch_rddata*}
 set ::env(SPARE_CONTROL_REGISTERS) 120
 # Islands that the rules above give for the placement of the present netlist, which the flow holds the layout to
-# (run r48: 75 grid, 43 control, 22 channel and 2 fill; release 3.0's layout has 141)
-set ::env(SPARE_ISLANDS) 142
+# (run r49: 73 grid, 50 control, 22 channel and 2 fill; release 3.0's layout has 141)
+set ::env(SPARE_ISLANDS) 147
 set ::env(SPARE_FILL_REACH) 10.7
 set ::env(SPARE_REACH) 11.0
