@@ -287,6 +287,8 @@ bench-selftest:
 	$(call bench_bad_input,status_copy_kept_hreset,rtl/rre_cdc.v,+test=hreset_reads)
 	$(call bench_bad_input,config_copy_stale_after_reset,rtl/rre_cdc.v,+test=reset_config)
 	$(call bench_bad_input,checkpoint_wake_late,rtl/rre_sram_64x28.v,+test=long_idle)
+	$(call bench_bad_input,bench_prea_alert_low,rtl/rre_recovery.v,+test=sequencer +case=11)
+	$(call bench_bad_input,bench_prea_ungated,rtl/rre_cmd_path.v,+test=sequencer +case=11)
 
 # Checks of every landing: lock, design, bench, mutants and coverage of both grades where they apply, the bench on
 # its bad inputs, then the flow through placement with the floorplan, spare and revision strap checks and their bad

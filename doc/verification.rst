@@ -206,6 +206,14 @@ Each check of the bench must fail on a design that breaks it. ``make bench-selft
      - The checkpoint macro wakes a cycle late after 2,048 idle cycles, as a late clock gate would
      - long_idle
      - Reopened rows read as 0 for the banks written before the idle and read after the refresh step
+   * - ``bench_prea_alert_low``
+     - The precharge-all row is formed without ALERT_n sampled high, so it leaves with ALERT_n low in cycle P - 3
+     - sequencer, case 11
+     - ALERT_n high in cycle P - 3 of a precharge all in cycle P
+   * - ``bench_prea_ungated``
+     - The sequencer's rows pass C3 ungated by an alert in the cycle before, so an alert in cycle P - 2 lets the precharge all leave
+     - sequencer, case 11
+     - Precharge all gated by an alert in cycle P - 2
 
 Traffic
 -------
