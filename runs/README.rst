@@ -522,5 +522,14 @@ From the clock tree on, the hold figure is the worst over the modes and corners 
      - 0
      - 0
      - 10,957
+   * - :doc:`r49_absorbed_wait`
+     - 611a89d
+     - new layout of the alerts absorbed while the precharge-all waits, sign-off with the record at both grades
+     - +45.9
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 10,947
 
 The second row of r05_extracted_clock_tree has the hold of mode shift, which that run did not repair; its hold in mode func was +10.0 ps. The router's figures of r11_shift_data_hold were not kept. The scratch session of r39 logged no overflow figure, so its cell is empty. r41 ran only the power and drop groups of the sign-off, so its slack figures are the flow's final stage's and its DRC and area cells are empty. r43 stopped before any check, so its cells are empty.
