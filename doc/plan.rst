@@ -180,7 +180,7 @@ Port budgets count from the mean clock arrival at the registers, and registers o
      - 1250 ps
      - 1175 ps each way
 
-About 650 DFI inputs per subchannel pair land on R1 and the alert register. The PHY may launch 40 ps after its edge (34 ps at DDR5-8000) and a register may see its clock 30 ps late, so each input needs hold delay at FF that still fits in the 377 ps at SS (315 ps at DDR5-8000). Those hold buffers are placed in the DFI band. Placement marks the one buffer behind each input port dont_touch, so that the setup repairs of the later stages cannot take it out and leave the port on logic. The alert pin also reaches the ready register of its subchannel through one gate, so that an alert sampled in the last cycle of the guard keeps sch_x_ready low at the resume. In run r47 the placer put that register within 8 um of the alert register, about 50 um from the west edge, and both paths, from the alert pin and to the scheduler pins, meet timing at DDR5-8000. Since the wait for tRFC at the resume, the register also takes the compare of the refresh age. In run r48 the path from dfi_b_alert_n to it is the worst setup path at SS at DDR5-6800, with +122.2 ps.
+About 650 DFI inputs per subchannel pair land on R1 and the alert register. The PHY may launch 40 ps after its edge (34 ps at DDR5-8000) and a register may see its clock 30 ps late, so each input needs hold delay at FF that still fits in the 377 ps at SS (315 ps at DDR5-8000). Those hold buffers are placed in the DFI band. Placement marks the one buffer behind each input port dont_touch, so that the setup repairs of the later stages cannot take it out and leave the port on logic. The alert pin also reaches the ready register of its subchannel through one gate, so that an alert sampled in the last cycle of the guard keeps sch_x_ready low at the resume. In run r47 the placer put that register within 8 um of the alert register, about 50 um from the west edge, and both paths, from the alert pin and to the scheduler pins, meet timing at DDR5-8000. Since the wait for tRFC at the resume, the register also takes the compare of the refresh age. In run r49 the path from dfi_a_alert_n to it has +166.0 ps at SS at DDR5-6800, where the worst setup path of that grade, an output path to dfi_b_wrdata, has +127.2 ps.
 
 Pins
 ~~~~

@@ -36,7 +36,7 @@ Each release of ``rre`` is a commit of this repository, signed off by a release 
      - r20
      - First release.
 
-The head of the main line may hold commits above the current release. It now holds release 3.0's sources with the recovery mends of design review cases 66 to 75, laid out anew and signed off in run r48 but not released, so release 3.0 is rebuilt from its own commit as below.
+The head of the main line may hold commits above the current release. It now holds release 3.0's sources with the recovery mends of design review cases 66 to 76, laid out anew and signed off in run r49 but not released, so release 3.0 is rebuilt from its own commit as below.
 
 Release 3.0
 -----------

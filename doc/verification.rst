@@ -490,7 +490,7 @@ Two cases cannot arise here in the form the models gave them. The specification 
 Mutants
 -------
 
-The mutant check of the sign-off command (``signoff run signoff/rre.toml --only mutants -j 8``) draws 30 mutants over all modules and 20 more in control logic, and catches a mutant when some run fails or hangs. At commit 3481e09 it caught 30 of 30 and 18 of 20, and with commit 68d65fb 30 of 30 and 19 of 20. The read reaches and the write tracker brought new mutants into the draw, and at commit 3e775b3 it caught 28 of 30 and 19 of 20, with mutants 6 and 18 surviving besides 95. With the bench of commit d125be9 it caught 30 of 30 and 19 of 20, with 95 the only survivor. The AND-OR test clock mux of commit 3c5f9a9 then brought mutant 13 into the draw over all modules, and that bench let it survive. With the bench of commit d480dc3 the check catches 30 of 30 and 19 of 20 again, and 95 is the only survivor. On the patched copy of release 1.1 (``signoff run signoff/rre_eco.toml --only mutants`` at commit b513d9f) the draw changes with the RTL, and the check caught 30 of 30 and 19 of 20. Its only survivor, numbered 96 there, is the same change in ``rre_recovery.v`` as mutant 95, and the argument below holds for it unchanged. With the RTL of release 1.1 folded into the sources and the latencies and registers entry at 1.000 ns, the closing run r26 caught 30 of 30 and 19 of 20, with the same survivor 96 (``rtl/rre_recovery.v``, line 362, in the logic of ``walk_start``). With the recovery mends of commit 75bdeac and the bench of commit 7ead0cd, run r47 caught 30 of 30 and 19 of 20, with the same survivor 96 (line 411), and the argument below holds for it, since the new registers of the sequencer neither leave the fatal state nor read ``walk_start``. With the wait for tRFC at the resume (commit 044ad04), run r48 caught 30 of 30 and 19 of 20, with the same survivor 96 (line 418), and the argument holds unchanged, since the new compare feeds only the ready register.
+The mutant check of the sign-off command (``signoff run signoff/rre.toml --only mutants -j 8``) draws 30 mutants over all modules and 20 more in control logic, and catches a mutant when some run fails or hangs. At commit 3481e09 it caught 30 of 30 and 18 of 20, and with commit 68d65fb 30 of 30 and 19 of 20. The read reaches and the write tracker brought new mutants into the draw, and at commit 3e775b3 it caught 28 of 30 and 19 of 20, with mutants 6 and 18 surviving besides 95. With the bench of commit d125be9 it caught 30 of 30 and 19 of 20, with 95 the only survivor. The AND-OR test clock mux of commit 3c5f9a9 then brought mutant 13 into the draw over all modules, and that bench let it survive. With the bench of commit d480dc3 the check catches 30 of 30 and 19 of 20 again, and 95 is the only survivor. On the patched copy of release 1.1 (``signoff run signoff/rre_eco.toml --only mutants`` at commit b513d9f) the draw changes with the RTL, and the check caught 30 of 30 and 19 of 20. Its only survivor, numbered 96 there, is the same change in ``rre_recovery.v`` as mutant 95, and the argument below holds for it unchanged. With the RTL of release 1.1 folded into the sources and the latencies and registers entry at 1.000 ns, the closing run r26 caught 30 of 30 and 19 of 20, with the same survivor 96 (``rtl/rre_recovery.v``, line 362, in the logic of ``walk_start``). With the recovery mends of commit 75bdeac and the bench of commit 7ead0cd, run r47 caught 30 of 30 and 19 of 20, with the same survivor 96 (line 411), and the argument below holds for it, since the new registers of the sequencer neither leave the fatal state nor read ``walk_start``. With the wait for tRFC at the resume (commit 044ad04), run r48 caught 30 of 30 and 19 of 20, with the same survivor 96 (line 418), and the argument holds unchanged, since the new compare feeds only the ready register. With the locator armed in the precharge state only once its row is formed (commit db12ad1), run r49 caught 30 of 30 and 19 of 20, with the same survivor 96 (line 422), and the argument holds unchanged, since the change gates only the arming of the locator.
 
 .. list-table::
    :header-rows: 1
@@ -612,7 +612,7 @@ Limitations
 - Below 1.000 ns the DRAM model times tXS after a self-refresh exit with tRFC1 taken as the programmed TRFC, and times no power-down exit. Pattern A breaks the bench's tFAW of 23.52 ns at DDR5-6800 counts, where that check is off. After a dropped self-refresh entry it leaves that rank unchecked until dfi_rst_n, because the specification expects the DRAM to be initialized again.
 - The reach edges at an alert in cycles R to R+2 depend on D and GUARD, which set the index of the idle row on the pins, so the retry run does not place reads exactly in rows I - PAR_LAT_MAX and I - PAR_LAT_MAX - 1 or a write at the start of the write reach. The model checks the reach of every reissue in flight there.
 - The first fatal cycle is checked from the discard side. Read data arrives two cycles before it in the limits run, but no case has read data that must still be delivered in the cycle before that.
-- Where the specification leaves a choice, the model takes the reading given here. A retry is counted for each alert from cycle P - 2 of the precharge all to cycle R - 1, where the model tells an alert in cycle P - 2 from an absorbed one by the CA bits of the row in cycle P, which the gate leaves as the precharge all's codes under chip selects at their idle level, and the subchannel goes fatal at the alert that makes the count pass RETRY_LIMIT (RETRIES may or may not count that alert). Data of a read that had no free scoreboard entry may be delivered or not, and may set the unexpected-read-data bit. A read whose burst was partly delivered before the alert may be delivered again in full from its reissue.
+- Where the specification leaves a choice, the model takes the reading given here. A retry is counted for each alert from cycle P - 2 of the precharge all to cycle R - 1, where the model tells an alert in cycle P - 2 from an absorbed one by the CA bits of the row in cycle P, which the gate leaves as the precharge all's codes under chip selects at their idle level (the specification does not define the CA bits of a gated row), and the subchannel goes fatal at the alert that makes the count pass RETRY_LIMIT (RETRIES may or may not count that alert). Data of a read that had no free scoreboard entry may be delivered or not, and may set the unexpected-read-data bit. A read whose burst was partly delivered before the alert may be delivered again in full from its reissue.
 - The status word STATUS_x is compared for its sequencer state only against groups of states (drain and rebuild, the sequence steps), because the model does not follow the engine's internal step changes to the cycle.
 - Outside the runs at 1.000 ns the DRAM model counts its times in DRAM clocks, which are the same at both grades. The rules of the specification that count cycles against DRAM times are checked at DDR5-8000 by those runs alone, and otherwise by the specification's arithmetic. Some directed runs program values that break those rules on purpose (TRFC 20, TRP 0, GUARD 0 and 2), to reach the short and zero settings of the sequence. The bench checks the register rules of the specification, not the rules against DRAM times.
 - The coverage line of a retry at the end of the guard counts a retry whose D is s plus its cycles from the first replayed row plus 2, which also holds for an alert while rows D - 1 and D are on the pins, because the model knows the earlier try's D only within bounds.
