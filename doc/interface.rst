@@ -405,7 +405,7 @@ Alerts during recovery
 
 An alert that arrives from cycle P - 2 to cycle R - 1, where P is the cycle in which the precharge-all row reaches the DFI outputs and R the end of the guard or of the wait for tRFC, gates the chip selects within two cycles, exactly as in normal operation, and starts a retry: the drain, the precharge-all and the rest of the sequence again, from the same s and L with the same rebuilt state. The live table and the checkpoint take every accepted row up to L and then do not change until the resume. The retry's D is that of the try before, or, when row D of that try left in cycle A + 1 or earlier, one more than the pin index of cycle A + 1, at most s + 127. A retry that would take the retry counter past RETRY_LIMIT makes the subchannel fatal instead.
 
-An alert that arrives during the drain, or between the end of the drain and the precharge-all (state 2, or state 3 until the precharge-all leaves), is absorbed into the drain. It is not counted or logged, and the precharge-all waits until ALERT_n is sampled high again. The absorbed interval ends with cycle P - 3: the precharge-all row reaches the outputs in cycle P only when ALERT_n was sampled high in cycle P - 3, so an alert whose first cycle is P - 3 or earlier holds the row back, however long the row has waited for tRAS or tRFC, and retries begin with cycle P - 2. The gate of an alert whose first cycle is P - 2 holds the chip selects of the precharge-all row itself at their idle level, so that row reaches no DRAM and the retry sends the precharge-all again. An alert in cycle P - 1 or P follows a precharge-all that has left. When ALERT_n is still low in cycle A + 256 of a try, A being the first cycle of the try's own alert, the subchannel enters the fatal state with the cause of a span that is too long (section Fatal state). The first drain meets the bound of the window well before that.
+An alert that arrives during the drain, or between the end of the drain and the precharge-all (state 2, or state 3 until the precharge-all leaves), is absorbed into the drain. It is not counted or logged, and the precharge-all waits until ALERT_n is sampled high again. The absorbed interval ends with cycle P - 3: the precharge-all row reaches the outputs in cycle P only when ALERT_n was sampled high in cycle P - 3, so an alert whose first cycle is P - 3 or earlier is absorbed, and the row leaves no earlier than 3 cycles after ALERT_n is sampled high again, however long it has waited for tRAS or tRFC. Retries begin with cycle P - 2. The gate of an alert whose first cycle is P - 2 holds the chip selects of the precharge-all row itself at their idle level, so that row reaches no DRAM and the retry sends the precharge-all again. An alert in cycle P - 1 or P follows a precharge-all that has left. When ALERT_n is still low in cycle A + 256 of a try, A being the first cycle of the try's own alert, the subchannel enters the fatal state with the cause of a span that is too long (section Fatal state). The first drain meets the bound of the window well before that.
 
 Reads during the replay are matched to the scoreboard from the first entry at or after s. An entry whose data has been delivered is squashed, and the others are delivered with their original tag and sch_x_rddata_reissue set. A read that was accepted but never left is delivered from its replay in the same way.
 
