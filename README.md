@@ -50,7 +50,7 @@ The power and drop breakdowns of run r49 are in `runs/r49_record/` and [its reco
 
 ## Building and testing
 
-The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit edc7898 with an empty home folder in 12.9 minutes (773 s, 455 of them in the mutants) on the machine of run r48, beside short breakdown and picture runs, and at commit beb93f0 in 19.6 minutes (1,175 s) on that of run r46.
+The test command, which CI runs on every landing, is below. `.ci/run` passed from a fresh clone of commit 729af46 with an empty home folder in 14.6 minutes (874 s, 525 of them in the mutants) on the machine of run r49, and at commit beb93f0 in 19.6 minutes (1,175 s) on that of run r46.
 
     make ci
 
